@@ -71,7 +71,8 @@ Ports
    * - ``stat_overflow``
      - out
      - ``clk_core``
-     - The tag FIFO has been full since the last core reset or ``CLEAR``
+     - The core side has seen the tag FIFO full since the last core reset or
+       ``CLEAR``
    * - ``stat_saturated``
      - out
      - ``clk_core``
@@ -423,7 +424,7 @@ domain, or with ERROR under the rules above.
      - ``CLEAR``
      - core
      - Sets the inactive half to zero (256 core cycles) and clears the
-       saturation flags
+       saturation flags and the overflow flag
    * - 6
      - ``TDC_RUN``
      - TDC

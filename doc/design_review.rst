@@ -1,0 +1,196 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had taken
+no part in it. They worked concrete cases through it and recomputed its
+budgets, and each finding below was shown with a failing case. A second
+review of the changed clocking, reset and link scheme gave the cases S1 to
+S6.
+
+The last column names the testbench run (``+test=NAME``) or flow step that is
+meant to show each fix. Whether it passes is recorded in runs/, not here.
+Entries marked "later stage" need a netlist, layout or testbench that comes
+after the RTL.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The 40-bit time wraps every 10.995 s. An offset of 200 moves a tag at
+       2\ :sup:`40` - 100 to 100, ahead of a tag at 2\ :sup:`40` - 50, and
+       after the wrap every tag looks older than the last and is dropped.
+     - Serious
+     - Every comparison uses the sign of the difference modulo the time
+       width, valid below 5.5 s. The coarsener needs only equality.
+       ``RESTART`` follows a pause over 5.5 s.
+     - ``+test=wrap``
+   * - R2
+     - A TDC reset cleared the FIFO read pointer asynchronously while the
+       engine took the read data at the next edge, so a stale word became a
+       tag. In the mirror case a core reset cleared the write pointer while
+       ingress popped a tag from its queue, and the tag was never written.
+     - Serious
+     - Each side clears its own pointer at its own clock edge and reports
+       full or empty until the other side has cleared its pointer (FIFO reset
+       handshake).
+     - ``+test=reset_tdc``, ``+test=reset_core``. Later stage:
+       stop-and-restart testbench
+   * - R3
+     - A toggle handshake replayed a ``SWAP`` after a core reset. A
+       four-phase one ran it twice when the reset fell between acknowledge
+       and request low.
+     - Serious
+     - Four-phase links. The sender answers ERROR on a synchronized copy of
+       the receiver's reset, and after its reset the receiver waits for the
+       request to go low.
+     - ``+test=reset_core`` and ``+test=reset_tdc``, with resets during
+       ``SWAP``, ``CLEAR`` and ``FLUSH``
+   * - R4
+     - With the clock enables in the fabric domain, a fabric reset restarted
+       a stopped core clock, and a write of 0 to the fabric's own enable
+       stopped the bus for good.
+     - Serious
+     - The run flop sits in its own domain on the ungated clock, changed
+       only by link commands and untouched by a fabric reset. The
+       ``clk_fab`` gate enable is tied high.
+     - ``+test=registers`` (nothing stops ``clk_fab``). Later stage:
+       stop-and-restart testbench, fabric resets while clocks are stopped
+   * - R5
+     - A core reset set the enable asynchronously just before a clock edge
+       while the clock was stopped, and the gate passed a pulse shorter than
+       45% of the period.
+     - Serious
+     - The run flop has no asynchronous reset. The synchronized reset sets it
+       at an ungated clock edge.
+     - Later stage: stop-and-restart testbench, pulse-width monitors on the
+       three gated clocks
+   * - R6
+     - In ``scan_mode`` a 0 shifted through a reset release flop cleared its
+       band in mid-shift, and the chains unloaded zeros.
+     - Serious
+     - In ``scan_mode`` the band resets come from the reset port, selected
+       after the release flops, which are outside the chains.
+     - Later stage: scan shift simulation through every chain
+   * - R7
+     - Channel 1 visited level 13 before channel 0 had, and lags 11 to 15
+       read rows never written. After a core reset old rows were counted the
+       same way.
+     - Serious
+     - All lags are masked while the other channel's window is invalid.
+     - ``+test=silent``, ``+test=reset_core``
+   * - R8
+     - With offsets 10 and 0, a bound taken at the pins released channel 0
+       at 110 before channel 1 at 101 reached its queue, and 101 was
+       dropped. With equal offsets a channel 1 tag left before a channel 0
+       tag of the same time.
+     - Serious
+     - The bound is the newest raw time that has left the offset stage, and
+       a channel 1 head needs a strictly earlier time.
+     - ``+test=ingress``
+   * - R9
+     - The level state was underestimated. Its 4,800 to 6,200 flops at about
+       71 µm² each put the cells at 0.9 to 1.05 mm², above 52% utilization
+       of the outline then planned.
+     - Serious
+     - The pending bin is not stored. The outline is derived from 0.9 mm²
+       until the first synthesis replaces the estimate.
+     - Later stage: first synthesis run and the floorplan check
+   * - R10
+     - At the target rate a level 29 bin holds 4,295 photons on average,
+       above the 12-bit limit of 4,095.
+     - Minor
+     - None within a 12-bit weight and a three-word window. Saturation is
+       flagged per level and the reference model saturates alike.
+     - ``+test=workload`` (flags at levels 29 to 31 and none below)
+   * - R11
+     - A trunk with buffers at the stock spacing to the far north sinks
+       costs about 0.8 ns/mm and takes the insertion delay past 2.7 ns.
+     - Minor
+     - Trunks of large buffers about 1 mm apart on upper-layer wire.
+     - Later stage: insertion and skew measured after the first clock tree
+   * - R12
+     - Transfers in the two ``clk_fab`` edges before the reset synchronizer
+       released ended OKAY with no effect.
+     - Minor
+     - The fabric reset ends at the release, and the first access is made at
+       that edge (completed by S6).
+     - ``+test=reset_fab``
+   * - R13
+     - Lanes divided the 16 lags only for 4, 8 and 16 lanes. Tags arriving
+       during a TDC reset could not be counted. The serial throughput figure
+       was misstated.
+     - Minor
+     - Each lane serves ceil(16 / ``LANES``) lags. Such tags are ignored and
+       not counted. The figures are derived again in
+       `Sizes and margins <derivations.rst>`__.
+     - ``+test=reset_tdc``. Later stage: lane count from the first synthesis
+       run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A core reset while ``clk_tdc`` was stopped left the write side
+       unaware, and once ``clk_tdc`` ran again tags written before the reset
+       went into the new histograms.
+     - Serious
+     - The FIFO reset handshake holds its request until the other side, whose
+       clock may be stopped, has cleared its pointer.
+     - ``+test=reset_core``, with one reset while ``clk_tdc`` is stopped.
+       Later stage: stop-and-restart testbench
+   * - S2
+     - After a dark pause of more than 5.5 s one tag still queued from before
+       the pause failed the merge bound, which saw it as later than the new
+       times, and held channel 1 for about 5 s.
+     - Serious
+     - ``RESTART`` flushes the queues and drains the FIFO before it clears
+       the level state.
+     - ``+test=restart``
+   * - S3
+     - ``APPLY`` or ``FLUSH`` while ``clk_tdc`` was stopped waited for a clock
+       that never came, and the bus hung.
+     - Serious
+     - The link receiver runs on the ungated clock. It serves run and stop
+       and answers ERROR to everything else while the clock is stopped.
+     - ``+test=registers``. Later stage: stop-and-restart testbench
+   * - S4
+     - A channel silent for more than 5.5 s kept its windows valid, and once
+       the time difference wrapped they were correlated again with the other
+       channel's new tags.
+     - Serious
+     - A visit that finds the other channel's newest bin more than 15 bins
+       behind clears that window's valid flag.
+     - ``+test=silent``
+   * - S5
+     - A queue filled while the other channel was silent. Tags dropped at the
+       full queue did not move the merge bound, so its head could never leave
+       and the queue stayed full.
+     - Serious
+     - Every tag that leaves the offset stage updates the bound, including
+       tags dropped at a full queue.
+     - ``+test=overflow``
+   * - S6
+     - A bus write just after ``rst_fab_n`` rose ended OKAY before the slave
+       could take it, and was lost.
+     - Serious
+     - ``ahb_hreadyout`` is low while the fabric domain is in reset, until
+       the slave can take a transfer.
+     - ``+test=reset_fab``
