@@ -126,8 +126,17 @@ may leave when ``a0 <= R + OFFSET_1``, and a channel 1 head ``a1`` when
 and offset registers has not yet updated ``R``. ``FLUSH`` sends all queued
 tags in merge order without waiting for the bound.
 
-The FIFO holds 512 tags. While it is full the merge waits, so the queues fill
-and further tags are dropped at step 4.
+The FIFO holds 512 tags in its SRAM and two more in the output stage of its
+read side. While it is full the merge waits, so the queues fill and further
+tags are dropped at step 4. A tag is dropped when its queue holds 8 tags at the
+edge at which it arrives, even if the merge takes the head at that edge.
+
+A tag taken at edge ``n`` enters its queue at edge ``n + 2`` and can be written
+to the FIFO at edge ``n + 4``. ``TAGS_IN_c`` counts a tag at edge ``n + 1``, and
+``GATED_c`` and ``QUEUE_DROPS_c`` at edge ``n + 2``, so a counter read can miss
+the tags of the last two cycles. An ``APPLY`` acts at the edge after the
+command reaches the TDC domain, and the tag that leaves the capture register at
+that edge already uses the new settings.
 
 Time comparison
 ---------------
@@ -407,15 +416,18 @@ domain, or with ERROR under the rules above.
    * - 2
      - ``FLUSH``
      - TDC
-     - Sends every queued tag to the FIFO in merge order, then completes
+     - Sends every queued tag to the FIFO in merge order, then completes. ERROR
+       while either the TDC or the core clock is stopped, because a full FIFO
+       could then never take the queued tags
    * - 3
      - ``RESTART``
      - both
      - Flushes the ingress queues as ``FLUSH``, then lets the engine take every
        tag in the FIFO and finish its visits, then clears the level state and
-       the order check, keeping the counts. ERROR unless both clocks run and
-       both domains are out of reset. When the core part ends in ERROR, the
-       flush may already have run
+       the order check, keeping the counts and the saturation flags. With a
+       full FIFO this takes up to about 35,000 core cycles. ERROR unless both
+       clocks run and both domains are out of reset. When the core part ends
+       in ERROR, the flush may already have run
    * - 4
      - ``SWAP``
      - core
@@ -484,6 +496,15 @@ is running when the reset ends, whatever the run command said before.
        ``ahb_hreadyout`` low until the slave can take a transfer
      - None. The TDC and core domains keep their settings, state and clock
        state
+
+The fabric sees a TDC or core reset through a synchronizer, from up to three
+``clk_fab`` edges after ``rst_tdc_n`` or ``rst_core_n`` falls until about six
+``clk_fab`` cycles after it rises. ``STATUS`` bits 2 and 3 show the same
+signal, and an access to that domain ends in ERROR, doing nothing, while it is
+set. Firmware that releases a reset polls ``STATUS`` before its next access to
+that domain. A transfer whose answer had already reached the fabric when the
+reset came ends OKAY. A run or stop command answers once the run flop has
+changed, so a ``STATUS`` read right after it shows the new clock state.
 
 Emptying the FIFO is a handshake between its two sides. The side whose domain
 was reset holds a request until the other side has cleared its pointer and
