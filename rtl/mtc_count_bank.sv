@@ -48,7 +48,7 @@ module mtc_count_bank #(
   logic         clear_last;
   logic         clear_write;
   logic [8:0]   clear_address;
-  logic [3:0]   frame_active;
+  logic [3:0]   stage_busy;
 
   assign clear_active = clear_state != CLEAR_IDLE;
   assign clear_write = clear_state == CLEAR_RUN;
@@ -73,7 +73,7 @@ module mtc_count_bank #(
         end
         CLEAR_DRAIN: begin
           clear_row <= '0;
-          if (frame_active == '0) begin
+          if (stage_busy == '0) begin
             clear_state <= CLEAR_RUN;
           end
         end
@@ -120,7 +120,7 @@ module mtc_count_bank #(
       .push_product    (group_product[macro]),
       .occupancy       (occupancy[macro]),
       .hold            (clear_active),
-      .frame_active    (frame_active[macro]),
+      .busy            (stage_busy[macro]),
       .read_start      (stage_read_start[macro]),
       .read_address    ({read_index[10:4], read_index[3:2]}),
       .read_valid      (stage_read_valid[macro]),
@@ -140,7 +140,7 @@ module mtc_count_bank #(
   always_comb begin
     empty = 1'b1;
     for (int macro = 0; macro < 4; macro++) begin
-      if (occupancy[macro] != '0 || frame_active[macro]) begin
+      if (occupancy[macro] != '0 || stage_busy[macro]) begin
         empty = 1'b0;
       end
     end

@@ -277,24 +277,47 @@ module mtc_engine
 
   always_ff @(posedge clk or negedge rst_count_n) begin
     if (!rst_count_n) begin
-      tags <= '0;
-      order_drops <= '0;
-      busy_cycles <= '0;
       stat_busy <= 1'b0;
       stat_saturated <= 1'b0;
     end else begin
       stat_busy <= busy_now;
       stat_saturated <= |saturation;
-      if (busy_now) begin
-        busy_cycles <= busy_cycles + 32'd1;
-      end
-      if (tag_accepted) begin
-        tags <= tags + 32'd1;
-      end
-      if (tag_dropped) begin
-        order_drops <= order_drops + 32'd1;
+    end
+  end
+
+  // counters in two halves, the upper one counting when a flag says the lower one is all ones
+  // busy cycles are counted from the stat_busy register, which keeps the wide busy term off the enables
+  logic [2:0]       count_event;
+  logic [2:0][31:0] counter;
+
+  assign count_event = {stat_busy, tag_dropped, tag_accepted};
+  assign tags = counter[0];
+  assign order_drops = counter[1];
+  assign busy_cycles = counter[2];
+
+  // the incremented halves are kept so that the event stays an enable and does not enter the carry chain
+  for (genvar index = 0; index < 3; index++) begin : g_counter
+    logic low_full;
+    (* keep *) logic [15:0] low_next;
+    (* keep *) logic [15:0] high_next;
+
+    assign low_next = counter[index][15:0] + 16'd1;
+    assign high_next = counter[index][31:16] + 16'd1;
+
+    always_ff @(posedge clk or negedge rst_count_n) begin
+      if (!rst_count_n) begin
+        counter[index] <= '0;
+        low_full <= 1'b0;
+      end else if (count_event[index]) begin
+        counter[index][15:0] <= low_next;
+        low_full <= counter[index][15:0] == 16'hFFFE;
+        if (low_full) begin
+          counter[index][31:16] <= high_next;
+        end
       end
     end
+
+    low_full_check: assert property (@(posedge clk) disable iff (!rst_count_n) low_full == (counter[index][15:0] == 16'hFFFF));
   end
 
   // commands

@@ -18,6 +18,7 @@ module mtc_ingress (
 );
 
   logic        capture_valid;
+  logic [1:0]  capture_in;
   logic        capture_channel;
   logic [39:0] capture_time;
   logic [11:0] capture_micro;
@@ -31,9 +32,13 @@ module mtc_ingress (
   logic [11:0] gate_low;
   logic [11:0] gate_high;
 
+  logic        in_gate;
+  logic [16:0] low_sum_0;
+  logic [16:0] low_sum_1;
+  logic [23:0] high_next;
   logic        adjusted_valid;
-  logic        adjusted_channel;
-  logic        adjusted_inside;
+  logic [1:0]  adjusted_pass;
+  logic [1:0]  adjusted_gated;
   logic [39:0] adjusted_sum_0;
   logic [39:0] adjusted_sum_1;
 
@@ -52,12 +57,14 @@ module mtc_ingress (
   logic        merge_empty;
   logic        flush;
 
-  // pin capture
+  // pin capture, with a valid flag per channel for the counters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
+      capture_in <= '0;
     end else begin
       capture_valid <= tag_valid;
+      capture_in <= {tag_valid & tag_channel, tag_valid & ~tag_channel};
     end
   end
 
@@ -70,32 +77,36 @@ module mtc_ingress (
   // offset and gate
   assign gate_low = capture_channel ? gate_low_1 : gate_low_0;
   assign gate_high = capture_channel ? gate_high_1 : gate_high_0;
+  assign in_gate = capture_micro >= gate_low && capture_micro <= gate_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       adjusted_valid <= 1'b0;
+      adjusted_pass <= '0;
+      adjusted_gated <= '0;
     end else begin
       adjusted_valid <= capture_valid;
+      adjusted_pass <= capture_in & {2{in_gate}};
+      adjusted_gated <= capture_in & {2{~in_gate}};
     end
   end
 
+  // offset add as a 16-bit add that selects the upper 24 bits or their increment
   // both sums are kept: the own one is the adjusted time, the other one feeds the merge bound
+  assign low_sum_0 = {1'b0, capture_time[15:0]} + {1'b0, offset_0};
+  assign low_sum_1 = {1'b0, capture_time[15:0]} + {1'b0, offset_1};
+  assign high_next = capture_time[39:16] + 24'd1;
+
   always_ff @(posedge clk) begin
-    adjusted_channel <= capture_channel;
-    adjusted_inside <= capture_micro >= gate_low && capture_micro <= gate_high;
-    adjusted_sum_0 <= capture_time + {24'h000000, offset_0};
-    adjusted_sum_1 <= capture_time + {24'h000000, offset_1};
+    adjusted_sum_0 <= {low_sum_0[16] ? high_next : capture_time[39:16], low_sum_0[15:0]};
+    adjusted_sum_1 <= {low_sum_1[16] ? high_next : capture_time[39:16], low_sum_1[15:0]};
   end
 
-  // queue entry
-  always_comb begin
-    for (int c = 0; c < 2; c++) begin
-      tag_in[c] = capture_valid && capture_channel == 1'(c);
-      gated[c] = adjusted_valid && adjusted_channel == 1'(c) && !adjusted_inside;
-      push[c] = adjusted_valid && adjusted_channel == 1'(c) && adjusted_inside && !full[c];
-      dropped[c] = adjusted_valid && adjusted_channel == 1'(c) && adjusted_inside && full[c];
-    end
-  end
+  // queue entry, every counter event straight from a flop or one gate behind it
+  assign tag_in = capture_in;
+  assign gated = adjusted_gated;
+  assign push = adjusted_pass & ~full;
+  assign dropped = adjusted_pass & full;
 
   mtc_ingress_queue u_queue_0 (
     .clk       (clk),

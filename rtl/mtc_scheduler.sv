@@ -56,9 +56,9 @@ module mtc_scheduler
 
   // order check
   logic        last_valid;
-  logic [39:0] last_time;
   logic [1:0]  last_seen;
-  logic [39:0] order_difference;
+  logic        order_same;
+  logic        order_before;
   logic        order_check;
   logic        order_earlier;
   logic        order_repeat;
@@ -66,11 +66,31 @@ module mtc_scheduler
   logic        order_accept;
 
   assign order_check = input_valid & ~accepted_valid;
-  assign order_difference = last_time - input_time;
-  assign order_earlier = last_valid & (order_difference != '0) & ~order_difference[39];
-  assign order_repeat = last_valid & (order_difference == '0) & last_seen[input_channel];
+  assign order_earlier = last_valid & ~order_same & order_before;
+  assign order_repeat = last_valid & order_same & last_seen[input_channel];
   assign order_drop = order_earlier | order_repeat;
   assign order_accept = order_check & ~order_drop;
+
+  // the input is earlier than the last accepted tag, which accepted_time still holds, when the times differ and
+  // bit 39 of (last - input) is 0: the top bits and a compare of the 39 bits below, built from 8-bit pieces
+  // joined from the top, with the piece signals kept so that synthesis cannot fold them into one long chain
+  logic       last_less;
+  (* keep *) logic [4:0] order_piece_equal;
+  (* keep *) logic [4:0] order_piece_less;
+
+  for (genvar piece = 0; piece < 5; piece++) begin : g_order
+    logic [7:0] input_part;
+    logic [7:0] last_part;
+
+    assign input_part = (piece == 4) ? {1'b0, input_time[38:32]} : input_time[piece*8 +: 8];
+    assign last_part = (piece == 4) ? {1'b0, accepted_time[38:32]} : accepted_time[piece*8 +: 8];
+    assign order_piece_equal[piece] = input_part == last_part;
+    assign order_piece_less[piece] = last_part < input_part;
+  end
+
+  assign last_less = order_piece_less[4] | order_piece_equal[4] & (order_piece_less[3] | order_piece_equal[3] & (order_piece_less[2] | order_piece_equal[2] & (order_piece_less[1] | order_piece_equal[1] & order_piece_less[0])));
+  assign order_same = (&order_piece_equal) & (input_time[39] == accepted_time[39]);
+  assign order_before = ~(input_time[39] ^ accepted_time[39] ^ last_less);
 
   // level state, zero-extended views
   logic [39:0] newest_view [LEVELS][2];
@@ -100,16 +120,13 @@ module mtc_scheduler
   logic [LEVELS-1:0] final_pick;
   logic [4:0]        pick_level;
   logic [1:0]        pick_valid;
-  logic [39:0]       pick_bin [2];
-  logic [11:0]       pick_weight [2];
 
   always_comb begin
     for (int level = 0; level < LEVELS; level++) begin
       final_any[level] = |final_valid[level];
     end
-    final_deeper[LEVELS-1] = 1'b0;
-    for (int level = LEVELS - 2; level >= 0; level--) begin
-      final_deeper[level] = final_deeper[level+1] | final_any[level+1];
+    for (int level = 0; level < LEVELS; level++) begin
+      final_deeper[level] = |(final_any >> (level + 1));
     end
     final_pick = final_any & ~final_deeper;
   end
@@ -119,18 +136,10 @@ module mtc_scheduler
   always_comb begin
     pick_level = '0;
     pick_valid = '0;
-    for (int channel = 0; channel < 2; channel++) begin
-      pick_bin[channel] = '0;
-      pick_weight[channel] = '0;
-    end
     for (int level = 1; level < LEVELS; level++) begin
       if (final_pick[level]) begin
         pick_level = pick_level | 5'(level);
         pick_valid = pick_valid | final_valid[level];
-        for (int channel = 0; channel < 2; channel++) begin
-          pick_bin[channel] = pick_bin[channel] | final_bin_view[level][channel];
-          pick_weight[channel] = pick_weight[channel] | final_weight_view[level][channel];
-        end
       end
     end
   end
@@ -192,7 +201,7 @@ module mtc_scheduler
         last_valid <= 1'b0;
       end else if (order_accept) begin
         last_valid <= 1'b1;
-        if (last_valid && order_difference == '0) begin
+        if (last_valid && order_same) begin
           last_seen[input_channel] <= 1'b1;
         end else begin
           last_seen <= input_channel ? 2'b10 : 2'b01;
@@ -209,15 +218,17 @@ module mtc_scheduler
     if (order_accept) begin
       accepted_channel <= input_channel;
       accepted_time <= input_time;
-      last_time <= input_time;
     end
   end
 
-  // issue: candidate entries
-  logic [4:0]  candidate_level;
-  logic [1:0]  candidate_valid;
-  logic [39:0] candidate_bin [2];
-  logic [11:0] candidate_weight [2];
+  // issue: level and channels of the candidate, its bins are read at step 1
+  // the level is also held one-hot, which selects the level state without a decoder
+  logic [4:0] candidate_level;
+  logic [LEVELS-1:0] candidate_hot;
+  logic [1:0] candidate_valid;
+  logic       candidate_tag;
+  logic       candidate_order;
+  logic       release_order;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,72 +241,133 @@ module mtc_scheduler
   always_ff @(posedge clk) begin
     if (issue_final) begin
       candidate_level <= pick_level;
+      candidate_hot <= final_pick;
       candidate_valid <= pick_valid;
-      candidate_bin <= pick_bin;
-      candidate_weight <= pick_weight;
+      candidate_tag <= 1'b0;
+      candidate_order <= release_order;
     end else if (issue_tag) begin
       candidate_level <= '0;
+      candidate_hot <= LEVELS'(1);
       candidate_valid <= accepted_channel ? 2'b10 : 2'b01;
-      candidate_bin[0] <= accepted_time;
-      candidate_bin[1] <= accepted_time;
-      candidate_weight[0] <= 12'd1;
-      candidate_weight[1] <= 12'd1;
+      candidate_tag <= 1'b1;
+      candidate_order <= 1'b0;
     end
   end
 
   // channel choice: earlier bin, channel 0 on a tie
-  logic [39:0] candidate_mask;
-  logic [39:0] candidate_top;
-  logic [39:0] pair_difference;
-  logic        channel_1_earlier;
-  logic        select_channel;
+  // Both final entries of a level are only ever released together, by the visit just before, since the
+  // deepest level is always visited first. Their order is therefore taken from that visit's pending bins.
+  logic select_channel;
 
-  assign candidate_mask = TIME_MASK >> candidate_level;
-  assign candidate_top = candidate_mask & ~(candidate_mask >> 1);
-  assign pair_difference = (candidate_bin[0] - candidate_bin[1]) & candidate_mask;
-  assign channel_1_earlier = (pair_difference != '0) & ((pair_difference & candidate_top) == '0);
-  assign select_channel = candidate_valid[1] & (~candidate_valid[0] | channel_1_earlier);
+  assign select_channel = candidate_valid[1] & (~candidate_valid[0] | candidate_order);
 
-  // level state read
+  // level state read, arranged by own and other channel
+  // accepted_time still holds the issued tag at step 1, because the next tag is accepted at that edge at the
+  // earliest
   logic        step_1;
   logic        step_2;
   logic [4:0]  level_q;
   logic        channel_q;
   logic [39:0] time_q;
   logic [11:0] weight_q;
-  logic [39:0] state_newest [2];
-  logic [1:0]  state_window_valid;
-  logic [1:0]  state_pending_valid;
-  logic [11:0] state_pending_weight [2];
+  logic [39:0] newest_own;
+  logic [39:0] newest_other;
+  logic        window_valid_own;
+  logic        window_valid_other;
+  logic        pending_valid_own;
+  logic        pending_valid_other;
+  logic [11:0] pending_weight_own;
+  logic [11:0] pending_weight_other;
+  logic [39:0] level_mask;
 
   assign step_1 = phase == PHASE_BITS'(1);
   assign step_2 = phase == PHASE_BITS'(2);
 
+  // state of the candidate level, for both channels
+  logic [1:0][39:0] level_newest;
+  logic [1:0][39:0] level_final_bin;
+  logic [1:0][11:0] level_final_weight;
+  logic [1:0][11:0] level_pending_weight;
+  logic [1:0]       level_window_valid;
+  logic [1:0]       level_pending_valid;
+
+  always_comb begin
+    level_newest = '0;
+    level_final_bin = '0;
+    level_final_weight = '0;
+    level_pending_weight = '0;
+    level_window_valid = '0;
+    level_pending_valid = '0;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        level_newest[channel] = level_newest[channel] | ({40{candidate_hot[level]}} & newest_view[level][channel]);
+        level_final_bin[channel] = level_final_bin[channel] | ({40{candidate_hot[level]}} & final_bin_view[level][channel]);
+        level_final_weight[channel] = level_final_weight[channel] | ({12{candidate_hot[level]}} & final_weight_view[level][channel]);
+        level_pending_weight[channel] = level_pending_weight[channel] | ({12{candidate_hot[level]}} & pending_weight_view[level][channel]);
+      end
+      level_window_valid = level_window_valid | ({2{candidate_hot[level]}} & window_valid[level]);
+      level_pending_valid = level_pending_valid | ({2{candidate_hot[level]}} & pending_valid[level]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (step_1) begin
       level_q <= candidate_level;
+      level_mask <= TIME_MASK >> candidate_level;
       channel_q <= select_channel;
-      time_q <= candidate_bin[select_channel];
-      weight_q <= candidate_weight[select_channel];
-      state_window_valid <= window_valid[candidate_level];
-      state_pending_valid <= pending_valid[candidate_level];
-      for (int channel = 0; channel < 2; channel++) begin
-        state_newest[channel] <= newest_view[candidate_level][channel];
-        state_pending_weight[channel] <= pending_weight_view[candidate_level][channel];
+      time_q <= candidate_tag ? accepted_time : level_final_bin[select_channel];
+      weight_q <= candidate_tag ? 12'd1 : level_final_weight[select_channel];
+      newest_own <= level_newest[select_channel];
+      newest_other <= level_newest[~select_channel];
+      window_valid_own <= level_window_valid[select_channel];
+      window_valid_other <= level_window_valid[~select_channel];
+      pending_valid_own <= level_pending_valid[select_channel];
+      pending_valid_other <= level_pending_valid[~select_channel];
+      pending_weight_own <= level_pending_weight[select_channel];
+      pending_weight_other <= level_pending_weight[~select_channel];
+    end
+  end
+
+  // level and channel of the visit as one-hot flags, registered at step 1 so that the writes of step 2 need no
+  // decoder behind the phase
+  logic [LEVELS-1:0][1:0] visit_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      visit_slot <= '0;
+    end else begin
+      for (int level = 0; level < LEVELS; level++) begin
+        visit_slot[level] <= {2{step_1 & candidate_hot[level]}} & (select_channel ? 2'b10 : 2'b01);
       end
     end
   end
 
+  hot_level: assert property (@(posedge clk) disable iff (!rst_n) step_1 |-> candidate_hot == (LEVELS'(1) << candidate_level));
+
+  slot_in_step_2: assert property (@(posedge clk) disable iff (!rst_n) visit_slot != '0 |-> step_2);
+
+  pair_order: assert property (@(posedge clk) disable iff (!rst_n)
+    issue_final && pick_valid == 2'b11 |-> pick_level == level_q + 5'd1);
+
+  nothing_deeper: assert property (@(posedge clk) disable iff (!rst_n)
+    step_2 && level_q != 5'(LEVELS - 1) |-> final_valid[level_q + 5'd1] == '0);
+
   // visit
   logic        own;
   logic        other;
-  logic [39:0] level_mask;
-  logic [39:0] other_difference;
-  logic [39:0] own_difference;
+  logic [1:0]  compared_recent;
+  logic [39:0] release_mask;
+  logic [39:0] release_top;
+  logic        release_high;
+  logic        release_low;
+  logic        channel_1_earlier;
+  logic [3:0]  other_difference;
+  logic [3:0]  own_difference;
   logic        other_recent;
   logic        own_recent;
   logic        correlate;
   logic        stale;
+  logic        stale_pending;
   logic        merge;
   logic        release_own;
   logic        release_other;
@@ -307,19 +379,18 @@ module mtc_scheduler
 
   assign own = channel_q;
   assign other = ~channel_q;
-  assign level_mask = TIME_MASK >> level_q;
-  assign other_difference = (time_q - state_newest[other]) & level_mask;
-  assign own_difference = (time_q - state_newest[own]) & level_mask;
-  assign other_recent = other_difference[39:4] == '0;
-  assign own_recent = state_window_valid[own] & (own_difference[39:4] == '0);
-  assign correlate = state_window_valid[other] & other_recent;
-  assign stale = state_window_valid[other] & ~other_recent;
+  assign other_difference = time_q[3:0] - newest_other[3:0];
+  assign own_difference = time_q[3:0] - newest_own[3:0];
+  assign other_recent = compared_recent[1];
+  assign own_recent = window_valid_own & compared_recent[0];
+  assign correlate = window_valid_other & other_recent;
+  assign stale = window_valid_other & ~other_recent;
 
   // same-bin merge, one cycle
-  assign merge = state_pending_valid[own] & (state_newest[own][39:1] == time_q[39:1]);
-  assign release_own = state_pending_valid[own] & ~merge;
-  assign release_other = state_pending_valid[other] & (state_newest[other][39:1] != time_q[39:1]);
-  assign merge_sum = {1'b0, state_pending_weight[own]} + {1'b0, weight_q};
+  assign merge = pending_valid_own & (newest_own[39:1] == time_q[39:1]);
+  assign release_own = pending_valid_own & ~merge;
+  assign release_other = pending_valid_other & (newest_other[39:1] != time_q[39:1]);
+  assign merge_sum = {1'b0, pending_weight_own} + {1'b0, weight_q};
   assign saturate = merge & merge_sum[12];
   assign next_pending_weight = merge ? (merge_sum[12] ? 12'hFFF : merge_sum[11:0]) : weight_q;
 
@@ -329,12 +400,97 @@ module mtc_scheduler
     release_channel[other] = release_other;
   end
 
+  // window reach: (time - newest) mod 2^n below 16 for bins of n = 40 - level bits, without a subtraction
+  // The bits above bit 3 must equal those of the newest bin, or those plus one where the low four bits borrow.
+  // The increment is compared bit by bit against the carries of the newest bin, built in groups of six bits.
+  // The group signals are kept so that synthesis cannot fold them into one long chain.
+  logic [1:0][39:0] compared_newest;
+
+  assign compared_newest[0] = newest_own;
+  assign compared_newest[1] = newest_other;
+
+  for (genvar side = 0; side < 2; side++) begin : g_recent
+    logic [35:0] high_time;
+    logic [35:0] high_newest;
+    logic [35:0] high_mask;
+    logic [35:0] carry;
+    (* keep *) logic [5:0] group_ones;
+    (* keep *) logic [5:0] groups_below;
+    (* keep *) logic [5:0] group_same;
+    (* keep *) logic [5:0] group_next;
+
+    assign high_time = time_q[39:4];
+    assign high_newest = compared_newest[side][39:4];
+    assign high_mask = level_mask[39:4];
+
+    for (genvar group = 0; group < 6; group++) begin : g_group
+      assign group_ones[group] = &high_newest[group*6 +: 6];
+
+      if (group == 0) begin : g_first
+        assign groups_below[group] = 1'b1;
+      end else begin : g_later
+        assign groups_below[group] = &group_ones[group-1:0];
+      end
+
+      assign carry[group*6] = groups_below[group];
+      for (genvar offset = 1; offset < 6; offset++) begin : g_carry
+        assign carry[group*6 + offset] = groups_below[group] & (&high_newest[group*6 +: offset]);
+      end
+
+      assign group_same[group] = ((high_time[group*6 +: 6] ^ high_newest[group*6 +: 6]) & high_mask[group*6 +: 6]) == '0;
+      assign group_next[group] = ((high_time[group*6 +: 6] ^ high_newest[group*6 +: 6] ^ carry[group*6 +: 6]) & high_mask[group*6 +: 6]) == '0;
+    end
+
+    assign compared_recent[side] = (time_q[3:0] < compared_newest[side][3:0]) ? &group_next : &group_same;
+  end
+
+  // order of the released bins at level k + 1, as the channel choice at issue compares them
+  // The sign of their difference modulo 2^n is the top bits of both and a compare of the bits below, built from
+  // 8-bit pieces joined from the top, with the piece signals kept as above.
+  logic [39:0] release_own_bin;
+  logic [39:0] release_other_bin;
+  logic [39:0] release_below;
+  logic        below_less;
+  (* keep *) logic [4:0] piece_equal;
+  (* keep *) logic [4:0] piece_less;
+  (* keep *) logic [4:0] piece_own_top;
+  (* keep *) logic [4:0] piece_other_top;
+
+  assign release_own_bin = {1'b0, newest_own[39:1]};
+  assign release_other_bin = {1'b0, newest_other[39:1]};
+  assign release_mask = level_mask >> 1;
+  assign release_top = release_mask & ~(release_mask >> 1);
+  assign release_below = release_mask >> 1;
+
+  for (genvar piece = 0; piece < 5; piece++) begin : g_release
+    logic [7:0] own_part;
+    logic [7:0] other_part;
+
+    assign own_part = release_own_bin[piece*8 +: 8] & release_below[piece*8 +: 8];
+    assign other_part = release_other_bin[piece*8 +: 8] & release_below[piece*8 +: 8];
+    assign piece_equal[piece] = own_part == other_part;
+    assign piece_less[piece] = own_part < other_part;
+    assign piece_own_top[piece] = (release_own_bin[piece*8 +: 8] & release_top[piece*8 +: 8]) != '0;
+    assign piece_other_top[piece] = (release_other_bin[piece*8 +: 8] & release_top[piece*8 +: 8]) != '0;
+  end
+
+  assign below_less = piece_less[4] | piece_equal[4] & (piece_less[3] | piece_equal[3] & (piece_less[2] | piece_equal[2] & (piece_less[1] | piece_equal[1] & piece_less[0])));
+  assign release_high = (|piece_own_top) ^ (|piece_other_top) ^ below_less;
+  assign release_low = ~&piece_equal;
+  assign channel_1_earlier = own ? (release_high & release_low) : (release_low & ~release_high);
+
+  always_ff @(posedge clk) begin
+    if (step_2) begin
+      release_order <= channel_1_earlier;
+    end
+  end
+
   // own bins to write: the new bin and the skipped ones
   always_comb begin
     for (int bin = 0; bin < 16; bin++) begin
       logic [3:0] age;
       age = time_q[3:0] - 4'(bin);
-      write_bins[bin] = ~own_recent | (age < own_difference[3:0]) | (age == '0);
+      write_bins[bin] = ~own_recent | (age < own_difference) | (age == '0);
     end
   end
 
@@ -345,11 +501,13 @@ module mtc_scheduler
     logic       here;
     logic [WIDTH-1:0] newest [2];
 
-    assign here = step_2 & (level_q == 5'(level));
+    assign here = |visit_slot[level];
 
     always_ff @(posedge clk) begin
-      if (here) begin
-        newest[own] <= time_q[WIDTH-1:0];
+      for (int channel = 0; channel < 2; channel++) begin
+        if (visit_slot[level][channel]) begin
+          newest[channel] <= time_q[WIDTH-1:0];
+        end
       end
     end
 
@@ -361,10 +519,9 @@ module mtc_scheduler
       end else if (restart_clear) begin
         window_flag <= '0;
       end else if (here) begin
-        window_flag[own] <= 1'b1;
-        if (stale) begin
-          window_flag[other] <= 1'b0;
-        end
+        window_flag <= window_flag | visit_slot[level];
+      end else if (stale_pending && level_q == 5'(level)) begin
+        window_flag[other] <= 1'b0;
       end
     end
 
@@ -378,8 +535,10 @@ module mtc_scheduler
       logic [11:0] weight [2];
 
       always_ff @(posedge clk) begin
-        if (here) begin
-          weight[own] <= next_pending_weight;
+        for (int channel = 0; channel < 2; channel++) begin
+          if (visit_slot[level][channel]) begin
+            weight[channel] <= next_pending_weight;
+          end
         end
       end
 
@@ -391,10 +550,7 @@ module mtc_scheduler
         end else if (restart_clear) begin
           flag <= '0;
         end else if (here) begin
-          flag[own] <= 1'b1;
-          if (release_other) begin
-            flag[other] <= 1'b0;
-          end
+          flag <= release_other ? visit_slot[level] : (flag | visit_slot[level]);
         end
       end
 
@@ -411,15 +567,17 @@ module mtc_scheduler
       logic [11:0]      weight [2];
       logic             below;
 
-      assign below = step_2 & (level_q == 5'(level - 1));
+      assign below = |visit_slot[level-1];
 
       for (genvar channel = 0; channel < 2; channel++) begin : g_channel
         logic flag;
 
+        // the entry is loaded at every visit of the level below and only its flag follows the release, because
+        // no final entry of a deeper level is valid while a level is visited
         always_ff @(posedge clk) begin
-          if (below && release_channel[channel]) begin
-            bin[channel] <= state_newest[channel][WIDTH:1];
-            weight[channel] <= state_pending_weight[channel];
+          if (below) begin
+            bin[channel] <= (own == 1'(channel)) ? newest_own[WIDTH:1] : newest_other[WIDTH:1];
+            weight[channel] <= (own == 1'(channel)) ? pending_weight_own : pending_weight_other;
           end
         end
 
@@ -430,7 +588,7 @@ module mtc_scheduler
             flag <= 1'b0;
           end else if (below && release_channel[channel]) begin
             flag <= 1'b1;
-          end else if (here && own == 1'(channel)) begin
+          end else if (visit_slot[level][channel]) begin
             flag <= 1'b0;
           end
         end
@@ -450,14 +608,18 @@ module mtc_scheduler
 
   // visit command to the window stage
   // the half is taken at step 2, which is safe because a swap waits until no visit is in flight
-  assign visit_uncounted = step_2 & ~correlate;
-
+  // A stale other window is cleared and an uncounted visit is released one cycle after step 2, from registers.
+  // The next visit reads the window flags at its step 1, two cycles later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       visit_valid <= 1'b0;
+      visit_uncounted <= 1'b0;
+      stale_pending <= 1'b0;
       saturation_set <= '0;
     end else begin
       visit_valid <= step_2;
+      visit_uncounted <= step_2 & ~correlate;
+      stale_pending <= step_2 & stale;
       saturation_set <= '0;
       if (step_2 && saturate) begin
         saturation_set[level_q + 5'd1] <= 1'b1;
@@ -473,7 +635,7 @@ module mtc_scheduler
       visit_weight <= weight_q;
       visit_bin <= time_q[3:0];
       visit_correlate <= correlate;
-      visit_distance <= other_difference[3:0];
+      visit_distance <= other_difference;
       visit_write_bins <= write_bins;
     end
   end

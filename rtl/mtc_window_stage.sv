@@ -151,7 +151,6 @@ module mtc_window_stage #(
   logic        held_channel;
   logic        held_half;
   logic [11:0] held_weight;
-  logic [3:0]  held_bin;
   logic        held_correlate;
   logic [3:0]  held_distance;
 
@@ -161,7 +160,6 @@ module mtc_window_stage #(
       held_channel <= access_channel;
       held_half <= access_half;
       held_weight <= access_weight;
-      held_bin <= access_bin;
       held_correlate <= access_correlate;
       held_distance <= access_distance;
     end
@@ -223,9 +221,18 @@ module mtc_window_stage #(
     assign rotate[0][lag] = loaded_window[(16 - lag) % 16];
   end
 
+  // the rotate amount is held in four copies, one for each group of four lags, to split its fan-out of 192
+  (* keep *) logic [3:0][3:0] rotate_amount;
+
+  always_ff @(posedge clk) begin
+    if (access_active && access_word == 2'd2) begin
+      rotate_amount <= {4{access_bin}};
+    end
+  end
+
   for (genvar stage = 0; stage < 4; stage++) begin : g_rotate
     for (genvar lag = 0; lag < 16; lag++) begin : g_lag
-      assign rotate[stage+1][lag] = held_bin[stage] ? rotate[stage][(lag + 16 - (1 << stage)) % 16] : rotate[stage][lag];
+      assign rotate[stage+1][lag] = rotate_amount[lag / 4][stage] ? rotate[stage][(lag + 16 - (1 << stage)) % 16] : rotate[stage][lag];
     end
   end
 
@@ -246,16 +253,13 @@ module mtc_window_stage #(
   // bin select, registered ahead of the multipliers
   logic                   select_active;
   logic [CYCLE_BITS-1:0]  select_cycle;
-  logic                   select_last;
   logic [LANES-1:0][11:0] select_bin;
   logic [LANES-1:0]       select_enable;
-  logic [11:0]            select_weight;
+  logic [LANES-1:0][11:0] select_weight;
   logic                   select_correlate;
   logic [4:0]             select_level;
   logic                   select_sign;
   logic                   select_half;
-
-  assign select_last = select_active & (select_cycle == CYCLE_BITS'(LANE_CYCLES - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -268,7 +272,6 @@ module mtc_window_stage #(
   always_ff @(posedge clk) begin
     select_cycle <= lane_cycle;
     if (lane_active) begin
-      select_weight <= lane_weight;
       select_correlate <= lane_correlate;
       select_level <= lane_level;
       select_sign <= lane_sign;
@@ -276,6 +279,7 @@ module mtc_window_stage #(
     end
   end
 
+  // the weight is copied for each lane to keep its fan-out off the multipliers
   for (genvar lane = 0; lane < LANES; lane++) begin : g_select
     logic [5:0] lag;
 
@@ -283,9 +287,39 @@ module mtc_window_stage #(
 
     always_ff @(posedge clk) begin
       if (lane_active) begin
+        select_weight[lane] <= lane_weight;
         select_bin[lane] <= lane_window[lag[3:0]];
         select_enable[lane] <= lane_correlate & (lag < 6'd16) & (lag >= {2'b00, lane_distance});
       end
+    end
+  end
+
+  // partial products, one cycle after the select
+  logic                   product_active;
+  logic [CYCLE_BITS-1:0]  product_cycle;
+  logic                   product_last;
+  logic                   product_correlate;
+  logic [4:0]             product_level;
+  logic                   product_sign;
+  logic                   product_half;
+
+  assign product_last = product_active & (product_cycle == CYCLE_BITS'(LANE_CYCLES - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_active <= 1'b0;
+    end else begin
+      product_active <= select_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_cycle <= select_cycle;
+    if (select_active) begin
+      product_correlate <= select_correlate;
+      product_level <= select_level;
+      product_sign <= select_sign;
+      product_half <= select_half;
     end
   end
 
@@ -294,8 +328,9 @@ module mtc_window_stage #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mtc_lane u_lane (
+      .clk           (clk),
       .bin_weight    (select_bin[lane]),
-      .weight        (select_weight),
+      .weight        (select_weight[lane]),
       .enable        (select_enable[lane]),
       .product       (lane_product[lane]),
       .product_valid (lane_valid[lane])
@@ -311,7 +346,7 @@ module mtc_window_stage #(
     localparam int CYCLE = lag / LANES;
 
     always_ff @(posedge clk) begin
-      if (select_active && select_cycle == CYCLE_BITS'(CYCLE)) begin
+      if (product_active && product_cycle == CYCLE_BITS'(CYCLE)) begin
         lag_product[lag] <= lane_product[LANE];
       end
     end
@@ -319,7 +354,7 @@ module mtc_window_stage #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lag_valid[lag] <= 1'b0;
-      end else if (select_active && select_cycle == CYCLE_BITS'(CYCLE)) begin
+      end else if (product_active && product_cycle == CYCLE_BITS'(CYCLE)) begin
         lag_valid[lag] <= lane_valid[LANE];
       end
     end
@@ -331,16 +366,16 @@ module mtc_window_stage #(
       group_push <= 1'b0;
       group_counted <= 1'b0;
     end else begin
-      group_push <= select_last;
-      group_counted <= select_last & select_correlate;
+      group_push <= product_last;
+      group_counted <= product_last & product_correlate;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (select_last) begin
-      group_level <= select_level;
-      group_sign <= select_sign;
-      group_half <= select_half;
+    if (product_last) begin
+      group_level <= product_level;
+      group_sign <= product_sign;
+      group_half <= product_half;
     end
   end
 
@@ -351,6 +386,6 @@ module mtc_window_stage #(
     end
   end
 
-  assign busy = access_active | (|read_delay_valid) | lane_active | select_active | group_push;
+  assign busy = access_active | (|read_delay_valid) | lane_active | select_active | product_active | group_push;
 
 endmodule
