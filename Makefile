@@ -1,0 +1,123 @@
+include tools/tools.mk
+
+TOP := badile_mtc
+LANES ?= 8
+THREADS := 8
+FLOW_DIR := build/flow
+PYTHON ?= python3
+
+# sources in the order of design.json, else rtl/ with the package first
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES := rtl/mtc_pkg.sv $(filter-out rtl/mtc_pkg.sv,$(wildcard rtl/*.sv))
+endif
+RTL_FILES += $(EXTRA_RTL)
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
+FUNC_SDC := constraints/badile_mtc_func.sdc
+SHIFT_SDC := constraints/badile_mtc_shift.sdc
+
+# warnings that must stop the flow: a constraint that matches nothing
+LOG_FAULTS := WARNING STA-[0-9]+\].*not found
+
+NETLIST := $(FLOW_DIR)/synth/$(TOP).v
+STAGES := floorplan scan_swap power_grid global_place scan_stitch place
+LOGS := $(FLOW_DIR)/logs
+
+export THREADS FLOW_DIR PNR_HOOKS FUNC_SDC
+
+.PHONY: all synth $(STAGES) cts route final ci-flow equivalence early check-floorplan test-check-floorplan images clean-flow
+.DELETE_ON_ERROR:
+
+all: place
+
+# synthesis
+synth: $(NETLIST)
+
+# a change of LANES alone must synthesize again
+LANES_STAMP := $(FLOW_DIR)/synth/lanes_$(LANES)
+$(LANES_STAMP):
+	@mkdir -p $(dir $@) && rm -f $(FLOW_DIR)/synth/lanes_* && touch $@
+
+$(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synthesis.tcl $(LANES_STAMP)
+	@mkdir -p $(LOGS)
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="LANES=$(LANES)" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_OUT=$(FLOW_DIR)/synth \
+	$(SYNTHESIS) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+	@grep -E "^area|^wns|^tns" $(LOGS)/synth.log
+
+# layout stages, each from the database of the one before
+define stage
+$(1): $(FLOW_DIR)/$(1).odb
+$(FLOW_DIR)/$(1).odb: $(2) flow/$(1).tcl flow/settings.tcl $(FUNC_SDC) $(PNR_HOOKS)
+	@mkdir -p $(LOGS) $(FLOW_DIR)/reports
+	NETLIST=$(NETLIST) $(PNR) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
+	@! grep -E "$(LOG_FAULTS)" $(LOGS)/$(1).log || (echo "$(1): the log above names a fault"; exit 1)
+endef
+
+$(eval $(call stage,floorplan,$(NETLIST)))
+$(eval $(call stage,scan_swap,$(FLOW_DIR)/floorplan.odb))
+$(eval $(call stage,power_grid,$(FLOW_DIR)/scan_swap.odb))
+$(eval $(call stage,global_place,$(FLOW_DIR)/power_grid.odb))
+$(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place.odb))
+$(eval $(call stage,place,$(FLOW_DIR)/scan_stitch.odb))
+
+$(eval $(call stage,cts,$(FLOW_DIR)/place.odb))
+
+route final:
+	@echo "the $@ stage is not written yet"; exit 1
+
+# equivalence of the placed netlist with the rtl, scan held off and scan outputs removed on both sides
+EQUIVALENCE_DIR := $(realpath $(dir $(FLOW_DIR)))/$(notdir $(FLOW_DIR))/equivalence
+
+equivalence: $(FLOW_DIR)/place.odb
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/reference $(EQUIVALENCE_DIR)/netlist
+	grep -q '^ *scan_out,$$' $(FLOW_DIR)/place.v
+	sed -e '/^module $(TOP) (/,/);/{/^ *scan_out,$$/d}' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
+	  $(FLOW_DIR)/place.v > $(EQUIVALENCE_DIR)/netlist/place.v
+	cp -r $(FLOW_DIR)/synth/stages $(EQUIVALENCE_DIR)/hints
+	$(call prove_equivalence,$(EQUIVALENCE_DIR),netlist/place.v)
+
+# sign-off's early checks on the placed layout, in a folder of their own
+early: $(FLOW_DIR)/place.odb
+	signoff run signoff/badile_mtc.toml --early $(FLOW_DIR)/place.def --out build/signoff-early
+
+# floorplan and scan targets, and the check seen failing on bad layouts
+check-floorplan: $(FLOW_DIR)/place.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/floorplan.def openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_floorplan.log 2>&1; status=$$?; grep -E "^(FAIL|check_floorplan)|Error" $(LOGS)/check_floorplan.log; exit $$status
+	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/place.def openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_placed.log 2>&1; status=$$?; grep -E "^(FAIL|check_floorplan)|Error" $(LOGS)/check_placed.log; exit $$status
+
+FLOORPLAN_CASES := floorplan_moved_pin:pins.on.their.edges floorplan_cell_in_keepout:no.cell.in.the.keep-out
+
+test-check-floorplan: $(FLOW_DIR)/place.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@for entry in $(FLOORPLAN_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry#*:}; \
+	  CHECK_SOURCE=$(FLOW_DIR)/place.def CHECK_DEF=$(FLOW_DIR)/cases/$$case.def \
+	    openroad -exit -no_init tests/cases/$$case.tcl > $(FLOW_DIR)/cases/$$case.make.log 2>&1 || { echo "$$case: bad layout not written"; exit 1; }; \
+	  CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/cases/$$case.def openroad -exit -no_init scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/cases/$$case.log 2>&1 && { echo "$$case: check_floorplan passed a bad layout"; exit 1; }; \
+	  grep -E "^FAIL: $$expected" $(FLOW_DIR)/cases/$$case.log || { echo "$$case: the expected failure is missing"; exit 1; }; \
+	  echo "$$case: failed as expected"; \
+	done
+
+ci-flow: place equivalence early check-floorplan test-check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/synth $(FLOW_DIR)/equivalence
+
+# pictures of the floorplan and the placement
+images: $(FLOW_DIR)/place.odb
+	for stage in floorplan place; do \
+	  QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/$$stage.def IMAGE=$(FLOW_DIR)/$$stage.png \
+	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/image_$$stage.log 2>&1 || exit 1; \
+	done

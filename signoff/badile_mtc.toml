@@ -1,0 +1,108 @@
+include = "signoff/badile_mtc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/badile_mtc.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/badile_mtc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/badile_mtc_shift.sdc"]
+
+# port budgets beyond the locked ones: scan ports in both modes, functional ports in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "tag_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the slave takes bursts as single transfers and ignores hburst, hprot and hmastlock, and only htrans[1] tells a transfer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# crossings: synchronizers, fifo pointers, domain links and resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_tdc_n", "rst_fab_n"]
+modes = ["func"]
+reason = "domain resets assert asynchronously and release through mtc_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_core.u_reset_sync.rst_out_n", "u_clock_tdc.u_reset_sync.rst_out_n"]
+modes = ["func"]
+reason = "a domain's synchronized reset asserts the fabric link sender's copy asynchronously, which releases through its own two flops"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_tdc_n", "rst_fab_n"]
+modes = ["shift"]
+reason = "in shift the reset ports drive the band resets past the release flops and are held released by the tester"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tag_fifo.u_write_side.write_pointer_gray", "u_tag_fifo.u_read_side.read_pointer_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read, into two-flop mtc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tag_fifo.u_write_side.request", "u_tag_fifo.u_read_side.request", "u_tag_fifo.u_write_side.acknowledge", "u_tag_fifo.u_read_side.acknowledge"]
+reason = "four-phase handshake between the FIFO sides that empties the FIFO after a reset of either domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.u_tdc_sender.request", "u_ahb_slave.u_core_sender.request", "u_link_tdc.acknowledge", "u_link_core.acknowledge"]
+reason = "four-phase request and acknowledge of the domain links"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_core.running", "u_clock_tdc.running"]
+reason = "run flops of the root gates, read by the fabric as the clock-running bits of STATUS"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.core_op", "u_ahb_slave.core_address", "u_ahb_slave.core_data", "u_link_tdc.response", "u_link_core.response", "u_link_tdc.error", "u_link_core.error"]
+reason = "link words held stable from before the request rises until the acknowledge falls"
