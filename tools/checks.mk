@@ -1,0 +1,62 @@
+# own checks that run the simulator
+
+RESET_X_DIR := build/reset_x
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+  RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/, sg13g2_udp.v sg13g2_stdcell.v)
+RESET_X_RUN := poppy sim -DFUNCTIONAL --timescale 1ns/1ps --top mtc_reset_x_tb --seed 1 --threads 2
+
+.PHONY: reset-x reset-x-fault
+
+# four-state run from x: no control output unknown after reset
+reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	printf '%s\n' $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/reset_x/mtc_reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	$(RESET_X_RUN) -f $(RESET_X_DIR)/files.f > $(RESET_X_DIR)/run.log 2>&1 || (tail -20 $(RESET_X_DIR)/run.log; exit 1)
+	grep -q "^RESET-X PASS" $(RESET_X_DIR)/run.log
+	grep "^RESET-X" $(RESET_X_DIR)/run.log
+
+# the same check on a copy of the rtl whose active-half flop lost its reset must fail
+reset-x-fault:
+	rm -rf $(RESET_X_DIR)/fault && mkdir -p $(RESET_X_DIR)/fault/rtl
+	cp $(RTL_FILES) $(RESET_X_DIR)/fault/rtl/
+	sed -i -f tests/reset_x/unreset_half.sed $(RESET_X_DIR)/fault/rtl/mtc_engine.sv
+	! cmp -s rtl/mtc_engine.sv $(RESET_X_DIR)/fault/rtl/mtc_engine.sv
+	printf '%s\n' $(addprefix $(RESET_X_DIR)/fault/,$(RTL_FILES)) $(SRAM_MODELS) $(CELL_MODELS) tests/reset_x/mtc_reset_x_tb.sv \
+	  > $(RESET_X_DIR)/fault/files.f
+	! $(RESET_X_RUN) -f $(RESET_X_DIR)/fault/files.f > $(RESET_X_DIR)/fault/run.log 2>&1
+	grep -q "^RESET-X FAIL" $(RESET_X_DIR)/fault/run.log
+	@echo "reset-x-fault: the check failed on the unreset flop, as expected"
+
+# stop-and-restart testbench, on the rtl and on a netlist of the flow
+STOP_DIR := build/stop_restart
+STOP_RUN := poppy sim --top mtc_stop_tb --seed 1 --threads 1 --build-threads 2
+STOP_NETLIST ?= $(FLOW_DIR)/place.v
+
+.PHONY: stop-restart stop-restart-fault stop-restart-netlist
+
+stop-restart:
+	@mkdir -p $(STOP_DIR)
+	printf '%s\n' $(RTL_FILES) -f tests/stop_restart/models.f -f tests/stop_restart/bench.f > $(STOP_DIR)/rtl.f
+	$(STOP_RUN) -f $(STOP_DIR)/rtl.f +seed=1 > $(STOP_DIR)/rtl.log 2>&1 || (tail -20 $(STOP_DIR)/rtl.log; exit 1)
+	! grep -q "BENCH FAIL" $(STOP_DIR)/rtl.log
+	grep -q "^BENCH PASS" $(STOP_DIR)/rtl.log
+	grep -iE "narrowest|stops|BENCH" $(STOP_DIR)/rtl.log | tail -8
+
+# a short pulse forced onto the gated core clock must fail the pulse monitor
+stop-restart-fault:
+	@mkdir -p $(STOP_DIR)
+	printf '%s\n' $(RTL_FILES) -f tests/stop_restart/models.f -f tests/stop_restart/bench.f > $(STOP_DIR)/rtl.f
+	$(STOP_RUN) -f $(STOP_DIR)/rtl.f +seed=1 +inject=glitch > $(STOP_DIR)/fault.log 2>&1 || true
+	grep -q "BENCH FAIL" $(STOP_DIR)/fault.log
+	@echo "stop-restart-fault: the pulse monitor failed on the forced glitch, as expected"
+
+stop-restart-netlist:
+	@mkdir -p $(STOP_DIR)
+	cp $(STOP_NETLIST) $(STOP_DIR)/netlist.v
+	STOP_NETLIST=$(STOP_DIR)/netlist.v $(STOP_RUN) -nospecify -f tests/stop_restart/netlist.f +seed=1 \
+	  > $(STOP_DIR)/netlist.log 2>&1 || (tail -20 $(STOP_DIR)/netlist.log; exit 1)
+	! grep -q "BENCH FAIL" $(STOP_DIR)/netlist.log
+	grep -q "^BENCH PASS" $(STOP_DIR)/netlist.log
+	grep -iE "narrowest|stops|BENCH" $(STOP_DIR)/netlist.log | tail -8
