@@ -69,10 +69,8 @@ $(eval $(call stage,global_place,$(FLOW_DIR)/power_grid.odb))
 $(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place.odb))
 $(eval $(call stage,place,$(FLOW_DIR)/scan_stitch.odb))
 
-$(eval $(call stage,cts,$(FLOW_DIR)/place.odb))
-
-route final:
-	@echo "the $@ stage is not written yet"; exit 1
+$(eval $(call stage,cts,$(FLOW_DIR)/place.odb flow/corners.tcl))
+$(eval $(call stage,global_route,$(FLOW_DIR)/cts.odb flow/corners.tcl))
 
 # equivalence of the placed netlist with the rtl, scan held off and scan outputs removed on both sides
 EQUIVALENCE_DIR := $(realpath $(dir $(FLOW_DIR)))/$(notdir $(FLOW_DIR))/equivalence
@@ -121,3 +119,22 @@ images: $(FLOW_DIR)/place.odb
 	  QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/$$stage.def IMAGE=$(FLOW_DIR)/$$stage.png \
 	    openroad -exit -no_init flow/picture.tcl > $(LOGS)/image_$$stage.log 2>&1 || exit 1; \
 	done
+
+include tools/checks.mk
+
+# continuous integration: every target runs, and the last line counts them
+TEST_TARGETS := signoff-function reset-x reset-x-fault stop-restart stop-restart-fault ci-flow scan-shift test-scan-shift
+
+signoff-function:
+	signoff run signoff/badile_mtc.toml --only lock,design,bench,mutants --out build/signoff-function -j 8
+
+test:
+	@passed=0; failed=0; \
+	for target in $(TEST_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); echo "test $$target: passed"; \
+	  else failed=$$((failed + 1)); echo "test $$target: FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+include tools/scan.mk

@@ -1,0 +1,1 @@
+/^      active_half <= 1'b0;$/d
