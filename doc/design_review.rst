@@ -4,13 +4,13 @@ Design review
 The architecture was reviewed before design work by reviewers who had taken
 no part in it. They worked concrete cases through it and recomputed its
 budgets, and each finding below was shown with a failing case. A second
-review of the changed clocking, reset and link scheme gave the cases S1 to
-S6.
+review of the plan gave the cases S1 to S6, which were fixed in the design
+before its RTL was written.
 
 The last column names the testbench run (``+test=NAME``) or flow step that is
 meant to show each fix. Whether it passes is recorded in runs/, not here.
-Entries marked "later stage" need a netlist, layout or testbench that comes
-after the RTL.
+Some fixes are shown by a check on a netlist or layout rather than by a
+testbench run.
 
 Architecture review
 -------------------
@@ -42,8 +42,8 @@ Architecture review
      - Each side clears its own pointer at its own clock edge and reports
        full or empty until the other side has cleared its pointer (FIFO reset
        handshake).
-     - ``+test=reset_tdc``, ``+test=reset_core``. Later stage:
-       stop-and-restart testbench
+     - ``+test=reset_tdc``, ``+test=reset_core``, and the stop-and-restart
+       testbench (``make stop-restart``)
    * - R3
      - A toggle handshake replayed a ``SWAP`` after a core reset. A
        four-phase one ran it twice when the reset fell between acknowledge
@@ -62,8 +62,8 @@ Architecture review
      - The run flop sits in its own domain on the ungated clock, changed
        only by link commands and untouched by a fabric reset. The
        ``clk_fab`` gate enable is tied high.
-     - ``+test=registers`` (nothing stops ``clk_fab``). Later stage:
-       stop-and-restart testbench, fabric resets while clocks are stopped
+     - ``+test=registers`` (nothing stops ``clk_fab``), and the
+       stop-and-restart testbench with fabric resets while clocks are stopped
    * - R5
      - A core reset set the enable asynchronously just before a clock edge
        while the clock was stopped, and the gate passed a pulse shorter than
@@ -71,15 +71,16 @@ Architecture review
      - Serious
      - The run flop has no asynchronous reset. The synchronized reset sets it
        at an ungated clock edge.
-     - Later stage: stop-and-restart testbench, pulse-width monitors on the
-       three gated clocks
+     - Stop-and-restart testbench, with pulse-width monitors on the three
+       gated clocks (zero-delay simulation, so only logic-level pulses are
+       seen)
    * - R6
      - In ``scan_mode`` a 0 shifted through a reset release flop cleared its
        band in mid-shift, and the chains unloaded zeros.
      - Serious
      - In ``scan_mode`` the band resets come from the reset port, selected
        after the release flops, which are outside the chains.
-     - Later stage: scan shift simulation through every chain
+     - Scan shift simulation through every chain (``make scan-shift``)
    * - R7
      - Channel 1 visited level 13 before channel 0 had, and lags 11 to 15
        read rows never written. After a core reset old rows were counted the
@@ -103,7 +104,7 @@ Architecture review
      - Serious
      - The pending bin is not stored. The outline is derived from 0.9 mm²
        until the first synthesis replaces the estimate.
-     - Later stage: first synthesis run and the floorplan check
+     - First synthesis record in runs/ and the floorplan check in CI
    * - R10
      - At the target rate a level 29 bin holds 4,295 photons on average,
        above the 12-bit limit of 4,095.
@@ -116,7 +117,7 @@ Architecture review
        costs about 0.8 ns/mm and takes the insertion delay past 2.7 ns.
      - Minor
      - Trunks of large buffers about 1 mm apart on upper-layer wire.
-     - Later stage: insertion and skew measured after the first clock tree
+     - Insertion and skew measured after each clock tree (runs/)
    * - R12
      - Transfers in the two ``clk_fab`` edges before the reset synchronizer
        released ended OKAY with no effect.
@@ -132,8 +133,8 @@ Architecture review
      - Each lane serves ceil(16 / ``LANES``) lags. Such tags are ignored and
        not counted. The figures are derived again in
        `Sizes and margins <derivations.rst>`__.
-     - ``+test=reset_tdc``. Later stage: lane count from the first synthesis
-       run
+     - ``+test=reset_tdc``, and the lane count in the first synthesis
+       record
 
 Second review
 -------------
@@ -154,8 +155,8 @@ Second review
      - Serious
      - The FIFO reset handshake holds its request until the other side, whose
        clock may be stopped, has cleared its pointer.
-     - ``+test=reset_core``, with one reset while ``clk_tdc`` is stopped.
-       Later stage: stop-and-restart testbench
+     - ``+test=reset_core``, with one reset while ``clk_tdc`` is stopped,
+       and the stop-and-restart testbench
    * - S2
      - After a dark pause of more than 5.5 s one tag still queued from before
        the pause failed the merge bound, which saw it as later than the new
@@ -170,7 +171,8 @@ Second review
      - Serious
      - The link receiver runs on the ungated clock. It serves run and stop
        and answers ERROR to everything else while the clock is stopped.
-     - ``+test=registers``. Later stage: stop-and-restart testbench
+     - ``+test=registers`` and ``+test=reset_tdc``, and the
+       stop-and-restart testbench
    * - S4
      - A channel silent for more than 5.5 s kept its windows valid, and once
        the time difference wrapped they were correlated again with the other
@@ -186,7 +188,8 @@ Second review
      - Serious
      - Every tag that leaves the offset stage updates the bound, including
        tags dropped at a full queue.
-     - ``+test=overflow``
+     - ``+test=ingress`` (the ingress unit bench also runs the silent-channel
+       case with a full queue)
    * - S6
      - A bus write just after ``rst_fab_n`` rose ended OKAY before the slave
        could take it, and was lost.
