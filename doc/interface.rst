@@ -91,10 +91,17 @@ Ports
      - Scan chains: 0 to 5 on ``clk_core``, 6 on ``clk_tdc``, 7 on
        ``clk_fab``
 
-All inputs are sampled on the rising edge of their clock. The status outputs
-come straight from registers on the gated core clock, so they hold their value
-while the core clock is stopped. In functional use ``scan_mode`` and
-``scan_en`` are 0.
+All inputs are sampled on the rising edge of their clock. The AHB-Lite
+outputs come from registers on the rising ``clk_fab`` edge and change only
+after it, apart from the asynchronous assertion of ``rst_fab_n``. The status
+outputs come straight from registers on the gated core clock, so they hold
+their value while the core clock is stopped. In functional use ``scan_mode``
+and ``scan_en`` are 0.
+
+In shift mode (``scan_mode`` and ``scan_en`` at 1, resets held released)
+``scan_out[i]`` holds the bit that was applied at ``scan_in[i]`` exactly ``L``
+rising edges of the chain's clock earlier, with ``L`` the chain's length. The
+chain lengths follow the layout and are given in the integration notes.
 
 Tag bus
 -------
