@@ -123,28 +123,9 @@ at 25 MHz with ``scan_mode`` and ``scan_en`` at 1. In ``scan_mode`` the root
 clock gates are open and every reset comes straight from its port, so the
 reset ports must be held high during shift. The first stages of the
 synchronizers and the three core reset release flops are not in any chain.
-The order comes with the stitched netlist. The lengths of the placed design
-(the scan shift simulation of the placement run place-2) are:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20
-
-   * - Chain
-     - Clock
-     - Flops
-   * - 0
-     - ``clk_core``
-     - 1,765
-   * - 1 to 5
-     - ``clk_core``
-     - 1,766 each
-   * - 6
-     - ``clk_tdc``
-     - 1,448
-   * - 7
-     - ``clk_fab``
-     - 289
+The order comes with the stitched netlist, and ``make scan-shift`` prints
+each chain's length as it traces the netlist. The chains of one clock differ
+by at most one flop.
 
 What the chip top provides
 --------------------------
