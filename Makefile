@@ -32,7 +32,8 @@ LOGS := $(FLOW_DIR)/logs
 
 export THREADS FLOW_DIR PNR_HOOKS FUNC_SDC
 
-.PHONY: all synth $(STAGES) cts route final ci-flow equivalence early check-floorplan test-check-floorplan images clean-flow
+.PHONY: all synth $(STAGES) cts global_route antenna detailed_route route_eco fill final gds signoff clock-report \
+  test-clock-report layout-image ci-flow equivalence early check-floorplan test-check-floorplan images clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -71,17 +72,68 @@ $(eval $(call stage,place,$(FLOW_DIR)/scan_stitch.odb))
 
 $(eval $(call stage,cts,$(FLOW_DIR)/place.odb flow/corners.tcl))
 $(eval $(call stage,global_route,$(FLOW_DIR)/cts.odb flow/corners.tcl))
+$(eval $(call stage,antenna,$(FLOW_DIR)/global_route.odb flow/corners.tcl))
+$(eval $(call stage,detailed_route,$(FLOW_DIR)/antenna.odb flow/corners.tcl))
+$(eval $(call stage,route_eco,$(FLOW_DIR)/detailed_route.odb flow/corners.tcl))
+$(eval $(call stage,fill,$(FLOW_DIR)/route_eco.odb flow/corners.tcl))
+$(eval $(call stage,final,$(FLOW_DIR)/fill.odb flow/corners.tcl))
 
-# equivalence of the placed netlist with the rtl, scan held off and scan outputs removed on both sides
+# the routed layout with the kit's cell layouts, merged in KLayout
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	$(PYTHON) flow/gds.py $(FLOW_DIR)/final.def $@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	@tail -1 $(LOGS)/gds.log
+
+# skew and insertion delay of each tree over every sink, at both corners
+clock-report: $(FLOW_DIR)/final.odb
+	@status=0; for corner in slow fast; do \
+	  CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_CORNER=$$corner CLOCK_ROUTED=1 openroad -exit -no_init scripts/clock_report.tcl \
+	    > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|clock_report)|Error" $(LOGS)/clock_report_$$corner.log; \
+	done; exit $$status
+
+test-clock-report: $(FLOW_DIR)/final.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	CHECK_SOURCE=$(FLOW_DIR)/final.def CHECK_DEF=$(FLOW_DIR)/cases/clock_early_macro.def \
+	  openroad -exit -no_init scripts/clock_report_case.tcl > $(FLOW_DIR)/cases/clock_early_macro.make.log 2>&1
+	@CLOCK_DEF=$(FLOW_DIR)/cases/clock_early_macro.def CLOCK_CORNER=slow CLOCK_ROUTED=1 openroad -exit -no_init \
+	  scripts/clock_report.tcl > $(FLOW_DIR)/cases/clock_early_macro.log 2>&1 && { echo "clock_report passed a bad layout"; exit 1; }; \
+	  grep -E "^FAIL: clk_core slow: skew" $(FLOW_DIR)/cases/clock_early_macro.log || { echo "the expected failure is missing"; exit 1; }; \
+	  echo "clock_early_macro: failed as expected"
+
+# the whole flow to GDS, sign-off, then the project's own checks
+signoff: $(FLOW_DIR)/final.gds
+	@status=0; \
+	signoff run signoff/badile_mtc.toml --out build/signoff-full -j $(THREADS) --record || status=1; \
+	$(MAKE) clock-report test-clock-report check-floorplan test-check-floorplan || status=1; \
+	exit $$status
+
+# equivalence of a layout netlist with the rtl, scan held off and scan outputs removed on both sides
+EQUIVALENCE_STAGE ?= place
+EQUIVALENCE_NETLIST := $(FLOW_DIR)/$(EQUIVALENCE_STAGE).v
 EQUIVALENCE_DIR := $(realpath $(dir $(FLOW_DIR)))/$(notdir $(FLOW_DIR))/equivalence
+EQUIVALENCE_THREADS := 4
 
-equivalence: $(FLOW_DIR)/place.odb
-	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/reference $(EQUIVALENCE_DIR)/netlist
-	grep -q '^ *scan_out,$$' $(FLOW_DIR)/place.v
+# $(1): the folder of the check
+define equivalence_inputs
+	rm -rf $(1) && mkdir -p $(1)/reference $(1)/netlist
+	grep -q '^ *scan_out,$$' $(EQUIVALENCE_NETLIST)
 	sed -e '/^module $(TOP) (/,/);/{/^ *scan_out,$$/d}' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
-	  $(FLOW_DIR)/place.v > $(EQUIVALENCE_DIR)/netlist/place.v
-	cp -r $(FLOW_DIR)/synth/stages $(EQUIVALENCE_DIR)/hints
-	$(call prove_equivalence,$(EQUIVALENCE_DIR),netlist/place.v)
+	  $(EQUIVALENCE_NETLIST) > $(1)/netlist/netlist.v
+	cp -r $(FLOW_DIR)/synth/stages $(1)/hints
+endef
+
+.PHONY: equivalence-fault
+
+equivalence: $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
+	$(call equivalence_inputs,$(EQUIVALENCE_DIR))
+	$(call prove_equivalence,$(EQUIVALENCE_DIR),netlist/netlist.v,0)
+
+# the same check on a copy of the netlist whose gate behind ahb_hresp has another function must end not equivalent
+equivalence-fault: $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
+	$(call equivalence_inputs,$(EQUIVALENCE_DIR)-fault)
+	tclsh tools/equivalence_fault.tcl $(EQUIVALENCE_DIR)-fault/netlist/netlist.v $(EQUIVALENCE_DIR)-fault/netlist/fault.v ahb_hresp
+	$(call prove_equivalence,$(EQUIVALENCE_DIR)-fault,netlist/fault.v,1)
 
 # sign-off's early checks on the placed layout, in a folder of their own
 early: $(FLOW_DIR)/place.odb
@@ -111,7 +163,7 @@ test-check-floorplan: $(FLOW_DIR)/place.odb
 ci-flow: place equivalence early check-floorplan test-check-floorplan
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/synth $(FLOW_DIR)/equivalence
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds $(FLOW_DIR)/synth $(FLOW_DIR)/equivalence
 
 # pictures of the floorplan and the placement
 images: $(FLOW_DIR)/place.odb
@@ -123,7 +175,7 @@ images: $(FLOW_DIR)/place.odb
 include tools/checks.mk
 
 # continuous integration: every target runs, and the last line counts them
-TEST_TARGETS := signoff-function reset-x reset-x-fault stop-restart stop-restart-fault ci-flow scan-shift test-scan-shift
+TEST_TARGETS := signoff-function reset-x reset-x-fault stop-restart stop-restart-fault ci-flow equivalence-fault scan-shift test-scan-shift
 
 signoff-function:
 	signoff run signoff/badile_mtc.toml --only lock,design,bench,mutants --out build/signoff-function -j 8
@@ -138,3 +190,10 @@ test:
 	[ $$failed -eq 0 ]
 
 include tools/scan.mk
+
+# small picture of the routed layout for the run records
+layout-image: runs/layout.png
+runs/layout.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/final.def IMAGE=$(FLOW_DIR)/layout.png IMAGE_RESOLUTION=4 IMAGE_ROUTING=1 \
+	  openroad -exit -no_init flow/picture.tcl > $(LOGS)/image_final.log 2>&1
+	convert $(FLOW_DIR)/layout.png -colors 32 PNG8:$@

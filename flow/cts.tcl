@@ -1,12 +1,23 @@
 source flow/settings.tcl
-load_stage place
+source flow/corners.tcl
+load_corners place
+hook constraints
 
 set_dont_use $dont_use
 
+# Trunks of large buffers about 1 mm apart on Metal5 reach the north edge within the insertion limit.
+# The skew bound leaves 0.15 ns of the 0.6 ns limit for routing and the fast corner; without it the
+# builder spends skew on the slow SRAM read paths and clocks the macros 1 ns early.
+set trunk_spacing 1000
+set tree_skew 0.45
+set tree_args [list -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $trunk_spacing]
+hook clock_tree_options
+
 # IHP's fanout limit of 8 binds the leaves of the tree too
 set_wire_rc -clock -layer Metal5
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+clock_tree_synthesis {*}$tree_args
 hook clock_tree
 set_propagated_clock [all_clocks]
 
@@ -26,12 +37,7 @@ check_constraints cts
 estimate_parasitics -placement
 report_clock_skew > $results/reports/cts_skew.rpt
 report_clock_latency > $results/reports/cts_latency.rpt
-report_checks -path_delay max -group_path_count 1 -format end > $results/reports/cts_setup.rpt
-report_checks -path_delay min -group_path_count 1 -format end > $results/reports/cts_hold.rpt
-report_checks -path_delay max -group_path_count 20 > $results/reports/cts_paths.rpt
-report_wns
-report_tns
-report_design_area
+report_corners cts
 
 save_stage cts
 write_def $results/cts.def

@@ -6,9 +6,17 @@ foreach lef $macro_lefs {
 }
 read_def $::env(DEF)
 
-# cells, macros, pins and blockages, without the supply mesh
-save_image -resolution 2 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-  -display_option {Misc/Instances/names false} \
-  $::env(IMAGE)
+# cells, macros, pins and blockages, without the supply mesh; signal wires too on a routed layout
+set options {{Nets/Power false} {Nets/Ground false} {Misc/Instances/names false}}
+if {![info exists ::env(IMAGE_ROUTING)] || !$::env(IMAGE_ROUTING)} {
+  lappend options {Nets/Signal false} {Nets/Clock false}
+}
+set resolution 2
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+save_image -resolution $resolution {*}$arguments $::env(IMAGE)

@@ -7,6 +7,11 @@ set block [ord::get_db_block]
 # every new cell on the supplies
 global_connect
 
+# a buffer at every port, which sign-off asks for; the repairs below keep them
+hook port_buffers
+buffer_ports
+global_connect
+
 # Case analysis holds scan_en constant, and repair leaves a constant net unbuffered. Lift it for the
 # repair so that scan_en gets its own buffer tree, then set it again.
 unset_case_analysis [get_ports scan_en]

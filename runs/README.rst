@@ -54,6 +54,39 @@ runs time ideal clocks. Area is that of the standard cells and macros.
      - not run
      - not run
      - 2.305
+   * - cts-2
+     - clock tree
+     - 8
+     - 0.00 / 0.37 / 3.79
+     - 0
+     - 0.10
+     - not run
+     - not run
+     - 2.458
+   * - route-1
+     - GDS, sign-off
+     - 8
+     - 0.23 / 1.98 / 4.55
+     - 0
+     - 0.07
+     - 0
+     - 0
+     - 2.467
+   * - route-2
+     - GDS, sign-off
+     - 8
+     - 0.21 / 2.03 / 3.77
+     - 0
+     - 0.07
+     - 0
+     - 0
+     - 2.466
+
+From cts-2 on, timing is the layout tool's with sign-off's factors on
+(``set_signoff_aim``), which reads setup about 1.1 ns worse than sign-off
+itself, and hold is the worst of the slow and fast corners. The routed rows
+time extracted wires. Overflow counts tracks beyond the real capacity, and DRC
+counts the router's markers and the kit's deck in sign-off.
 
 The records:
 
@@ -63,3 +96,12 @@ The records:
   that it found, and the first equivalence proof.
 - ``place-2.rst``: the same flow on the integrated top and design.json.
 - ``cts-1.rst``: the first clock tree.
+- ``cts-2.rst``: the clock tree with a skew bound, and the clock report.
+- ``route-1.rst``: the power grid fault found at global route, the first
+  route to GDS and its sign-off run.
+- ``route-2.rst``: port buffers, the grid without core Metal5 straps, and the
+  second sign-off run.
+
+``layout.png`` is the routed layout of route-2, made by ``make layout-image``
+(``flow/picture.tcl``). ``signoff.csv`` holds the figures that the sign-off
+runs recorded.

@@ -106,3 +106,8 @@ reason = "run flops of the root gates, read by the fabric as the clock-running b
 scheme = "qualified"
 from = ["u_ahb_slave.core_op", "u_ahb_slave.core_address", "u_ahb_slave.core_data", "u_link_tdc.response", "u_link_core.response", "u_link_tdc.error", "u_link_core.error"]
 reason = "link words held stable from before the request rises until the acknowledge falls"
+
+# The extra rules run on one core and would take the block's run past an hour; they are left to a
+# release run, which applies the same cut over 10,000 cells.
+[decks]
+extra_rules = false
