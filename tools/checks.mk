@@ -60,3 +60,31 @@ stop-restart-netlist:
 	! grep -q "BENCH FAIL" $(STOP_DIR)/netlist.log
 	grep -q "^BENCH PASS" $(STOP_DIR)/netlist.log
 	grep -iE "narrowest|stops|BENCH" $(STOP_DIR)/netlist.log | tail -8
+
+# unit benches, each from its own file list, with the kit's cell and SRAM models
+UNIT_DIR := build/unit
+UNIT_BENCHES := clocking:clocking_tb count:tb_mtc_count_stage engine:tb_mtc_engine fifo:tb_mtc_tag_fifo \
+  host:host_tb ingress:tb_mtc_ingress
+UNIT_RUN := poppy sim -DFUNCTIONAL --timescale 1ns/1ps --seed 1 --threads 1 $(SRAM_MODELS) $(CELL_MODELS)
+
+.PHONY: unit unit-fault
+
+unit:
+	@mkdir -p $(UNIT_DIR)
+	@status=0; for entry in $(UNIT_BENCHES); do \
+	  name=$${entry%%:*}; top=$${entry#*:}; \
+	  if $(UNIT_RUN) -f $$(ls tests/unit/$$name/*.f) --top $$top > $(UNIT_DIR)/$$name.log 2>&1 \
+	    && ! grep -qE "FAIL|[1-9][0-9]* failed" $(UNIT_DIR)/$$name.log; then echo "unit $$name: passed"; \
+	  else echo "unit $$name: FAILED"; tail -5 $(UNIT_DIR)/$$name.log; status=1; fi; \
+	done; exit $$status
+
+# the ingress bench on a copy of the rtl whose merge bound ignores tags dropped at a full queue must fail
+unit-fault:
+	rm -rf $(UNIT_DIR)/fault && mkdir -p $(UNIT_DIR)/fault/rtl
+	cp rtl/*.sv $(UNIT_DIR)/fault/rtl/
+	sed -i 's/\.seen_valid  (adjusted_valid),/.seen_valid  (adjusted_valid \&\& !(|dropped)),/' $(UNIT_DIR)/fault/rtl/mtc_ingress.sv
+	! cmp -s rtl/mtc_ingress.sv $(UNIT_DIR)/fault/rtl/mtc_ingress.sv
+	sed 's|^rtl/|$(UNIT_DIR)/fault/rtl/|' tests/unit/ingress/files.f > $(UNIT_DIR)/fault/files.f
+	! $(UNIT_RUN) -f $(UNIT_DIR)/fault/files.f --top tb_mtc_ingress > $(UNIT_DIR)/fault/run.log 2>&1
+	grep -q "^FAIL silent channel with a full queue" $(UNIT_DIR)/fault/run.log
+	@echo "unit-fault: the ingress bench failed on the bound that ignores dropped tags, as expected"

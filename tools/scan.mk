@@ -2,6 +2,7 @@ SCAN_DIR := build/scan
 SCAN_SEED ?= 1
 SCAN_THREADS := 2
 SCAN_TIMEOUT := 600
+SCAN_NETLIST ?= $(FLOW_DIR)/place.v
 
 # $(1): run folder holding place.v and scan_stitch.log. The chain trace and the simulation both run, and the
 # statuses are left in the folder for the caller.
@@ -16,7 +17,7 @@ endef
 # copies of the netlist and the stitch report, since the layout flow may rewrite both during a run
 define scan_copy_inputs
 	rm -rf $(1) && mkdir -p $(1)
-	cp $(FLOW_DIR)/place.v $(1)/place.v
+	cp $(SCAN_NETLIST) $(1)/place.v
 	cp $(FLOW_DIR)/logs/scan_stitch.log $(1)/scan_stitch.log
 endef
 
