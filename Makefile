@@ -175,10 +175,10 @@ images: $(FLOW_DIR)/place.odb
 include tools/checks.mk
 
 # continuous integration: every target runs, and the last line counts them
-TEST_TARGETS := signoff-function reset-x reset-x-fault stop-restart stop-restart-fault ci-flow equivalence-fault scan-shift test-scan-shift
+TEST_TARGETS := signoff-function unit unit-fault reset-x reset-x-fault stop-restart stop-restart-fault ci-flow equivalence-fault scan-shift test-scan-shift
 
 signoff-function:
-	signoff run signoff/badile_mtc.toml --only lock,design,bench,mutants --out build/signoff-function -j 8
+	signoff run signoff/badile_mtc.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j 8
 
 test:
 	@passed=0; failed=0; \
