@@ -101,11 +101,14 @@ test-clock-report: $(FLOW_DIR)/final.odb
 	  grep -E "^FAIL: clk_core slow: skew" $(FLOW_DIR)/cases/clock_early_macro.log || { echo "the expected failure is missing"; exit 1; }; \
 	  echo "clock_early_macro: failed as expected"
 
-# the whole flow to GDS, sign-off, then the project's own checks
+# the whole flow to GDS, sign-off with its figures recorded, then the project's own checks on the final layout and netlist
 signoff: $(FLOW_DIR)/final.gds
 	@status=0; \
 	signoff run signoff/badile_mtc.toml --out build/signoff-full -j $(THREADS) --record || status=1; \
 	$(MAKE) clock-report test-clock-report check-floorplan test-check-floorplan || status=1; \
+	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \
+	$(MAKE) stop-restart-netlist STOP_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_DIR=build/scan-final || status=1; \
 	exit $$status
 
 # equivalence of a layout netlist with the rtl, scan held off and scan outputs removed on both sides
@@ -142,7 +145,7 @@ early: $(FLOW_DIR)/place.odb
 # floorplan and scan targets, and the check seen failing on bad layouts
 check-floorplan: $(FLOW_DIR)/place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/floorplan.def openroad -exit -no_init scripts/check_floorplan.tcl \
-	  > $(LOGS)/check_floorplan.log 2>&1; status=$$?; grep -E "^(FAIL|check_floorplan)|Error" $(LOGS)/check_floorplan.log; exit $$status
+	  > $(LOGS)/check_floorplan.log 2>&1; status=$$?; grep -E "^(FAIL|info|check_floorplan)|Error" $(LOGS)/check_floorplan.log; exit $$status
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/place.def openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(LOGS)/check_placed.log 2>&1; status=$$?; grep -E "^(FAIL|check_floorplan)|Error" $(LOGS)/check_placed.log; exit $$status
 
@@ -175,16 +178,30 @@ images: $(FLOW_DIR)/place.odb
 include tools/checks.mk
 
 # continuous integration: every target runs, and the last line counts them
-TEST_TARGETS := signoff-function unit unit-fault reset-x reset-x-fault stop-restart stop-restart-fault ci-flow equivalence-fault scan-shift test-scan-shift
+# two lanes side by side: the function checks (up to 6 threads) and the flow with its checks (8 threads)
+TEST_LANE_FUNCTION := signoff-function unit unit-fault reset-x reset-x-fault stop-restart stop-restart-fault
+TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift
+TEST_DIR := build/test
 
 signoff-function:
-	signoff run signoff/badile_mtc.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j 8
+	signoff run signoff/badile_mtc.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j 6
 
+# each target logs to its own file; a failing one prints its tail, and the last line counts them
 test:
+	@rm -rf $(TEST_DIR) && mkdir -p $(TEST_DIR)
+	@for lane in "$(TEST_LANE_FUNCTION)" "$(TEST_LANE_FLOW)"; do \
+	  ( for target in $$lane; do \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$target > $(TEST_DIR)/$$target.log 2>&1; then \
+	        echo passed > $(TEST_DIR)/$$target.status; echo "test $$target: passed ($$(( $$(date +%s) - start )) s)"; \
+	      else echo failed > $(TEST_DIR)/$$target.status; echo "test $$target: FAILED ($$(( $$(date +%s) - start )) s)"; \
+	        tail -15 $(TEST_DIR)/$$target.log; fi; \
+	    done ) & \
+	done; wait
 	@passed=0; failed=0; \
-	for target in $(TEST_TARGETS); do \
-	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); echo "test $$target: passed"; \
-	  else failed=$$((failed + 1)); echo "test $$target: FAILED"; fi; \
+	for target in $(TEST_LANE_FUNCTION) $(TEST_LANE_FLOW); do \
+	  if [ "$$(cat $(TEST_DIR)/$$target.status 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "test $$target: FAILED or not run"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -1,11 +1,9 @@
 Design review
 =============
 
-The architecture was reviewed before design work by reviewers who had taken
-no part in it. They worked concrete cases through it and recomputed its
-budgets, and each finding below was shown with a failing case. A second
-review of the plan gave the cases S1 to S6, which were fixed in the design
-before its RTL was written.
+The findings R1 to R13 of the architecture's review each come with a
+failing case. A second review of the plan gave the cases S1 to S6, whose
+rules were in the design before its RTL was written.
 
 The last column names the testbench run (``+test=NAME``) or flow step that is
 meant to show each fix. Whether it passes is recorded in runs/, not here.
@@ -117,7 +115,9 @@ Architecture review
        costs about 0.8 ns/mm and takes the insertion delay past 2.7 ns.
      - Minor
      - Trunks of large buffers about 1 mm apart on upper-layer wire.
-     - Insertion and skew measured after each clock tree (runs/)
+     - ``make clock-report`` (``scripts/clock_report.tcl``): insertion and
+       skew over every sink, macro clock pins included, at both corners,
+       on the final layout (``runs/route-3.rst``)
    * - R12
      - Transfers in the two ``clk_fab`` edges before the reset synchronizer
        released ended OKAY with no effect.
@@ -188,8 +188,12 @@ Second review
      - Serious
      - Every tag that leaves the offset stage updates the bound, including
        tags dropped at a full queue.
-     - ``+test=ingress`` (the ingress unit bench also runs the silent-channel
-       case with a full queue)
+     - The ingress unit bench (``make unit``): with the other channel silent
+       the queue fills, and its head leaves once the raw time passes the
+       offset, with no flush. ``make unit-fault`` runs it on a copy of the
+       RTL whose bound ignores dropped tags, and it fails there.
+       ``+test=ingress`` fills the queue too but ends the case with
+       ``FLUSH``, so it does not show the head leaving on its own.
    * - S6
      - A bus write just after ``rst_fab_n`` rose ended OKAY before the slave
        could take it, and was lost.

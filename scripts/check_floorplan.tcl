@@ -57,6 +57,9 @@ lassign $core core_lx core_ly core_ux core_uy
 set keepout [list [expr {$die_ux - $keepout_size}] [expr {$die_uy - $keepout_size}] $die_ux $die_uy]
 
 # outline and utilization
+puts [format "info: die %.2f x %.2f um, %.4f mm2; core %.2f x %.2f um, %.4f mm2" \
+  [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] [expr {($die_ux - $die_lx) * ($die_uy - $die_ly) / 1e6}] \
+  [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) / 1e6}]]
 set ratio [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}]
 result [expr {abs($ratio - $width_over_height) <= 0.01}] [format "core width over height %.3f, target %.2f" $ratio $width_over_height]
 if {$stage eq "floorplan"} {

@@ -107,6 +107,17 @@ scheme = "qualified"
 from = ["u_ahb_slave.core_op", "u_ahb_slave.core_address", "u_ahb_slave.core_data", "u_link_tdc.response", "u_link_core.response", "u_link_tdc.error", "u_link_core.error"]
 reason = "link words held stable from before the request rises until the acknowledge falls"
 
+# queue_half and queue_sign are one-bit unpacked arrays of ascending range ([DEPTH]), and synthesis
+# numbers their bits from the other end: the netlist's queue_half[0] is written when the write pointer
+# is 3, so it holds the RTL's element 3. Paired by name, the eight registers of these arrays in each
+# count stage and the half and sign bits of the two addresses loaded from them compare different
+# elements (12 a stage, 48 in all).
+# The equivalence check of the final netlist against the RTL, from reset with registers not paired
+# one to one, proves the outputs and macro inputs equal (make equivalence EQUIVALENCE_STAGE=final).
+[[retimed]]
+registers = ["u_engine.u_count_bank.g_stage*.u_stage.queue_half", "u_engine.u_count_bank.g_stage*.u_stage.queue_sign", "u_engine.u_count_bank.g_stage*.u_stage.first_address", "u_engine.u_count_bank.g_stage*.u_stage.second_address"]
+reason = "synthesis numbers the elements of the one-bit queue arrays in the other order, so pairing by name compares different entries; the final netlist is proved equal to the RTL from reset"
+
 # The extra rules run on one core and would take the block's run past an hour; they are left to a
 # release run, which applies the same cut over 10,000 cells.
 [decks]
