@@ -44,15 +44,22 @@ switch -- $kind {
     puts "swapped the scan data of chain $first flops $second ($flop_a, from $net_a) and $third ($flop_b, from $net_b)"
   }
   scan_out {
-    # two scan outputs take each other's last flop
+    # two scan outputs take each other's driver: an assign in a netlist without port buffers,
+    # else the output pin of the port buffer
     set pattern {\n\s*assign scan_out\[%d\] = ([^;]+);}
-    foreach chain [list $first $second] {
-      if {![regexp [format $pattern $chain] $text -> last($chain)]} {
-        error "no assign of scan_out\[$chain\] in $source_path"
+    if {[regexp [format $pattern $first] $text] || [regexp [format $pattern $second] $text]} {
+      foreach chain [list $first $second] {
+        if {![regexp [format $pattern $chain] $text -> last($chain)]} {
+          error "no assign of scan_out\[$chain\] in $source_path"
+        }
       }
+      set text [replace_once $text "assign scan_out\[$first\] = $last($first);" "assign scan_out\[$first\] = $last($second);"]
+      set text [replace_once $text "assign scan_out\[$second\] = $last($second);" "assign scan_out\[$second\] = $last($first);"]
+    } else {
+      set text [replace_once $text "(scan_out\[$first\])" "(@SWAP_FIRST@)"]
+      set text [replace_once $text "(scan_out\[$second\])" "(scan_out\[$first\])"]
+      set text [replace_once $text "(@SWAP_FIRST@)" "(scan_out\[$second\])"]
     }
-    set text [replace_once $text "assign scan_out\[$first\] = $last($first);" "assign scan_out\[$first\] = $last($second);"]
-    set text [replace_once $text "assign scan_out\[$second\] = $last($second);" "assign scan_out\[$second\] = $last($first);"]
     puts "swapped scan_out\[$first\] and scan_out\[$second\]"
   }
   default {
