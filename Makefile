@@ -84,9 +84,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 	$(PYTHON) flow/gds.py $(FLOW_DIR)/final.def $@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 	@tail -1 $(LOGS)/gds.log
 
-# skew and insertion delay of each tree over every sink, at both corners
+# skew and insertion delay of each tree over every sink, at the three corners
 clock-report: $(FLOW_DIR)/final.odb
-	@status=0; for corner in slow fast; do \
+	@status=0; for corner in slow typ fast; do \
 	  CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_CORNER=$$corner CLOCK_ROUTED=1 openroad -exit -no_init scripts/clock_report.tcl \
 	    > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(FAIL|clock_report)|Error" $(LOGS)/clock_report_$$corner.log; \

@@ -14,12 +14,16 @@ switch $corner {
   slow {
     set libs $slow_libs
   }
+  typ {
+    set libs [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+      [lmap master $macro_masters { file join $kit sg13g2_sram lib ${master}_typ_1p20V_25C.lib }]]
+  }
   fast {
     set libs [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
       [lmap master $macro_masters { file join $kit sg13g2_sram lib ${master}_fast_1p32V_m55C.lib }]]
   }
   default {
-    error "clock_report: CLOCK_CORNER is $corner, not slow or fast"
+    error "clock_report: CLOCK_CORNER is $corner, not slow, typ or fast"
   }
 }
 
