@@ -482,10 +482,13 @@ next to the registers.
    * - West
      - None
 
-Power grid. Metal1 carries the cell rails. Metal5 has horizontal straps that
-also cross the macros' Metal4 power pins, TopMetal1 vertical straps and
-TopMetal2 horizontal straps, and the block's power pins are on TopMetal2.
-Signals use Metal1 to Metal5. A macro's ``VDD!`` stripes cover only the
+Power grid. Metal1 carries the cell rails, which reach the vertical TopMetal1
+straps by via stacks at every crossing. TopMetal2 has horizontal straps, and
+the block's power pins are on TopMetal2. Metal5 straps lie only over the
+macros, where they cross the macros' Metal4 power pins and join TopMetal1.
+Over the rows a Metal5 strap would block its rail's via stacks and close
+Metal2 to Metal4 to vertical signal wires, so the rows have none. Signals use
+Metal1 to Metal5. A macro's ``VDD!`` stripes cover only the
 periphery band along its pin edge (the 39 to 47 µm nearest the pins) and its
 ``VDDARRAY!`` stripes the rest, so at least one Metal5 VDD strap must cross
 each macro's periphery band and one its array. Both macro supplies connect to

@@ -81,6 +81,15 @@ runs time ideal clocks. Area is that of the standard cells and macros.
      - 0
      - 0
      - 2.466
+   * - route-3
+     - GDS, sign-off pass
+     - 8
+     - 0.21 / 1.55 / 4.38
+     - 0
+     - 0.06
+     - 0
+     - 0
+     - 2.485
 
 From cts-2 on, timing is the layout tool's with sign-off's factors on
 (``set_signoff_aim``), which reads setup about 1.1 ns worse than sign-off
@@ -99,9 +108,19 @@ The records:
 - ``cts-2.rst``: the clock tree with a skew bound, and the clock report.
 - ``route-1.rst``: the power grid fault found at global route, the first
   route to GDS and its sign-off run.
-- ``route-2.rst``: port buffers, the grid without core Metal5 straps, and the
-  second sign-off run.
+- ``route-2.rst``: port buffers and the grid without core Metal5 straps.
+- ``route-3.rst``: the rebuild from an empty build folder, the register
+  pairing of the RTL comparison, and the first full sign-off that passed.
 
-``layout.png`` is the routed layout of route-2, made by ``make layout-image``
+``layout.png`` is the routed layout of route-3, made by ``make layout-image``
 (``flow/picture.tcl``). ``signoff.csv`` holds the figures that the sign-off
 runs recorded.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0c07a9f, the last change to ``rtl/`` and
+``design.json``. The full sign-off, the stop-and-restart bench and the scan
+shift simulation of route-3 ran on it and called for no change. A later
+change to the RTL needs a reason from a report, a review finding or a failing
+test, and is recorded here with that reason.

@@ -122,3 +122,12 @@ reason = "synthesis numbers the elements of the one-bit queue arrays in the othe
 # release run, which applies the same cut over 10,000 cells.
 [decks]
 extra_rules = false
+
+# outline of the RTL freeze (route-3)
+[[goal]]
+figure = "die_width_um"
+max = 2274.56
+
+[[goal]]
+figure = "die_height_um"
+max = 1898.66
