@@ -109,7 +109,9 @@ Architecture review
      - Minor
      - None within a 12-bit weight and a three-word window. Saturation is
        flagged per level and the reference model saturates alike.
-     - ``+test=workload`` (flags at levels 29 to 31 and none below)
+     - ``+test=overflow``: a directed stream of 4,162 tags whose times span
+       the bins of levels 29 to 31 sets exactly those three flags, as the
+       model does
    * - R11
      - A trunk with buffers at the stock spacing to the far north sinks
        costs about 0.8 ns/mm and takes the insertion delay past 2.7 ns.
