@@ -76,7 +76,7 @@ Results
      - 0.120
      - 0
    * - Power, workload at the typical corner (mW)
-     - 90.2
+     - 90.2, and 89.2 with the shorter workload
      -
    * - Static IR drop, VDD / VSS (%)
      - 0.057 / 0.057
@@ -126,3 +126,33 @@ static drop is taken with ideal supplies on the 25 TopMetal2 pin shapes of
 each net, as sign-off does by default. The stop-and-restart bench runs the
 netlist without delays, so its pulse width figure holds for the logic, not for
 the clock gate's timing.
+
+Sign-off with the shorter testbench
+-----------------------------------
+
+The twelve testbench runs took about 105 s together on an idle machine, over
+the 40 s asked for, because the workload simulated 33 ms of photons to show
+the saturation of levels 29 to 31. The saturation case moved to a directed
+stream in ``+test=overflow`` (4,162 tags whose times span the bins of levels
+29 to 31, presented as fast as the design takes them), the workload was
+shortened to 2.5 ms of photons, and streams that only repeat traffic were
+trimmed. The runs now take 32 s together, and the bench, coverage and mutant
+results are unchanged (the same three survivors).
+
+``make signoff`` ran again on the same layout at commit e0c89fd and gave
+SIGNOFF PASS with 29 checks passed, its figures recorded in
+``runs/signoff.csv``. Only the figures that come from the workload moved:
+
+.. list-table:: Figures that moved
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 33 ms workload
+     - 2.5 ms workload
+   * - Throughput (ktags/s)
+     - 1,833
+     - 1,834
+   * - Power, typical corner (mW)
+     - 90.2
+     - 89.2
