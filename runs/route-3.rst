@@ -122,6 +122,19 @@ report was added after the run and measured on the same layout):
 
 Left out or not checked: the kit's extra DRC rules (``[decks] extra_rules =
 false``) and the density rules, which sign-off reports as not checked. The
+density rules were run once on this GDS, with ``density = true`` added to a
+local copy of the configuration (``--only drc``). They fail, because the
+layout has filler cells but no Activ, poly or metal fill yet:
+
+.. code-block:: text
+
+   fail rule/AFil.g: Min. global Activ density [%]: 35.00
+   fail rule/M1.j, M2.j, M3.j, M4.j, M5.j: Min. global MetalN density [%]: 35.00
+   fail rule/M1Fil.h (2), M2Fil.h (20), M3Fil.h (19), M4Fil.h (20), M5Fil.h (20):
+        Min. MetalN and filler coverage for any 800 x 800 µm2 window [%]: 25.00
+   fail rule/TM1.c, TM2.c: Min. global TopMetalN density [%]: 25.00
+
+A fill stage in tiles is needed before a release run. The
 static drop is taken with ideal supplies on the 25 TopMetal2 pin shapes of
 each net, as sign-off does by default. The stop-and-restart bench runs the
 netlist without delays, so its pulse width figure holds for the logic, not for
