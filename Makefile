@@ -177,6 +177,9 @@ images: $(FLOW_DIR)/place.odb
 
 include tools/checks.mk
 
+# fill, views and timing checks of the final layout
+include $(wildcard make/*.mk)
+
 # continuous integration: every target runs, and the last line counts them
 # two lanes side by side: the function checks (up to 6 threads) and the flow with its checks (8 threads)
 TEST_LANE_FUNCTION := signoff-function unit unit-fault reset-x reset-x-fault stop-restart stop-restart-fault

@@ -142,6 +142,112 @@ rows is 204 µm wide. Moving the spine west widens that column by the same
 amount. The four macro rows and their halos take 881 µm of the 1,806 µm
 height, which leaves 925 µm for bands A, B and C and the south strip.
 
+Planned size
+------------
+
+The planned size of Badile-MTC is 62,000 cells with LANES = 8, the figure
+locked in the sign-off limits. It takes over from the requirements' figure of
+about 31,000 cells and from the 0.90 mm² estimate above as the plan. It rests
+on the synthesis of the frozen RTL (commit 0c07a9f) in run route-3, which
+gives 62,549 cells. These are 62,541 standard cells with 12,550 registers and
+1.067 mm² of area, and the eight macros. The sign-off size check counts the
+cells with buffers and ties aside (56,295 in that run) and allows 1.5 times
+the plan.
+
+Each register falls into its unit by its RTL name, and each gate that
+synthesis left unnamed falls into the unit that reads its output
+(``make size-by-unit``, recorded in ``runs/size.rst``).
+
+.. list-table:: Synthesized cells by unit, LANES = 8, run route-3
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Unit
+     - Cells
+     - Registers
+     - Area (µm²)
+     - Share of cells
+   * - Ingress
+     - 4,709
+     - 1,015
+     - 83,115
+     - 7.5%
+   * - FIFO write side
+     - 129
+     - 57
+     - 3,578
+     - 0.2%
+   * - FIFO read side
+     - 534
+     - 184
+     - 12,186
+     - 0.9%
+   * - Scheduler and level state
+     - 24,503
+     - 5,219
+     - 429,188
+     - 39.2%
+   * - Window stage
+     - 6,519
+     - 1,198
+     - 106,873
+     - 10.4%
+   * - Lanes (eight)
+     - 5,193
+     - 392
+     - 64,714
+     - 8.3%
+   * - Count stages
+     - 16,280
+     - 3,395
+     - 281,360
+     - 26.0%
+   * - Engine control (counters, status, readout)
+     - 1,147
+     - 225
+     - 19,295
+     - 1.8%
+   * - Host side (AHB slave, TDC registers, links)
+     - 3,487
+     - 854
+     - 65,778
+     - 5.6%
+   * - Clocking and resets
+     - 30
+     - 11
+     - 864
+     - 0.05%
+   * - Tie cells
+     - 10
+     -
+     - 73
+     - 0.02%
+   * - Standard cells
+     - 62,541
+     - 12,550
+     - 1,067,022
+     - 100%
+
+Layout adds to this count. The routed netlist of route-3 has 79,049 standard
+cells and 1.396 mm² of them. Scan adds 2,601 buffers and 0.182 mm² of scan
+flop area over the plain flops, the clock trees 2,501 buffers, tie cells and
+the buffers that spread their constants 3,710 cells, and repair and port
+buffers 14,390. In exchange the placement removes 6,686 of the synthesized
+buffers and inverters. Fill cells come on top and are not counted.
+
+The estimate was low. It priced each flop well, but not the logic that the
+library puts around it. IHP has no flop with an enable, and 11,159 of the
+12,550 registers have one, so synthesis places a hold multiplexer in front of
+each. For 8,669 of them this is an ``sg13g2_a22oi_1`` and an inverter. The
+registers and these two gates alone come to about 30,000 cells, the whole of
+the old estimate, before any datapath logic. Every flop also has a reset
+pin, so the 11,315 registers without a reset are full reset flops whose pin is
+held high, through one tie cell after synthesis and 2,060 tie buffers after
+layout. Scan and the clock trees add cells only in layout. The lanes are a
+small term of about 650 cells each. The whole design has five cells per
+register, and the level state and count stages, which hold 69% of the
+registers, have 4.7 and 4.8.
+
 SRAM read path
 --------------
 
