@@ -4,106 +4,148 @@ Firmware sequences
 Badile-MTC has three clock domains. Firmware starts and stops the TDC and
 core clocks with commands, and the chip's reset controller resets each domain
 alone. Every command is a write to ``COMMAND``. It completes once the target
-domain has acted, or ends with an ERROR response. Register addresses and
-command codes are listed in `Interface <interface.rst>`__.
+domain has acted, or ends with an ERROR response. Register addresses, bits
+and command codes are listed in `Interface <interface.rst>`__.
 
-Normal operation
-----------------
+Each sequence below names the run that exercises it. ``+test=NAME`` is a run
+of the top-level testbench, which passed on the RTL and on the netlists in
+the route-3 sign-off. ``make stop-restart`` runs the stop-and-restart bench,
+which stops and restarts each of the TDC and core clocks 50 times and resets
+each domain 20 times in a stream of tags. Its run on the route-3 netlist,
+made by ``make signoff``, passed.
+
+Measurement
+-----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 38 36
+   :widths: 20 52 28
 
-   * - Step
-     - Sequence
-     - Notes
+   * - Sequence
+     - Steps
+     - Run
    * - Start-up
-     - Write ``OFFSET_0``, ``OFFSET_1``, ``GATE_0``, ``GATE_1``, then
-       ``APPLY``
-     - After the resets both count halves are zero and half 0 is active
-   * - Read a finished interval
-     - ``SWAP``, then read the counts, then ``CLEAR``
-     - Counts of the inactive half are exact once ``SWAP`` has completed.
-       Read the low word of a count before its high word, and
-       ``SATURATION`` before ``CLEAR`` clears it
+     - After the resets are released, read ``STATUS`` until it is 0x3. Write
+       ``OFFSET_0``, ``OFFSET_1``, ``GATE_0`` and ``GATE_1``, then send
+       ``APPLY``. Both count halves are zero and half 0 is active
+     - ``+test=registers``, ``make stop-restart``
+   * - Read an interval
+     - Read ``SATURATION``, send ``SWAP``, read each count of the inactive
+       half (low word before high word), then send ``CLEAR``
+     - ``+test=workload``, ``+test=swap_clear``
    * - Dark detectors
-     - ``TDC_STOP``, later ``TDC_RUN``
-     - Tags presented while stopped are ignored. Queued tags are kept
+     - Make the detectors dark, then ``TDC_STOP``. Later ``TDC_RUN``, then
+       light. Tags queued at the stop are kept and go on after ``TDC_RUN``
+     - ``make stop-restart``
+   * - Short core stop in traffic
+     - ``CORE_STOP``, later ``CORE_RUN``, before the 512-tag FIFO fills
+       (about 320 µs from empty at 1.6 million tags per second)
+     - ``make stop-restart`` (stops of up to 150 µs, at most 400 tags
+       waiting)
    * - Between measurements
-     - ``TDC_STOP``, then ``CORE_STOP``, later ``CORE_RUN``, then
-       ``TDC_RUN``
-     - Stopping the TDC clock first avoids queue drops while the FIFO cannot
-       be read
-   * - After a pause of more than 5.5 s
-     - ``TDC_RUN`` and ``CORE_RUN`` if stopped, then ``RESTART``, while the
-       detectors are still dark
-     - Flushes the queues, drains the FIFO and clears the level state. The
-       counts are kept
+     - With the detectors dark, ``TDC_STOP``, then ``CORE_STOP``. Later
+       ``TDC_RUN``, then ``CORE_RUN``
+     - ``+test=reset_fab``, ``+test=registers``
+   * - After a pause of more than 5.5 s in the tag stream
+     - With both clocks running and both domains out of reset, ``RESTART``
+       while the detectors are still dark. The counts are kept
+     - ``+test=restart``, ``+test=wrap``
 
-``RESTART`` ends in ERROR, with nothing done, unless both clocks run and both
-domains are out of reset.
+A core stop that outlasts the FIFO fills it and then the queues. Further
+tags are dropped and counted in ``QUEUE_DROPS_0`` and ``QUEUE_DROPS_1``, and
+``stat_overflow`` stays set until ``CLEAR`` (``+test=overflow``).
 
-While a clock is stopped, every access to that domain ends in ERROR except
-the run and stop commands. This covers register reads, count reads,
-``APPLY``, ``FLUSH``, ``SWAP`` and ``CLEAR``. ``STATUS`` shows which clocks
-run and which domains are in reset.
+``RESTART`` ends in ERROR, with nothing done, while either clock is stopped
+(``+test=restart``, ``+test=registers``). Its write completes once the FIFO
+has drained, which the specification puts at up to about 35,000 core cycles
+with a full FIFO. ``+test=restart`` sends it with tags still queued, but no
+run sends it with a full FIFO.
+
+While a clock is stopped, every access to its domain ends in ERROR and does
+nothing, except the run and stop commands. This covers register reads, count
+reads, ``APPLY``, ``FLUSH``, ``RESTART``, ``SWAP`` and ``CLEAR``
+(``+test=registers``, ``+test=overflow``). A run or stop command completes
+once the clock has changed state, so a ``STATUS`` read right after it shows
+the new state (``make stop-restart``, after every such command). A run or
+stop for a clock that is already in that state completes with OKAY and
+changes nothing (``+test=registers``).
 
 Domain resets
 -------------
 
+A TDC or core reset starts its domain's clock, whatever the last stop command
+said (``+test=reset_tdc``, ``make stop-restart``). Tags in the queues or the
+FIFO at a TDC or core reset are lost (``+test=reset_tdc``,
+``+test=reset_core``, ``make stop-restart``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 14 32 32 22
 
    * - Reset
      - State afterwards
      - Firmware action
+     - Run
    * - ``rst_tdc_n``
      - TDC clock running, offsets 0, gates fully open, queues and FIFO
-       empty, TDC counters zero
-     - Send ``APPLY`` again
+       empty, TDC counters zero. The fabric registers keep their values
+     - Read ``STATUS`` until bit 2 is 0, then write the four settings
+       registers and send ``APPLY``
+     - ``make stop-restart`` (5 of the 20 with the TDC clock stopped),
+       ``+test=reset_tdc``
    * - ``rst_core_n``
      - Core clock running, level state cleared, both halves zero, half 0
        active, FIFO empty, core counters and saturation flags zero
-     - Wait until ``STATUS`` shows the core out of reset
+     - Read ``STATUS`` until bit 3 is 0. If the TDC clock is stopped, send
+       ``TDC_RUN``, because the FIFO is emptied only once both sides run
+     - ``make stop-restart`` (5 of the 20 with the core clock stopped),
+       ``+test=reset_core``
    * - ``rst_fab_n``
      - Fabric registers at their reset values. The TDC and core domains keep
        their settings, state and clock state
-     - Rewrite ``OFFSET_0`` to ``GATE_1`` before the next ``APPLY``, or it
-       will load the reset values. ``APPLIED_*`` show the settings in use
+     - Read ``STATUS`` for the clock state. Rewrite ``OFFSET_0`` to
+       ``GATE_1`` before the next ``APPLY``, or it will load the reset
+       values. ``APPLIED_*`` show the settings in use
+     - ``make stop-restart`` (10 of the 20 during a stop),
+       ``+test=reset_fab``
 
-Tags in the queues or the FIFO at a TDC or core reset are lost.
+While a domain is in reset, every access to it ends in ERROR and does
+nothing. An access taken at the first edge after the release ends either in
+ERROR with no effect or with OKAY and its effect (``+test=reset_tdc``,
+``+test=reset_core``, ``make stop-restart``). After a fabric reset the bus
+holds the first transfer until the slave is ready, and it then completes
+normally (``+test=reset_fab``, ``make stop-restart``).
 
 Errors and retries
 ------------------
 
 An access that ends in ERROR because its domain was in reset or stopped can
-be repeated once ``STATUS`` shows the domain out of reset and its clock
-running. A command cut short by a reset of its target domain may have acted
-before the reset undid it. A fabric reset during a command loses the
-transfer, and the target runs the command once or not at all. Firmware then
-checks the effect (``STATUS`` for run and stop, ``ENGINE`` bit 0 for
-``SWAP``) before sending it again.
+be sent again once ``STATUS`` shows the domain out of reset and its clock
+running (``make stop-restart`` reads ``STATUS`` this way after every TDC
+and core reset). A command cut short by a reset of its target domain ends in
+ERROR. It has run once or not at all, and the reset has undone its effect
+(``+test=reset_tdc`` with ``APPLY`` and ``FLUSH``, ``+test=reset_core`` with
+``SWAP`` and ``CLEAR``).
+
+A fabric reset during a command loses the transfer, and the target domain
+runs the command once or not at all. Firmware checks the effect before
+sending the command again: the active half (``ENGINE`` bit 0) for ``SWAP``,
+and a count of the inactive half that was nonzero for ``CLEAR``
+(``+test=reset_fab``).
 
 Counter wrap
 ------------
 
-The 32-bit counters wrap. Differences between two reads are taken modulo
-2\ :sup:`32`, so each counter must be read more often than it wraps.
+The 32-bit counters wrap, so differences between two reads are taken modulo
+2\ :sup:`32` and each counter must be read more often than it wraps.
+``BUSY_CYCLES`` wraps after 37.3 s of busy time at 115 MHz, ``TAGS`` after
+2,684 s at 1.6 million tags per second, and ``TAGS_IN_0`` and ``TAGS_IN_1``
+after 5,369 s at 0.8 million tags per second each.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+Not exercised
+-------------
 
-   * - Counter
-     - Rate
-     - Wraps after
-   * - ``BUSY_CYCLES``
-     - 115 MHz while busy
-     - 37.3 s of busy time
-   * - ``TAGS``
-     - 1.6 million/s
-     - 2,684 s
-   * - ``TAGS_IN_0``, ``TAGS_IN_1``
-     - 0.8 million/s each
-     - 5,369 s
+No run drives a counter to its wrap. No run reads the inactive half while
+tags arrive, because the testbench reads the counts once the stream has been
+taken. The benches make the detectors dark before every ``TDC_STOP``, so no
+run presents a tag while the TDC clock is stopped.

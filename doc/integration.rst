@@ -7,140 +7,446 @@ process and temperature monitor inside the block's keep-out. Ports,
 registers and bus behaviour are specified in `Interface <interface.rst>`__,
 and the design itself in `Specification <specification.rst>`__.
 
+The figures on this page come from the signed-off layout of run route-3. Each
+names the run or report that gave it. Sign-off figures are those of the last
+sign-off run on that layout, the one with the shortened workload.
+
 Views
 -----
 
-The Makefile builds every view from a clean checkout of the repository and
-the PDK.
+``make views`` writes the hand-off views of the final layout to
+``build/views``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 32 68
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - Full layout of the block, merged with the standard cells and SRAM
-       macros
-   * - LEF
-     - Abstract with the outline, pins, obstructions and the TopMetal2 power
-       pins, open on Metal1 to Metal5 over the keep-out
-   * - Liberty
-     - Timing model at the slow and fast corners for ``func``
-   * - Netlist
-     - Verilog gate netlist of the routed block, scan chains stitched
-   * - SPEF
-     - Parasitics extracted from the routed block
-   * - SDC
-     - Block constraints for ``func`` and ``shift``
+   * - ``badile_mtc.gds``
+     - Filled and merged layout with the standard cells and SRAM macros, as
+       checked by sign-off
+   * - ``badile_mtc.lef``
+     - Abstract with the outline, the signal pins with their layer and side,
+       the TopMetal2 supply pins and the obstructions by layer. The keep-out
+       is free of obstructions below TopMetal1
+   * - ``badile_mtc_slow.lib``, ``badile_mtc_typ.lib``,
+       ``badile_mtc_fast.lib``
+     - Timing model of the ``func`` mode at each corner, with the clock
+       insertion included
+   * - ``badile_mtc.v``, ``badile_mtc_power.v``
+     - Routed gate netlist with the scan chains stitched, without and with
+       supply pins
+   * - ``badile_mtc_slow.spef``, ``badile_mtc_typ.spef``,
+       ``badile_mtc_fast.spef``
+     - Parasitics extracted from the routed block at each corner
+   * - ``badile_mtc_func.sdc``, ``badile_mtc_shift.sdc``
+     - Standalone block constraints of both modes, in plain numbers, with
+       the clock insertion of each corner
+
+The constraints in ``constraints/`` take the port budgets from the clock
+arrival of the loaded layout, through a helper of the sign-off installation.
+The SDC views hold the same budgets as numbers, so they can be read without
+it. No figure on this page was read from the views.
+
+Outline and pins
+----------------
+
+The die is 2,274.56 x 1,898.66 µm with its origin at the south-west corner
+(route-3 layout). The core sits about 10 µm inside the die edge. There are
+180 signal pins and one pin for each supply net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position (µm)
+   * - North
+     - ``tag_valid``, ``tag_channel``, ``tag_time[39:0]``,
+       ``tag_micro[11:0]``
+     - Metal2
+     - x = 1,082.4 to 1,133.3, between the FIFO macros
+   * - East
+     - ``ahb_*``
+     - Metal3
+     - y = 11.3 to 1,577.1, below the keep-out. The transfer pins lie
+       between y = 1,376 and 1,523. ``ahb_hburst``, ``ahb_hmastlock`` and
+       ``ahb_hprot[1:0]``, which the slave ignores, sit at the south-east
+       corner
+   * - South
+     - ``clk_core``, ``clk_fab``, ``clk_tdc``, ``rst_core_n``,
+       ``rst_fab_n``, ``rst_tdc_n``, ``scan_mode``
+     - Metal2
+     - x = 1,062.2 to 1,068.0, at the foot of the spine
+   * - South
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``stat_*``
+     - Metal2
+     - ``scan_en`` at x = 1,211.0, ``stat_*`` at x = 703.2 to 928.8, the
+       scan data pins spread along the edge
+   * - West
+     - None
+     -
+     -
+
+The positions are read from the route-3 layout. Signals are routed on Metal2
+to Metal5, and TopMetal1 and TopMetal2 carry only the power grid.
+
+Keep-out
+--------
+
+The 300 x 300 µm region at the north-east corner of the die (x = 1,974.56
+to 2,274.56 µm, y = 1,598.66 to 1,898.66 µm) is left to the monitor. The
+block has a placement blockage and routing blockages on Metal1 to Metal5
+there, and its rows stop at the region. In the route-3 layout the only block
+shapes over the region are the TopMetal1 and TopMetal2 supply straps and the
+vias between those two layers. There is no block cell, wire, via or fill on
+Metal1 to Metal5 and no via from Metal5 to TopMetal1.
+
+The monitor is placed inside the region and keeps to Metal5 and the layers
+below it there, because the block's TopMetal1 and TopMetal2 straps cross the
+region. Its wiring on those layers leaves the region across its north and
+east sides, which are the block's own die edges. Fill from the block may lie
+in the region only on TopMetal1 and TopMetal2. In the LEF view the region has
+no obstruction below TopMetal1.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM periphery and
+array supplies (``VDD!`` and ``VDDARRAY!``) are joined to ``VDD`` inside the
+block. Metal1 rails reach vertical TopMetal1 straps (2.2 µm wide, 37.8 µm
+pitch) through via stacks. Horizontal TopMetal2 straps carry the block pins,
+and Metal5 straps lie only over the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 58
+
+   * - Net
+     - Pin shapes
+     - Layer
+     - Shapes
+   * - ``VDD``
+     - 25
+     - TopMetal2
+     - Horizontal, 2.2 µm wide, x = 10.08 to 2,264.16 µm, centres at
+       y = 62.74 to 1,877.14 µm every 75.6 µm
+   * - ``VSS``
+     - 25
+     - TopMetal2
+     - Horizontal, 2.2 µm wide, x = 10.08 to 2,264.16 µm, centres at
+       y = 24.94 to 1,839.34 µm every 75.6 µm
+
+The counts and shapes are read from the route-3 layout. Four straps of each
+net cross the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 20 34
+
+   * - Figure
+     - Value
+     - Run
+   * - Power, workload, typical corner (estimate)
+     - 89.2 mW
+     - route-3 sign-off
+   * - Mean supply current at 1.2 V (estimate)
+     - 74.4 mA
+     - route-3 sign-off, power over 1.2 V
+   * - Static drop on ``VDD`` inside the block
+     - 0.057% (0.683 mV)
+     - route-3 sign-off
+   * - Static drop on ``VSS`` inside the block
+     - 0.059% (0.705 mV)
+     - route-3 sign-off
+
+The workload is two channels of 0.8 million photons per second each, with
+all three clocks running. Its power is a mean over 2.9 ms of simulated time,
+with no glitch power, and the current is that mean divided by the supply.
+The static drop is computed at the same power, with every one of the 25 pin
+shapes of a net held at the ideal supply along its whole length.
+
+The specification limits the static drop to 3% on each rail, and the drops
+of the block and of the chip grid add. The chip grid may therefore drop up
+to 2.94% of the supply on each rail at the block's pins, which is 35.3 mV at
+1.2 V. A chip grid that feeds fewer straps, or feeds them at a few points
+only, adds the drop along the straps to its own share.
+
+Clocks
+------
+
+Each clock enters on the south edge and drives a root clock gate, which
+drives the domain's tree. The block stops the TDC and core trees itself on a
+firmware command, so all three port clocks must run whenever the block is in
+use. The domain links and run flops work on the ungated clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 48
+
+   * - Port
+     - Functional
+     - Shift
+     - Source
+   * - ``clk_core``
+     - 115 MHz (8.695 ns)
+     - 40 ns
+     - Clock pad
+   * - ``clk_tdc``
+     - 100 MHz (10.000 ns)
+     - 40 ns
+     - TDC front end, with the tag bus
+   * - ``clk_fab``
+     - 50 MHz (20.000 ns)
+     - 40 ns
+     - Bus fabric
+
+The three clocks are asynchronous to each other, and every crossing is
+inside the block, so no path between two of them needs a chip-level
+constraint.
+
+The insertion delay below runs from the port to every register and macro
+clock pin of the domain, root gate included. It was measured by
+``make clock-report`` on the route-3 layout with propagated clocks and
+extracted wires. The corners are slow (1.08 V, 125 °C), typical (1.20 V,
+25 °C) and fast (1.32 V, -40 °C for the cells and -55 °C for the macros).
+
+.. list-table:: Clock insertion per corner (ns), make clock-report on route-3
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Slow min
+     - Slow max
+     - Typ min
+     - Typ max
+     - Fast min
+     - Fast max
+   * - ``clk_core``
+     - 1.379
+     - 1.850
+     - 0.880
+     - 1.160
+     - 0.602
+     - 0.794
+   * - ``clk_tdc``
+     - 1.206
+     - 1.590
+     - 0.770
+     - 1.000
+     - 0.525
+     - 0.684
+   * - ``clk_fab``
+     - 1.098
+     - 1.384
+     - 0.704
+     - 0.870
+     - 0.480
+     - 0.597
+
+The skew is 0.471 ns (core), 0.385 ns (TDC) and 0.286 ns (fabric) at the slow
+corner, against the specification's 0.6 ns, and the longest insertion is
+1.850 ns against 2.7 ns. The earliest sinks of ``clk_core`` and ``clk_tdc``
+are macro clock pins, which the tree delivers early for hold. The trees have
+10,716 sinks on ``clk_core`` (8 of them macro clock pins), 1,544 on
+``clk_tdc`` (2) and 300 on ``clk_fab``.
+
+The port budgets are counted from the mean clock arrival at the registers
+behind the ports. Sign-off measured that arrival as follows.
+
+.. list-table:: Mean clock arrival at the port registers (ns), route-3 sign-off
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``
+     - 2.140
+     - 1.366
+     - 0.926
+   * - ``clk_tdc``
+     - 1.973
+     - 1.279
+     - 0.879
+   * - ``clk_fab``
+     - 1.389
+     - 0.913
+     - 0.635
+
+These arrivals come from sign-off's own timing run. At every corner they
+read later than the latest sink of the clock report, by up to 0.38 ns
+(``clk_tdc`` at the slow corner), and the cause of the difference has not
+been found. The chip top times its paths to and from the block with the
+Liberty view.
 
 Constraints by mode
 -------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 12 44 44
 
    * - Mode
      - Clocks and settings
-     - Ports
+     - Port budgets
    * - ``func``
-     - ``clk_tdc`` 10.000 ns, ``clk_core`` 8.695 ns, ``clk_fab`` 20.000 ns,
-       mutually asynchronous. ``scan_mode`` and ``scan_en`` at 0
-     - Budgets for ``tag_*``, ``ahb_*`` and ``stat_*`` as in the
-       specification's timing targets
+     - The three clocks at their functional periods. ``scan_mode`` and
+       ``scan_en`` at 0. Setup uncertainty 3% of each period, hold 50 ps,
+       5% OCV derates
+     - Tag bus input 4.5 ns on ``clk_tdc``, AHB-Lite 10 ns each way on
+       ``clk_fab``, status outputs 4.0 ns on ``clk_core``. The scan ports
+       take the budgets of the functional ports of their clock
    * - ``shift``
-     - All three clocks at 40 ns. ``scan_mode`` and ``scan_en`` at 1
-     - ``scan_in`` and ``scan_out`` budgets on the clock of each chain
+     - All three clocks at 40 ns. ``scan_mode`` and ``scan_en`` at 1. Setup
+       uncertainty 1.2 ns, hold 50 ps, 5% OCV derates
+     - ``scan_in`` and ``scan_out`` 10 ns each way on the clock of their
+       chain. The functional ports keep their ``func`` budgets
 
-The I/O budgets are counted from the mean arrival of the clock at the port
-registers, so the block's insertion delay is part of the path that the chip
-top sees. The Liberty view holds the pin timing with that delay included, and
-the chip top must time the tag bus and AHB-Lite paths with it rather than
-with the budgets alone. No path between two of the three clocks needs a
-chip-level constraint, because every crossing is inside the block.
+For example, the new value of a tag bus input must reach its pin within
+4.5 ns after the ``clk_tdc`` edge reaches the port registers, which at the
+slow corner is 1.973 + 4.5 = 6.47 ns after the edge at the port, and the old
+value must hold until the edge reaches those registers. In ``func`` the
+reset ports are bounded by one period of their own clock from the port, and
+their ``shift`` timing is given under `Scan`_. Sign-off of route-3 gave a
+worst setup slack of +1.388 ns at the slow corner and a worst hold slack of
++0.120 ns at the fast corner, both in ``func``.
 
-Clocks
+Resets
 ------
 
-Each clock enters on the south edge and passes a root clock gate before its
-tree. The insertion delay, gate included, must stay within 2.7 ns and the
-skew within 0.6 ns for each clock. The figures measured after clock tree
-synthesis are recorded in runs/ and carried in the Liberty view. No clock
-tree has been built yet, so no measured figure is given here.
+``rst_core_n``, ``rst_tdc_n`` and ``rst_fab_n`` are active low. Each is
+asserted asynchronously and released through the domain's reset synchronizer
+on its ungated clock, so the release takes effect at the second edge of that
+clock after the port rises and needs no timing relation to it. The port
+clock must run for the release to complete. The specification sets no
+minimum reset width.
 
-``clk_tdc`` arrives with the tag bus, but its port is on the south edge and
-the tag pins on the north edge. Its tree climbs about 1.6 mm to the tag capture
-flops, and the chip top must route the tag bus against that arrival.
-
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``, with pins on its
-horizontal TopMetal2 straps. The SRAM array supply is connected to ``VDD``
-inside the block. Static IR drop within the block is at most 3% on each rail,
-measured from the TopMetal2 pins. The drop of the chip grid up to those pins
-adds to it, so the chip budget must leave the block its 3% share.
-
-Keep-out
---------
-
-The 300 x 300 µm region at the north-east corner of the block holds no block
-cells and no block routing on Metal1 to Metal5. The monitor is placed there,
-and its own wiring on those layers leaves the region across the block's north
-and east edges, which bound it. Block power straps on TopMetal1 and TopMetal2
-may cross the region, as the LEF view shows.
-
-Pins
-----
+At power-up all three resets are held low while the clocks run and are then
+released. After the release ``ahb_hreadyout`` rises two ``clk_fab`` edges
+after ``rst_fab_n``, and the core clears both count halves in 512 core cycles
+before it takes a tag. The chip's reset controller may then assert any of
+the three resets alone while the others run, in any order and at any
+time. What each reset does, and how firmware follows it, is given in the
+domain resets table of `Interface <interface.rst>`__ and in
+`Firmware sequences <firmware.rst>`__.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 50 50
 
-   * - Edge
-     - Ports
-   * - North
-     - ``tag_valid``, ``tag_channel``, ``tag_time[39:0]``,
-       ``tag_micro[11:0]``, between the FIFO macros, west of the keep-out
-   * - East
-     - ``ahb_*``, below the keep-out
-   * - South
-     - ``clk_tdc``, ``clk_core``, ``clk_fab``, ``rst_tdc_n``,
-       ``rst_core_n``, ``rst_fab_n``, ``scan_mode``, ``scan_en``,
-       ``scan_in[7:0]``, ``scan_out[7:0]``, ``stat_*``
-   * - West
-     - None
+   * - Reset sequence
+     - Run that exercises it
+   * - All three low for 200 ns with the clocks running, released in the
+       order fabric, TDC, core
+     - Every testbench run and ``make stop-restart``
+   * - All three low from time zero, released one after the other, with
+       every control output checked for an unknown value afterwards
+     - ``make reset-x``
+   * - Each domain reset alone, in traffic, with an access at the first
+       edge after the release
+     - ``+test=reset_tdc``, ``+test=reset_core``, ``+test=reset_fab``,
+       ``make stop-restart`` (20 of each)
+   * - TDC and core resets overlapping, in either order
+     - ``+test=reset_core``
 
-Exact pin positions and layers are in the LEF view.
+The testbench runs apply domain resets from 2 ns to 6 µs long. In functional
+use ``scan_mode`` and ``scan_en`` are held at 0.
 
 Scan
 ----
 
-The block has eight chains, each on one clock: chains 0 to 5 on
-``clk_core``, chain 6 on ``clk_tdc`` and chain 7 on ``clk_fab``. They shift
-at 25 MHz with ``scan_mode`` and ``scan_en`` at 1. In ``scan_mode`` the root
-clock gates are open and every reset comes straight from its port, so the
-reset ports must be held high during shift. The first stages of the
-synchronizers and the three core reset release flops are not in any chain.
-The order comes with the stitched netlist, and ``make scan-shift`` prints
-each chain's length as it traces the netlist. The chains of one clock differ
-by at most one flop.
+The block has eight chains, each within one clock domain, so no lockup latch
+is needed. For shift, ``scan_mode`` and ``scan_en`` are 1 and all three
+clocks run at 40 ns (25 MHz). In ``scan_mode`` the root clock gates are open
+and every band reset is taken straight from its reset port, past the release
+flops and synchronizers. ``scan_out[i]`` shows the bit applied at
+``scan_in[i]`` exactly ``L`` rising edges of the chain's clock earlier.
+
+.. list-table:: Chains, make scan-shift on the route-3 netlist
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Chain
+     - Clock
+     - Length ``L``
+     - Ports
+   * - 0
+     - ``clk_core``
+     - 1,781
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1 to 5
+     - ``clk_core``
+     - 1,782 each
+     - ``scan_in[5:1]``, ``scan_out[5:1]``
+   * - 6
+     - ``clk_tdc``
+     - 1,528
+     - ``scan_in[6]``, ``scan_out[6]``
+   * - 7
+     - ``clk_fab``
+     - 289
+     - ``scan_in[7]``, ``scan_out[7]``
+
+``make scan-shift`` traced each chain through the final netlist, found every
+scan flop in a chain, and shifted three patterns through all eight chains
+with no mismatch. In that simulation the three clocks run in phase,
+``scan_in`` changes at the falling edge and ``scan_out`` is sampled before
+the rising edge. The first stages of the synchronizers and the three core
+reset release flops are in no chain. The chain order comes with the stitched
+netlist.
+
+The reset ports are held high (released) during shift, because in
+``scan_mode`` a low reset port resets its band directly. A reset port may
+change only within a window after the rising edge of its domain's shift
+clock.
+
+**Window to be filled from the shift constraints: a reset port changes only
+between T1 ns and T2 ns after the rising edge of its shift clock at the
+port.**
+
+The constraints time shift only. Capture with ``scan_en`` at 0 in
+``scan_mode`` is not a timed mode of the block. Before functional use after
+scan, the chip asserts all three resets. ``+test=registers`` sets
+``scan_mode``, pulses each reset, leaves ``scan_mode`` and runs the power-up
+reset, after which the block reads its reset values.
+
+SRAM models and estimates
+-------------------------
+
+The PDK ships Liberty views of the three SRAM macros used here at the slow,
+typical and fast corners, each with tables of its own. Every timing figure on
+this page uses the macro view of its own corner, so no figure rests on a
+typical-only macro model. The fast corner pairs macro views at -55 °C with
+cell views at -40 °C, as the PDK provides them.
+
+The macro power in those views is a fixed energy for each kind of access,
+with no leakage. The power figure of 89.2 mW, of which the macros take
+3.9 mW, is therefore an estimate, and so are the supply current and the
+static drop, which are computed from it. The testbench runs and the
+stop-and-restart bench simulate the macros with the PDK's behavioural models
+and no delays, so the bench's narrowest gated clock pulse (50% of the period,
+``make stop-restart`` on the route-3 netlist) holds for the logic and not for
+the clock gate's timing.
 
 What the chip top provides
 --------------------------
 
 * ``clk_core`` from the clock pad, ``clk_tdc`` from the TDC front end with
-  the tag bus, and ``clk_fab`` from the bus fabric, each to its port on the
-  south edge.
-* Active-low resets that may be asserted asynchronously and alone. Their
-  release is synchronized inside the block.
+  the tag bus, and ``clk_fab`` from the bus fabric, each running freely to
+  its port on the south edge.
+* Active-low resets that may be asserted asynchronously and alone.
 * A tag bus that meets its budget and presents tags in time order, as
   `Interface <interface.rst>`__ requires.
 * An AHB-Lite interconnect that holds the first address phase after a fabric
-  reset until ``ahb_hreadyout`` is 1. The block keeps ``ahb_hreadyout`` low
-  during its reset.
-* ``scan_mode`` and ``scan_en`` held at 0 in functional use.
-* The monitor in the keep-out, and power to the TopMetal2 pins within the
-  chip's IR budget.
+  reset until ``ahb_hreadyout`` is 1, and that does not time out a transfer
+  held in wait states by ``RESTART``.
+* ``scan_mode`` and ``scan_en`` at 0 in functional use.
+* The monitor in the keep-out, on Metal5 and below.
+* Supply to the 25 TopMetal2 pin shapes of each net within the chip's share
+  of the static drop.
 * Firmware that follows `Firmware sequences <firmware.rst>`__.
