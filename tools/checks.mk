@@ -88,3 +88,28 @@ unit-fault:
 	! $(UNIT_RUN) -f $(UNIT_DIR)/fault/files.f --top tb_mtc_ingress > $(UNIT_DIR)/fault/run.log 2>&1
 	grep -q "^FAIL silent channel with a full queue" $(UNIT_DIR)/fault/run.log
 	@echo "unit-fault: the ingress bench failed on the bound that ignores dropped tags, as expected"
+
+# long runs of the top-level testbench with +length=full, outside sign-off, four at a time
+BENCH_LONG_DIR := build/bench-long
+BENCH_LONG_RUNS := workload wrap overflow swap_clear ingress silent restart reset_tdc reset_core reset_fab \
+  random,seed=7 random,seed=11 random,seed=29
+BENCH_LONG_SIM := poppy sim -DFUNCTIONAL --timescale 1ns/1ps --top mtc_tb --seed 1 --threads 1 --build-threads 1
+
+.PHONY: bench-long
+
+bench-long:
+	@rm -rf $(BENCH_LONG_DIR) && mkdir -p $(BENCH_LONG_DIR)
+	@printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/mtc_model_pkg.sv tb/mtc_stimulus_pkg.sv tb/mtc_tb.sv \
+	  > $(BENCH_LONG_DIR)/files.f
+	@start=$$(date +%s); \
+	printf '%s\n' $(BENCH_LONG_RUNS) | xargs -P 4 -I RUN sh -c 'begin=$$(date +%s); \
+	  $(BENCH_LONG_SIM) -f $(BENCH_LONG_DIR)/files.f +length=full $$(echo +test=RUN | sed "s/,/ +/g") \
+	  > $(BENCH_LONG_DIR)/RUN.log 2>&1; echo $$? $$(( $$(date +%s) - begin )) > $(BENCH_LONG_DIR)/RUN.status'; \
+	status=0; for run in $(BENCH_LONG_RUNS); do \
+	  log=$(BENCH_LONG_DIR)/$$run.log; read code seconds < $(BENCH_LONG_DIR)/$$run.status; \
+	  if [ "$$code" = 0 ] && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "bench-long $$run: BENCH PASS in $$seconds s"; \
+	  else echo "bench-long $$run: FAILED (exit $$code)"; grep "BENCH FAIL" $$log | head -5; status=1; fi; \
+	done; \
+	grep -h "^FIGURE\|^workload:" $(BENCH_LONG_DIR)/workload.log; \
+	echo "bench-long: $(words $(BENCH_LONG_RUNS)) runs in $$(( $$(date +%s) - start )) s"; exit $$status
