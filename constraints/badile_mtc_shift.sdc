@@ -55,23 +55,20 @@ set_output_delay {*}$core_outside -max 4.0 [get_ports stat_*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports stat_*]
 
 # resets
-# In shift the reset ports drive the band resets straight, past the release flops, and are held released
-# by the tester while the chains shift. The input delay of zero only ties each port to its domain clock for
-# check_setup; the bound of one shift period keeps the reset trees buffered, and hold is meaningless for an
-# asynchronous assertion.
-set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
-set_input_delay 0.0 -clock clk_tdc [get_ports rst_tdc_n]
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_tdc_n]
-set_false_path -hold -from [get_ports rst_tdc_n]
-set_input_delay 0.0 -clock clk_fab [get_ports rst_fab_n]
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_fab_n]
-set_false_path -hold -from [get_ports rst_fab_n]
+# The tester changes a reset port only within the first 10 ns after the rising edge of its own shift clock,
+# as it does the scan inputs. In shift each port drives its domain's reset pins past the release flops and
+# synchronizers, so recovery and removal are timed there against that window.
+set_input_delay {*}$core_outside -max 10.0 [get_ports rst_core_n]
+set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}$tdc_outside -max 10.0 [get_ports rst_tdc_n]
+set_input_delay {*}$tdc_outside -min 0.0 [get_ports rst_tdc_n]
+set_input_delay {*}$fab_outside -max 10.0 [get_ports rst_fab_n]
+set_input_delay {*}$fab_outside -min 0.0 [get_ports rst_fab_n]
 
 # clock domain crossings
 # The shift clocks come from three pins and stay asynchronous. Chains never leave their domain, so only the
-# functional crossings into the synchronizers' first stages remain, bounded by one shift period.
+# functional crossings into the synchronizers' first stages remain, bounded by one shift period. The core and
+# TDC reset ports also reach the reset flops of their fabric link senders here, which are bounded the same way.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_tdc] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_tdc] -to [get_clocks clk_core]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tdc]

@@ -405,9 +405,12 @@ The reset ports are held high (released) during shift, because in
 change only within a window after the rising edge of its domain's shift
 clock.
 
-**Window to be filled from the shift constraints: a reset port changes only
-between T1 ns and T2 ns after the rising edge of its shift clock at the
-port.**
+The window is the first 10 ns after the rising edge of the shift clock,
+counted from the mean clock arrival at the domain's registers, the same window
+as for ``scan_in`` (``constraints/badile_mtc_shift.sdc``). Recovery and
+removal in ``shift`` are timed against it at every asynchronously reset flop
+of the domain, except the reset flops of the fabric link senders, which take
+the core and TDC reset ports and are bounded only as clock crossings.
 
 The constraints time shift only. Capture with ``scan_en`` at 0 in
 ``scan_mode`` is not a timed mode of the block. Before functional use after

@@ -406,6 +406,16 @@ latch is needed.
 every reset from its port. ``scan_en`` has its own buffer tree. The scan ports
 exist in the RTL, with ``scan_out`` tied low until the chains are stitched.
 
+The tester drives the reset ports as it drives the scan inputs. A reset port
+changes only within the first 10 ns after the rising edge of its own domain's
+shift clock, counted from the mean clock arrival at the registers, and holds
+its value for the rest of the 40 ns cycle. Because ``scan_mode`` takes every
+reset from its port, recovery and removal in ``shift`` are timed against this
+window at every asynchronously reset flop of the domain. The reset flops of
+the fabric link senders are an exception. In ``shift`` they take the core and
+TDC reset ports, which belong to other clocks, and are only bounded as clock
+crossings.
+
 Floorplan
 ---------
 
