@@ -151,7 +151,14 @@ pointer at its next clock edge and acknowledges. The request stays up until
 the acknowledge arrives, even while the other side's clock is stopped. Both
 sides stay blocked until request and acknowledge are low again, the write
 side reporting the FIFO full and the read side reporting it empty, each from
-a register. A core reset while ``clk_tdc`` is stopped therefore
+a register. After its own reset a side accepts an acknowledge only once it
+has seen it low, because a high acknowledge may still answer the request from
+before the reset. While the requesting side sees such a high acknowledge it
+raises its own acknowledge, and a side never acknowledges while it sees the
+other side's acknowledge, so the stale one falls while the request stays up.
+The read side stays empty for one more edge after the write side's
+acknowledge falls, since its copy of the write pointer lags its synchronizer
+by one edge. A core reset while ``clk_tdc`` is stopped therefore
 completes only when ``clk_tdc`` runs again, and no tag written before the
 reset can reach the engine. The logic next to the FIFO is never reset
 asynchronously by the other domain's reset, and a word in flight in the cycle

@@ -20,6 +20,10 @@ module mtc_fifo_read_side (
   logic [9:0]  write_gray_seen;
   logic        write_request_seen;
   logic        write_acknowledge_seen;
+  logic        settled_1;
+  logic        settled_2;
+  logic        armed;
+  logic        write_acknowledge_late;
   logic [9:0]  read_pointer;
   logic [9:0]  write_pointer;
   logic [9:0]  write_pointer_decoded;
@@ -62,15 +66,25 @@ module mtc_fifo_read_side (
   end
 
   // reset handshake, as on the write side, with empty in place of full
-  assign blocked = request || write_acknowledge_seen || write_request_seen || acknowledge;
+  // The write pointer register lags its synchronizer by one edge, so the side stays empty for one
+  // edge after the acknowledge falls.
+  assign blocked = request || write_acknowledge_seen || write_acknowledge_late || write_request_seen || acknowledge;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b1;
       acknowledge <= 1'b0;
+      settled_1 <= 1'b0;
+      settled_2 <= 1'b0;
+      armed <= 1'b0;
+      write_acknowledge_late <= 1'b0;
     end else begin
-      request <= request && !write_acknowledge_seen;
-      acknowledge <= write_request_seen;
+      write_acknowledge_late <= write_acknowledge_seen;
+      settled_1 <= 1'b1;
+      settled_2 <= settled_1;
+      armed <= armed || settled_2 && !write_acknowledge_seen;
+      request <= request && !(armed && write_acknowledge_seen);
+      acknowledge <= write_request_seen && !write_acknowledge_seen || request && !armed && settled_2 && write_acknowledge_seen;
     end
   end
 

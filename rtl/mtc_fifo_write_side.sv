@@ -16,6 +16,9 @@ module mtc_fifo_write_side (
   logic [9:0] read_gray_seen;
   logic       read_request_seen;
   logic       read_acknowledge_seen;
+  logic       settled_1;
+  logic       settled_2;
+  logic       armed;
   logic [9:0] write_pointer;
   logic [9:0] write_pointer_next;
   logic [9:0] read_pointer;
@@ -55,15 +58,24 @@ module mtc_fifo_write_side (
   // reset handshake
   // The request is set by this side's own reset and the acknowledge answers the read side's request.
   // Either one, or the other side's copy of it, holds the side full until both handshakes are over.
+  // After a reset the request ends only on an acknowledge seen low and then high, because a high one
+  // may still answer the request from before the reset. While it sees that high one, the side raises
+  // its own acknowledge, and each side withholds its acknowledge while it sees the other's.
   assign blocked = request || read_acknowledge_seen || read_request_seen || acknowledge;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b1;
       acknowledge <= 1'b0;
+      settled_1 <= 1'b0;
+      settled_2 <= 1'b0;
+      armed <= 1'b0;
     end else begin
-      request <= request && !read_acknowledge_seen;
-      acknowledge <= read_request_seen;
+      settled_1 <= 1'b1;
+      settled_2 <= settled_1;
+      armed <= armed || settled_2 && !read_acknowledge_seen;
+      request <= request && !(armed && read_acknowledge_seen);
+      acknowledge <= read_request_seen && !read_acknowledge_seen || request && !armed && settled_2 && read_acknowledge_seen;
     end
   end
 
