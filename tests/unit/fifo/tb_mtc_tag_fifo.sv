@@ -176,7 +176,7 @@ module tb_mtc_tag_fifo;
   endtask
 
   // resets assert at any time and release at a clock edge
-  task automatic write_reset(input int cycles);
+  task automatic write_reset_begin();
     write_rst_n = 1'b0;
     foreach (expected[i]) begin
       if (expected[i].kind == LIVE) begin
@@ -185,6 +185,10 @@ module tb_mtc_tag_fifo;
     end
     read_edges_since_write_reset = 0;
     write_reset_time = $time;
+  endtask
+
+  task automatic write_reset(input int cycles);
+    write_reset_begin();
     repeat (cycles) begin
       @(posedge write_clk);
     end
@@ -192,7 +196,7 @@ module tb_mtc_tag_fifo;
     write_rst_n = 1'b1;
   endtask
 
-  task automatic read_reset(input int cycles);
+  task automatic read_reset_begin();
     read_rst_n = 1'b0;
     foreach (expected[i]) begin
       expected[i].kind = OLD_NEVER;
@@ -207,6 +211,10 @@ module tb_mtc_tag_fifo;
         expected[i].kind = OLD_NEVER;
       end
     end
+  endtask
+
+  task automatic read_reset(input int cycles);
+    read_reset_begin();
     repeat (cycles) begin
       @(posedge read_clk);
     end
@@ -435,6 +443,89 @@ module tb_mtc_tag_fifo;
     finish_test("writes and reads from the first cycle after each reset", errors_at_start);
   endtask
 
+  // three resets of one side close together, with the other side's clock at 160 ns: B ends
+  // on the acknowledge of A, tags are written between the two acknowledges, and C ends on
+  // the acknowledge of B. The releases of B and C, two edges after the times given, as
+  // through the reset synchronizer, are swept.
+  task automatic test_write_reset_chain();
+    int errors_at_start;
+    realtime edge_0;
+    errors_at_start = errors;
+    set_clocks(10.0, 160.0);
+    for (int step = 0; step < 64; step++) begin
+      int offset;
+      int offset_b;
+      offset = 10 * (step % 16);
+      offset_b = 10 + 10 * (step / 16);
+      write_rate = 0;
+      read_rate = 100;
+      run_write_cycles(200);
+      @(posedge read_clk);
+      edge_0 = $realtime;
+      #2;
+      write_reset(1);
+      #(edge_0 + 4 * 160.0 + 2.0 - $realtime);
+      write_reset_begin();
+      #(edge_0 + 6 * 160.0 - real'(offset_b) - $realtime);
+      repeat (2) begin
+        @(posedge write_clk);
+      end
+      #0.1;
+      write_rst_n = 1'b1;
+      write_rate = 100;
+      run_write_cycles(3);
+      write_rate = 0;
+      #(edge_0 + 8 * 160.0 + 2.0 - $realtime);
+      write_reset_begin();
+      #(edge_0 + 9 * 160.0 - real'(offset) - $realtime);
+      repeat (2) begin
+        @(posedge write_clk);
+      end
+      #0.1;
+      write_rst_n = 1'b1;
+      run_write_cycles(200);
+      write_rate = 50;
+      run_write_cycles(300);
+      drain($sformatf("write reset chain, releases %0d and %0d ns before read edges", offset_b, offset));
+    end
+    set_clocks(160.0, 10.0);
+    for (int step = 0; step < 64; step++) begin
+      int offset;
+      int offset_b;
+      offset = 10 * (step % 16);
+      offset_b = 10 + 10 * (step / 16);
+      write_rate = 100;
+      read_rate = 100;
+      repeat (200) begin
+        @(posedge read_clk);
+      end
+      @(posedge write_clk);
+      edge_0 = $realtime;
+      #2;
+      read_reset(1);
+      #(edge_0 + 4 * 160.0 + 2.0 - $realtime);
+      read_reset_begin();
+      #(edge_0 + 6 * 160.0 - real'(offset_b) - $realtime);
+      repeat (2) begin
+        @(posedge read_clk);
+      end
+      #0.1;
+      read_rst_n = 1'b1;
+      #(edge_0 + 8 * 160.0 + 2.0 - $realtime);
+      read_reset_begin();
+      #(edge_0 + 9 * 160.0 - real'(offset) - $realtime);
+      repeat (2) begin
+        @(posedge read_clk);
+      end
+      #0.1;
+      read_rst_n = 1'b1;
+      run_write_cycles(20);
+      drain($sformatf("read reset chain, releases %0d and %0d ns before write edges", offset_b, offset));
+    end
+    set_clocks(10.0, 8.695);
+    finish_test("chains of three resets of one side, the other clock at 160 ns", errors_at_start);
+  endtask
+
   initial begin
     both_reset(3);
     test_ratios();
@@ -445,6 +536,7 @@ module tb_mtc_tag_fifo;
     test_write_reset_read_stopped();
     test_read_reset_write_stopped();
     test_first_cycle_after_reset();
+    test_write_reset_chain();
     $display("%0d passed, %0d failed", tests_passed, tests_failed);
     if (tests_failed != 0 || errors != 0) begin
       $fatal(1, "tag fifo testbench failed");

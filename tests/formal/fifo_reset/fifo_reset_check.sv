@@ -1,0 +1,263 @@
+module fifo_reset_check #(
+  parameter int QUIET_STEPS = 120,
+  parameter int DRAIN_STEPS = 120
+) (
+  input logic write_clk,
+  input logic read_clk,
+  input logic write_reset_in_n,
+  input logic read_reset_in_n,
+  input logic write_valid,
+  input logic read_ready,
+  input logic mark
+);
+
+  logic write_rst_n;
+  logic read_rst_n;
+  logic write_ready;
+  logic sram_write;
+  logic [8:0] write_address;
+  logic [9:0] write_pointer_gray;
+  logic [9:0] read_pointer_gray;
+  logic write_request;
+  logic write_acknowledge;
+  logic read_request;
+  logic read_acknowledge;
+  logic sram_read;
+  logic [8:0] read_address;
+  logic [40:0] sram_data;
+  logic read_valid;
+  logic read_channel;
+  logic [39:0] read_time;
+  logic fifo_full;
+
+  // reset release at a clock edge, as the domain reset synchronizers give it
+  always_ff @(posedge write_clk or negedge write_reset_in_n) begin
+    if (!write_reset_in_n) begin
+      write_rst_n <= 1'b0;
+    end else begin
+      write_rst_n <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge read_reset_in_n) begin
+    if (!read_reset_in_n) begin
+      read_rst_n <= 1'b0;
+    end else begin
+      read_rst_n <= 1'b1;
+    end
+  end
+
+  mtc_fifo_write_side u_write_side (
+    .clk               (write_clk),
+    .rst_n             (write_rst_n),
+    .write_valid       (write_valid),
+    .write_ready       (write_ready),
+    .sram_write        (sram_write),
+    .sram_address      (write_address),
+    .write_pointer_gray(write_pointer_gray),
+    .read_pointer_gray (read_pointer_gray),
+    .request           (write_request),
+    .read_request      (read_request),
+    .acknowledge       (write_acknowledge),
+    .read_acknowledge  (read_acknowledge)
+  );
+
+  mtc_fifo_read_side u_read_side (
+    .clk               (read_clk),
+    .rst_n             (read_rst_n),
+    .sram_read         (sram_read),
+    .sram_address      (read_address),
+    .sram_data         (sram_data),
+    .read_valid        (read_valid),
+    .read_channel      (read_channel),
+    .read_time         (read_time),
+    .read_ready        (read_ready),
+    .fifo_full         (fifo_full),
+    .read_pointer_gray (read_pointer_gray),
+    .write_pointer_gray(write_pointer_gray),
+    .request           (read_request),
+    .write_request     (write_request),
+    .acknowledge       (read_acknowledge),
+    .write_acknowledge (write_acknowledge)
+  );
+
+  // clock edges and reset assertions, seen at the solver step
+  logic started = 1'b0;
+  logic write_clk_past = 1'b0;
+  logic read_clk_past = 1'b0;
+  logic write_rst_n_past = 1'b0;
+  logic read_rst_n_past = 1'b0;
+  logic write_edge;
+  logic read_edge;
+  logic write_reset_event;
+  logic read_reset_event;
+
+  always @($global_clock) begin
+    started <= 1'b1;
+    write_clk_past <= write_clk;
+    read_clk_past <= read_clk;
+    write_rst_n_past <= write_rst_n;
+    read_rst_n_past <= read_rst_n;
+  end
+
+  assign write_edge = write_clk && !write_clk_past;
+  assign read_edge = read_clk && !read_clk_past;
+  assign write_reset_event = !write_rst_n && write_rst_n_past;
+  assign read_reset_event = !read_rst_n && read_rst_n_past;
+
+  always @* begin
+    if (!started) begin
+      assume (!write_reset_in_n && !read_reset_in_n);
+    end
+  end
+
+  // what a port sampled at an edge: its value one step earlier
+  logic write_fire_past = 1'b0;
+  logic [8:0] write_address_past = '0;
+  logic take_past = 1'b0;
+  logic marked_data_past = 1'b0;
+  logic write_fire;
+  logic take;
+  logic write_fire_at_edge;
+  logic take_at_edge;
+
+  assign write_fire = sram_write && write_rst_n;
+  assign take = read_valid && read_ready && read_rst_n;
+
+  always @($global_clock) begin
+    write_fire_past <= write_fire;
+    write_address_past <= write_address;
+    take_past <= take;
+    marked_data_past <= read_channel;
+  end
+
+  assign write_fire_at_edge = write_edge && write_fire_past && write_rst_n;
+  assign take_at_edge = read_edge && take_past && read_rst_n;
+
+  // one marked write, chosen by the solver; every other entry reads as unmarked
+  logic marked = 1'b0;
+  logic marked_present = 1'b0;
+  logic [8:0] marked_address = '0;
+  logic marked_delivered = 1'b0;
+  logic stale_by_read_reset = 1'b0;
+  logic stale_by_write_reset = 1'b0;
+  logic [1:0] stale_read_edges = '0;
+  logic read_word_marked = 1'b0;
+
+  always @($global_clock) begin
+    if (write_fire_at_edge && mark && !marked) begin
+      marked <= 1'b1;
+      marked_present <= 1'b1;
+      marked_address <= write_address_past;
+    end else if (write_fire_at_edge && marked && write_address_past == marked_address) begin
+      marked_present <= 1'b0;
+    end
+
+    if (marked && read_reset_event) begin
+      stale_by_read_reset <= 1'b1;
+    end
+    if (marked && write_reset_event) begin
+      stale_by_write_reset <= 1'b1;
+    end
+    if (stale_by_write_reset && read_edge && stale_read_edges != 2'd3) begin
+      stale_read_edges <= stale_read_edges + 2'd1;
+    end
+
+    if (take_at_edge && marked_data_past) begin
+      marked_delivered <= 1'b1;
+    end
+  end
+
+  // macro port b: output registered at a read edge and held between reads
+  logic sram_read_past = 1'b0;
+  logic [8:0] read_address_past = '0;
+
+  always @($global_clock) begin
+    sram_read_past <= sram_read && read_rst_n;
+    read_address_past <= read_address;
+    if (read_edge && sram_read_past) begin
+      read_word_marked <= marked && marked_present && read_address_past == marked_address;
+    end
+  end
+
+  assign sram_data = {read_word_marked, 40'h0};
+
+  // writes and deliveries since the last reset of either side; a word taken in the first two
+  // read edges after a write reset began is not counted, as the request is still on its way
+  logic [10:0] written = '0;
+  logic [10:0] delivered = '0;
+  logic [1:0] read_edges_since_write_reset = 2'd3;
+
+  always @($global_clock) begin
+    if (write_reset_event) begin
+      read_edges_since_write_reset <= 2'd0;
+    end else if (read_edge && read_edges_since_write_reset != 2'd3) begin
+      read_edges_since_write_reset <= read_edges_since_write_reset + 2'd1;
+    end
+
+    if (write_reset_event || read_reset_event) begin
+      written <= '0;
+      delivered <= '0;
+    end else begin
+      if (write_fire_at_edge && written != 11'h7ff) begin
+        written <= written + 11'd1;
+      end
+      if (take_at_edge && read_edges_since_write_reset >= 2'd2 && delivered != 11'h7ff) begin
+        delivered <= delivered + 11'd1;
+      end
+    end
+  end
+
+`ifndef LIVENESS
+  always @* begin
+    if (started) begin
+`ifndef COUNT_ONLY
+      // a marked word is never taken after a read side reset that followed its write
+      if (take_at_edge && marked_data_past) assert (!stale_by_read_reset);
+      // nor from the third read edge after a write side reset that followed its write
+      if (take_at_edge && marked_data_past) assert (!(stale_by_write_reset && stale_read_edges >= 2'd2));
+      // a marked word is taken at most once
+      if (take_at_edge && marked_data_past) assert (!marked_delivered);
+`endif
+`ifndef MARKED_ONLY
+      // no more words are taken since a reset than were written since it
+      if (written != 11'h7ff) assert (delivered <= written);
+`endif
+    end
+  end
+`endif
+
+`ifdef LIVENESS
+  // both clocks run, with rising edges at most three steps apart
+  logic [1:0] write_idle = '0;
+  logic [1:0] read_idle = '0;
+  logic [7:0] quiet = '0;
+
+  always @($global_clock) begin
+    write_idle <= write_edge ? 2'd0 : write_idle + 2'd1;
+    read_idle <= read_edge ? 2'd0 : read_idle + 2'd1;
+    if (!write_rst_n || !read_rst_n) begin
+      quiet <= '0;
+    end else if (quiet != 8'hff) begin
+      quiet <= quiet + 8'd1;
+    end
+  end
+
+  always @* begin
+    assume (write_idle != 2'd3);
+    assume (read_idle != 2'd3);
+    assume (read_ready);
+    assume (!write_valid || (quiet > QUIET_STEPS && quiet <= QUIET_STEPS + 8));
+    if (started && quiet > QUIET_STEPS && write_rst_n && read_rst_n) begin
+      // both handshakes are over and the write side takes a word
+      assert (!write_request && !write_acknowledge && !read_request && !read_acknowledge);
+      assert (write_ready);
+    end
+    // the words written at the start of a quiet period are all delivered
+    if (started && quiet > QUIET_STEPS + DRAIN_STEPS && write_rst_n && read_rst_n) begin
+      assert (written == delivered);
+    end
+  end
+`endif
+
+endmodule
