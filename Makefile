@@ -101,15 +101,50 @@ test-clock-report: $(FLOW_DIR)/final.odb
 	  grep -E "^FAIL: clk_core slow: skew" $(FLOW_DIR)/cases/clock_early_macro.log || { echo "the expected failure is missing"; exit 1; }; \
 	  echo "clock_early_macro: failed as expected"
 
-# the whole flow to GDS, sign-off with its figures recorded, then the project's own checks on the final layout and netlist
-signoff: $(FLOW_DIR)/final.gds
-	@status=0; \
-	signoff run signoff/badile_mtc.toml --out build/signoff-full -j $(THREADS) --record || status=1; \
-	$(MAKE) clock-report test-clock-report check-floorplan test-check-floorplan || status=1; \
-	$(MAKE) equivalence EQUIVALENCE_STAGE=final || status=1; \
-	$(MAKE) stop-restart-netlist STOP_NETLIST=$(FLOW_DIR)/final.v || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_DIR=build/scan-final || status=1; \
+# the whole flow to the filled GDS, the hand-off views, then sign-off with its figures recorded and the
+# project's own checks side by side, and last the checks on the views against sign-off's figures
+SIGNOFF_THREADS := 8
+SIGNOFF_PARASITICS := build/signoff-parasitics
+OWN_CHECKS_DIR := build/own-checks
+OWN_CHECKS := clock-report test-clock-report check-floorplan test-check-floorplan equivalence-final \
+  stop-restart-final scan-shift-final timing-report test-timing-report pulse-width test-pulse-width \
+  size-by-unit test-size-by-unit bench-long
+
+.PHONY: own-checks equivalence-final stop-restart-final scan-shift-final release
+
+signoff: $(FLOW_DIR)/filled.gds
+	signoff run signoff/badile_mtc.toml --only parasitics --out $(SIGNOFF_PARASITICS) -j $(THREADS)
+	$(MAKE) --no-print-directory views VIEWS_PARASITICS=$(SIGNOFF_PARASITICS)
+	@status=0; rm -rf $(OWN_CHECKS_DIR); mkdir -p $(OWN_CHECKS_DIR); \
+	$(MAKE) --no-print-directory own-checks TIMING_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics > $(OWN_CHECKS_DIR)/all.log 2>&1 & \
+	signoff run signoff/badile_mtc.toml --out build/signoff-full -j $(SIGNOFF_THREADS) --record || status=1; \
+	wait $$!; cat $(OWN_CHECKS_DIR)/all.log; \
+	grep -q "^own checks: 0 failed" $(OWN_CHECKS_DIR)/all.log || status=1; \
+	$(MAKE) --no-print-directory check-views test-check-views || status=1; \
 	exit $$status
+
+# each own check logs to its own file; the last line counts the failures
+own-checks:
+	@failed=0; for target in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target > $(OWN_CHECKS_DIR)/$$target.log 2>&1; then \
+	    echo "own check $$target: passed ($$(( $$(date +%s) - start )) s)"; \
+	  else echo "own check $$target: FAILED ($$(( $$(date +%s) - start )) s)"; tail -15 $(OWN_CHECKS_DIR)/$$target.log; \
+	    failed=$$((failed + 1)); fi; \
+	done; echo "own checks: $$failed failed of $(words $(OWN_CHECKS))"
+
+equivalence-final:
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=final
+
+stop-restart-final:
+	$(MAKE) --no-print-directory stop-restart-netlist STOP_NETLIST=$(FLOW_DIR)/final.v
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_DIR=build/scan-final
+
+# the release bars after a passing sign-off: nothing may be open
+release: signoff
+	signoff run signoff/badile_mtc.toml --release --out build/signoff-release -j $(SIGNOFF_THREADS)
 
 # equivalence of a layout netlist with the rtl, scan held off and scan outputs removed on both sides
 EQUIVALENCE_STAGE ?= place

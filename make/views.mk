@@ -5,6 +5,7 @@ VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_CHECK := $(VIEWS_DIR)/check
 VIEWS_GDS ?= $(FLOW_DIR)/filled.gds
 VIEWS_SIGNOFF ?= build/signoff-full
+VIEWS_PARASITICS ?= $(VIEWS_SIGNOFF)
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 VIEWS_SPEF_slow := slow_1p08V_125C
@@ -62,12 +63,12 @@ $(VIEWS_DIR)/badile_mtc.v $(VIEWS_DIR)/badile_mtc_power.v &: $(VIEWS_LAYOUT) vie
 
 # Sign-off extracts each corner itself, so its parasitics are copied, once it is seen that they were
 # extracted from this layout.
-$(VIEWS_DIR)/badile_mtc_%.spef: $(VIEWS_LAYOUT) $(VIEWS_SIGNOFF)/report.json
+$(VIEWS_DIR)/badile_mtc_%.spef: $(VIEWS_LAYOUT) $(VIEWS_PARASITICS)/report.json
 	@mkdir -p $(VIEWS_DIR)
 	@test "$$(sha256sum $(VIEWS_LAYOUT) | cut -d' ' -f1)" = \
-	  "$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"][sys.argv[2]])' $(VIEWS_SIGNOFF)/report.json $(VIEWS_LAYOUT))" \
-	  || { echo "views: $(VIEWS_SIGNOFF) was not run on this $(VIEWS_LAYOUT)"; exit 1; }
-	cp $(VIEWS_SIGNOFF)/parasitics/$(VIEWS_SPEF_$*).spef $@
+	  "$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"][sys.argv[2]])' $(VIEWS_PARASITICS)/report.json $(VIEWS_LAYOUT))" \
+	  || { echo "views: $(VIEWS_PARASITICS) was not run on this $(VIEWS_LAYOUT)"; exit 1; }
+	cp $(VIEWS_PARASITICS)/parasitics/$(VIEWS_SPEF_$*).spef $@
 
 # mean clock insertion of each mode at each corner, for the port budgets
 define views_insertion

@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/synth/badile_mtc.v"
 def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+gds = "build/flow/filled.gds"
 
 [[mode]]
 name = "func"
@@ -43,6 +43,12 @@ name = "stat_*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
+# the tester changes a reset port only in the first 10 ns after its own shift clock edge
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -80,7 +86,7 @@ reason = "a domain's synchronized reset asserts the fabric link sender's copy as
 scheme = "other"
 from = ["rst_core_n", "rst_tdc_n", "rst_fab_n"]
 modes = ["shift"]
-reason = "in shift the reset ports drive the band resets past the release flops and are held released by the tester"
+reason = "in shift the reset ports drive the band resets past the release flops, timed against their own shift clock from the tester's window, and reach the other domains only through their reset synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -131,3 +137,28 @@ max = 2274.56
 [[goal]]
 figure = "die_height_um"
 max = 1898.66
+
+# hand-off views committed under views/, held to the ones that make views builds from this layout
+[[rebuilt]]
+committed = "views/badile_mtc.lef"
+built = "build/views/badile_mtc.lef"
+
+[[rebuilt]]
+committed = "views/badile_mtc_slow.lib"
+built = "build/views/badile_mtc_slow.lib"
+
+[[rebuilt]]
+committed = "views/badile_mtc_typ.lib"
+built = "build/views/badile_mtc_typ.lib"
+
+[[rebuilt]]
+committed = "views/badile_mtc_fast.lib"
+built = "build/views/badile_mtc_fast.lib"
+
+[[rebuilt]]
+committed = "views/badile_mtc_func.sdc"
+built = "build/views/badile_mtc_func.sdc"
+
+[[rebuilt]]
+committed = "views/badile_mtc_shift.sdc"
+built = "build/views/badile_mtc_shift.sdc"
