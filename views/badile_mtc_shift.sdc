@@ -29,9 +29,9 @@ set_timing_derate -late -net_delay 1.05
 if {![info exists ::badile_mtc_corner]} {
   set ::badile_mtc_corner slow
 }
-set clk_core_insertion [dict get {slow 2.1399 typ 1.3654 fast 0.9256} $::badile_mtc_corner]
-set clk_fab_insertion [dict get {slow 1.3889 typ 0.9130 fast 0.6347} $::badile_mtc_corner]
-set clk_tdc_insertion [dict get {slow 1.9728 typ 1.2791 fast 0.8791} $::badile_mtc_corner]
+set clk_core_insertion [dict get {slow 1.8779 typ 1.2098 fast 0.8290} $::badile_mtc_corner]
+set clk_fab_insertion [dict get {slow 1.5986 typ 1.0369 fast 0.7153} $::badile_mtc_corner]
+set clk_tdc_insertion [dict get {slow 1.6925 typ 1.0993 fast 0.7596} $::badile_mtc_corner]
 set_propagated_clock [all_clocks]
 
 # scan chains 0 to 5 on clk_core, 6 on clk_tdc, 7 on clk_fab
