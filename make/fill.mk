@@ -28,7 +28,7 @@ test-metal-fill: $(FLOW_DIR)/final.gds
 	  echo "keepout_over_die: failed as expected"
 
 # Extraction with and without the fill, the fill as one grounded net, then setup at the slow corner and
-# hold at the fast one in each mode, one session each.
+# hold at the fast one in each mode, one session each, and the changes by endpoint.
 FILL_BOUND_DIR := build/fill-bound
 FILL_BOUND_JOBS := 6
 FILL_BOUND_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach case,base fill,$(mode)_$(corner)_$(case))))
@@ -37,23 +37,13 @@ FILL_BOUND_OPENROAD := openroad -no_splash -no_init -threads 1 -exit scripts/fil
 
 fill-timing-bound: $(FILLED_GDS) scripts/fill_timing_bound.tcl
 	@rm -rf $(FILL_BOUND_DIR) && mkdir -p $(FILL_BOUND_DIR)
-	@printf '%s\n' base fill | $(FILL_BOUND_ENV) xargs -P 2 -I CASE sh -c \
+	@printf '%s\n' base fill | $(FILL_BOUND_ENV) xargs -P 2 -I {} sh -c \
 	  'FILL_BOUND_STEP=extract FILL_BOUND_CASE=$$0 $(FILL_BOUND_OPENROAD) > $(FILL_BOUND_DIR)/extract_$$0.log 2>&1 \
-	    || { tail -5 $(FILL_BOUND_DIR)/extract_$$0.log; exit 1; }' CASE
-	@$(FILL_BOUND_ENV) FILL_BOUND_STEP=compare $(FILL_BOUND_OPENROAD) > $(FILL_BOUND_DIR)/compare.log 2>&1 \
-	  || { tail -5 $(FILL_BOUND_DIR)/compare.log; exit 1; }
-	@grep "^fill_timing_bound: wire capacitance" $(FILL_BOUND_DIR)/compare.log
-	@printf '%s\n' $(FILL_BOUND_RUNS) | $(FILL_BOUND_ENV) xargs -P $(FILL_BOUND_JOBS) -I RUN sh -c \
+	    || { tail -5 $(FILL_BOUND_DIR)/extract_$$0.log; exit 1; }' {}
+	@printf '%s\n' $(FILL_BOUND_RUNS) | $(FILL_BOUND_ENV) xargs -P $(FILL_BOUND_JOBS) -I {} sh -c \
 	  'run=$$0; FILL_BOUND_STEP=time FILL_BOUND_MODE=$${run%%_*} FILL_BOUND_CASE=$${run##*_} \
 	    FILL_BOUND_CORNER=$$(echo $$run | cut -d_ -f2) $(FILL_BOUND_OPENROAD) > $(FILL_BOUND_DIR)/$$run.log 2>&1 \
-	    || { tail -5 $(FILL_BOUND_DIR)/$$run.log; exit 1; }' RUN
-	@cat $(foreach run,$(FILL_BOUND_RUNS),$(FILL_BOUND_DIR)/$(run).log) | awk ' \
-	  $$1 == "fill_timing_bound:" && $$5 == "setup" && $$7 == "hold" { \
-	    setup[$$2 " " $$3 " " $$4] = $$6; hold[$$2 " " $$3 " " $$4] = $$8; found++ } \
-	  END { \
-	    if (found != $(words $(FILL_BOUND_RUNS))) { print "fill_timing_bound: " found + 0 " of $(words $(FILL_BOUND_RUNS)) sessions reported"; exit 1 } \
-	    split("func shift", modes, " "); \
-	    for (i = 1; i <= 2; i++) { m = modes[i]; \
-	      printf "fill_timing_bound: %s setup at slow %.4f to %.4f ns (%+.4f), hold at fast %.4f to %.4f ns (%+.4f)\n", m, \
-	        setup[m " slow base"], setup[m " slow fill"], setup[m " slow fill"] - setup[m " slow base"], \
-	        hold[m " fast base"], hold[m " fast fill"], hold[m " fast fill"] - hold[m " fast base"] } }'
+	    || { tail -5 $(FILL_BOUND_DIR)/$$run.log; exit 1; }' {}
+	@$(FILL_BOUND_ENV) FILL_BOUND_STEP=compare $(FILL_BOUND_OPENROAD) > $(FILL_BOUND_DIR)/compare.log 2>&1 \
+	  || { tail -5 $(FILL_BOUND_DIR)/compare.log; exit 1; }
+	@grep "^fill_timing_bound: " $(FILL_BOUND_DIR)/compare.log

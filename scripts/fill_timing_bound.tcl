@@ -105,6 +105,43 @@ switch $step {
       $base_total $filled_total [expr {100 * ($filled_total / $base_total - 1)}] \
       [expr {100 * [lindex $ratios [expr {$count / 2}]]}] [expr {100 * [lindex $ratios [expr {$count * 9 / 10}]]}] \
       [expr {100 * [lindex $ratios [expr {$count * 99 / 100}]]}] [expr {100 * [lindex $ratios end]}] $count]
+
+    foreach mode {func shift} {
+      foreach {corner check} {slow setup fast hold} {
+        foreach case {base fill} {
+          set slacks($case) {}
+          set in [open $bound_dir/${mode}_${corner}_${case}.slacks]
+          while {[gets $in line] >= 0} {
+            lassign $line pin slack
+            if {![dict exists $slacks($case) $pin] || $slack < [dict get $slacks($case) $pin]} {
+              dict set slacks($case) $pin $slack
+            }
+          }
+          close $in
+          if {[dict size $slacks($case)] == 0} {
+            error "fill_timing_bound: no endpoint in $mode $corner $case"
+          }
+          set worst($case) [tcl::mathfunc::min {*}[dict values $slacks($case)]]
+        }
+        set loss 0.0
+        set lost_at ""
+        dict for {pin slack} $slacks(base) {
+          if {![dict exists $slacks(fill) $pin]} {
+            error "fill_timing_bound: endpoint $pin is missing from the filled timing"
+          }
+          set change [expr {[dict get $slacks(fill) $pin] - $slack}]
+          if {$change < $loss} {
+            set loss $change
+            set lost_at $pin
+          }
+        }
+        set lost_slacks [expr {$lost_at eq "" ? "" : [format " (%.4f to %.4f ns)" [dict get $slacks(base) $lost_at] \
+          [dict get $slacks(fill) $lost_at]]}]
+        puts [format "fill_timing_bound: %s %s at %s, worst slack %.4f ns, %.4f ns with fill (%+.4f); largest loss %.4f ns\
+          at %s%s, over %d endpoints" $mode $check $corner $worst(base) $worst(fill) [expr {$worst(fill) - $worst(base)}] \
+          $loss [expr {$lost_at eq "" ? "none" : $lost_at}] $lost_slacks [dict size $slacks(base)]]
+      }
+    }
   }
 
   time {
@@ -113,7 +150,16 @@ switch $step {
     set mode $::env(FILL_BOUND_MODE)
     set sdc [dict get {func constraints/badile_mtc_func.sdc shift constraints/badile_mtc_shift.sdc} $mode]
     set spef $bound_dir/$case.spef
-    foreach lib [dict get [list slow $slow_libs fast $fast_libs] $corner] {
+
+    # Liberty as sign-off reads it: the platform's view where it has one, else the kit's
+    set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+    set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+    read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach master $macro_masters {
+      set lib $platform/lib/${master}_$macro_corner.lib
+      if {![file exists $lib]} {
+        set lib $kit/sg13g2_sram/lib/${master}_$macro_corner.lib
+      }
       read_liberty $lib
     }
     read_layout
@@ -133,11 +179,15 @@ switch $step {
     sta::set_gated_clk_checks_enabled 1
     read_spef $spef
 
-    set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
-    set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-    puts [format "fill_timing_bound: %s %s %s setup %.4f hold %.4f" $mode $corner $case $setup $hold]
-    report_checks -path_delay max -group_path_count 1 -digits 4 > $bound_dir/${mode}_${corner}_${case}_setup.rpt
-    report_checks -path_delay min -group_path_count 1 -digits 4 > $bound_dir/${mode}_${corner}_${case}_hold.rpt
+    # worst slack of every endpoint, setup at the slow corner and hold at the fast one
+    set side [dict get {slow max fast min} $corner]
+    set out [open $bound_dir/${mode}_${corner}_${case}.slacks w]
+    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+      puts $out "[get_full_name [$end pin]] [format %.4f [expr {[$end slack] * 1e9}]]"
+    }
+    close $out
+    report_checks -path_delay $side -group_path_count 1 -digits 4 > $bound_dir/${mode}_${corner}_${case}.rpt
+    puts "fill_timing_bound: timed $mode $corner $case"
   }
 
   default {
