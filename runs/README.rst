@@ -90,6 +90,15 @@ runs time ideal clocks. Area is that of the standard cells and macros.
      - 0
      - 0
      - 2.485
+   * - release-1.0
+     - filled GDS, sign-off pass
+     - 8
+     - 0.25 / 1.94 / 4.24
+     - 0
+     - 0.07
+     - 0
+     - 0
+     - 2.479
 
 From cts-2 on, timing is the layout tool's with sign-off's factors on
 (``set_signoff_aim``), which reads setup about 1.1 ns worse than sign-off
@@ -111,8 +120,18 @@ The records:
 - ``route-2.rst``: port buffers and the grid without core Metal5 straps.
 - ``route-3.rst``: the rebuild from an empty build folder, the register
   pairing of the RTL comparison, and the first full sign-off that passed.
+- ``size.rst``: cells, registers and area by unit, from the frozen and the
+  routed netlists.
+- ``exceptions.rst``: the reset window of the shift constraints, which times
+  recovery and removal in ``shift``, and the table of timing exceptions.
+- ``fifo-reset.rst``: the FIFO reset handshake fault found after the freeze,
+  its fix and the checks on it.
+- ``fill.rst``: the fill stage, the densities and the bound on the fill's
+  timing effect.
+- ``release-1.0.rst``: the clean rebuild of release 1.0, its sign-off and
+  release runs, the own checks and the views.
 
-``layout.png`` is the routed layout of route-3, made by ``make layout-image``
+``layout.png`` is the routed layout of release-1.0, made by ``make layout-image``
 (``flow/picture.tcl``). ``signoff.csv`` holds the figures that the sign-off
 runs recorded.
 
@@ -124,3 +143,8 @@ The RTL is frozen at commit 0c07a9f, the last change to ``rtl/`` and
 shift simulation of route-3 ran on it and called for no change. A later
 change to the RTL needs a reason from a report, a review finding or a failing
 test, and is recorded here with that reason.
+
+The RTL changed once after the freeze, at commit 84b6b85. A testbench case
+showed that a FIFO side could take a stale acknowledge after its own reset
+and let the other side miss that reset (``fifo-reset.rst``). The change adds
+seven flops to the two FIFO sides and touches no other module.
