@@ -8,11 +8,11 @@ domain has acted, or ends with an ERROR response. Register addresses, bits
 and command codes are listed in `Interface <interface.rst>`__.
 
 Each sequence below names the run that exercises it. ``+test=NAME`` is a run
-of the top-level testbench, which passed on the RTL and on the netlists in
-the route-3 sign-off. ``make stop-restart`` runs the stop-and-restart bench,
-which stops and restarts each of the TDC and core clocks 50 times and resets
-each domain 20 times in a stream of tags. Its run on the route-3 netlist,
-made by ``make signoff``, passed.
+of the top-level testbench, which passed on the RTL and on the synthesized
+and final netlists in the release-1.0 sign-off. ``make stop-restart`` runs
+the stop-and-restart bench, which stops and restarts each of the TDC and core
+clocks 50 times and resets each domain 20 times in a stream of tags. Its run
+on the release-1.0 final netlist passed.
 
 Measurement
 -----------
@@ -76,7 +76,11 @@ Domain resets
 A TDC or core reset starts its domain's clock, whatever the last stop command
 said (``+test=reset_tdc``, ``make stop-restart``). Tags in the queues or the
 FIFO at a TDC or core reset are lost (``+test=reset_tdc``,
-``+test=reset_core``, ``make stop-restart``).
+``+test=reset_core``, ``make stop-restart``). TDC resets may follow each
+other closely, also while the core clock is slow or stopped, and tags still
+in the FIFO at the last of them never reach the engine (``+test=reset_tdc``,
+three resets within ten edges of a 160 ns core clock, and one reset with the
+core clock stopped).
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +94,8 @@ FIFO at a TDC or core reset are lost (``+test=reset_tdc``,
      - TDC clock running, offsets 0, gates fully open, queues and FIFO
        empty, TDC counters zero. The fabric registers keep their values
      - Read ``STATUS`` until bit 2 is 0, then write the four settings
-       registers and send ``APPLY``
+       registers and send ``APPLY``. If the core clock is stopped, the FIFO
+       is emptied only after ``CORE_RUN``
      - ``make stop-restart`` (5 of the 20 with the TDC clock stopped),
        ``+test=reset_tdc``
    * - ``rst_core_n``

@@ -7,54 +7,105 @@ process and temperature monitor inside the block's keep-out. Ports,
 registers and bus behaviour are specified in `Interface <interface.rst>`__,
 and the design itself in `Specification <specification.rst>`__.
 
-The figures on this page come from the signed-off layout of run route-3. Each
-names the run or report that gave it. Sign-off figures are those of the last
-sign-off run on that layout, the one with the shortened workload.
+The figures on this page come from run release-1.0, in which ``make release``
+built the layout, the fill and the views from a clean checkout and ran
+sign-off and the project's own checks on them. Each table names the report
+that gave its figures.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout to
-``build/views``.
+``make views`` writes the hand-off views of the routed layout to
+``build/views``. The sizes are those of release-1.0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 30 54 16
 
    * - File
      - Content
+     - Size (bytes)
    * - ``badile_mtc.gds``
-     - Filled and merged layout with the standard cells and SRAM macros, as
-       checked by sign-off
+     - Copy of the filled GDS that sign-off checked, with the standard
+       cells, SRAM macros and fill
+     - 148,719,314
    * - ``badile_mtc.lef``
-     - Abstract with the outline, the signal pins with their layer and side,
-       the TopMetal2 supply pins and the obstructions by layer. The keep-out
-       is free of obstructions below TopMetal1
+     - Abstract of the routed layout with the outline, the signal pins with
+       their layer and shapes, the 25 TopMetal2 pin shapes of each supply
+       and obstructions on every routing layer. Below TopMetal1 the
+       obstructions are cut back around the keep-out. The script stops
+       without writing the view if any shape of the layout below TopMetal1
+       lies in the keep-out
+     - 93,347
    * - ``badile_mtc_slow.lib``, ``badile_mtc_typ.lib``,
        ``badile_mtc_fast.lib``
-     - Timing model of the ``func`` mode at each corner, with the clock
-       insertion included
+     - Timing model of the ``func`` mode at each corner, written from the
+       routed layout with that corner's parasitics and the ``func`` SDC
+       view less its driving cells. The arcs include the clock insertion
+     - 595,404, 597,176, 590,776
    * - ``badile_mtc.v``, ``badile_mtc_power.v``
-     - Routed gate netlist with the scan chains stitched, without and with
-       supply pins
+     - Routed gate netlist with the scan chains stitched, without the filler
+       and decap cells, without and with supply pins
+     - 11,921,261, 14,281,875
    * - ``badile_mtc_slow.spef``, ``badile_mtc_typ.spef``,
        ``badile_mtc_fast.spef``
-     - Parasitics extracted from the routed block at each corner
+     - Copies of sign-off's own extraction at each corner, taken only once
+       its report shows that it was extracted from this layout
+     - 85,504,566, 85,504,563, 85,504,566
    * - ``badile_mtc_func.sdc``, ``badile_mtc_shift.sdc``
-     - Standalone block constraints of both modes, in plain numbers, with
-       the clock insertion of each corner
+     - Standalone constraints of each mode. The port budgets are plain
+       numbers plus each clock's insertion at the corner chosen by
+       ``badile_mtc_corner`` (slow unless it is set)
+     - 6,436, 6,265
 
 The constraints in ``constraints/`` take the port budgets from the clock
 arrival of the loaded layout, through a helper of the sign-off installation.
-The SDC views hold the same budgets as numbers, so they can be read without
-it. No figure on this page was read from the views.
+The SDC views hold the same budgets as numbers, with the insertion that
+``make views`` measured on the routed layout with sign-off's parasitics, so
+they can be read without it. The LEF, Liberty and SDC views are also
+committed under ``views/``, and those copies are identical to the
+release-1.0 views.
+
+``make check-views`` holds the views against the layout and sign-off. The
+LEF check compares the outline, every pin's direction, layer and shapes with
+the layout, checks each pin against its required side and the keep-out
+against obstructions and pins below TopMetal1. The timing check runs OpenSTA
+on the netlist, slow SPEF and SDC view of each mode and compares the worst
+slack of each kind with sign-off's at the slow corner, within 2% of the
+shortest clock period. The Liberty check times each model and the netlist
+with the same constraints and compares the setup and hold slack of every
+input port and the setup and hold of every output, which follow the
+clock-to-output arcs, within 2% of the period of the checking clock. The
+setup arcs of the three reset ports are not compared, because the
+``func`` constraints bound them with ``set_max_delay -ignore_clock_latency``,
+which a model whose arcs include the insertion cannot follow.
+
+.. list-table:: View checks, release-1.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - LEF
+     - 10 of 10 passed, 182 pins as in the layout
+   * - Timing, ``func`` and ``shift``
+     - every kind within its tolerance, at most 0.094 ns from sign-off in
+       ``func`` (output setup) and 0.086 ns in ``shift`` (recovery). Pulse
+       width is not compared
+   * - Liberty, three corners
+     - 117 inputs and 46 outputs compared at each corner, at most 8.4 ps
+       apart (input hold, slow corner)
+
+Each check failed on a bad copy of its view (``make test-check-views``, six
+cases, release-1.0).
 
 Outline and pins
 ----------------
 
-The die is 2,274.56 x 1,898.66 µm with its origin at the south-west corner
-(route-3 layout). The core sits about 10 µm inside the die edge. There are
-180 signal pins and one pin for each supply net.
+The die is 2,274.56 x 1,898.66 µm with its origin at the south-west corner.
+The core sits about 10 µm inside the die edge. There are 180 signal pins and
+one pin for each supply net. The positions below are pin centres, read from
+the release-1.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -68,31 +119,33 @@ The die is 2,274.56 x 1,898.66 µm with its origin at the south-west corner
      - ``tag_valid``, ``tag_channel``, ``tag_time[39:0]``,
        ``tag_micro[11:0]``
      - Metal2
-     - x = 1,082.4 to 1,133.3, between the FIFO macros
+     - x = 1,141.0 to 1,191.8, between the FIFO macros
    * - East
      - ``ahb_*``
      - Metal3
      - y = 11.3 to 1,577.1, below the keep-out. The transfer pins lie
-       between y = 1,376 and 1,523. ``ahb_hburst``, ``ahb_hmastlock`` and
-       ``ahb_hprot[1:0]``, which the slave ignores, sit at the south-east
-       corner
+       between y = 929.5 and 1,010.9. ``ahb_hburst``, ``ahb_hmastlock`` and
+       ``ahb_hprot[1:0]`` sit at the south-east corner, and
+       ``ahb_hprot[3:2]`` and ``ahb_htrans[0]`` just below the keep-out.
+       The slave does not read these
    * - South
      - ``clk_core``, ``clk_fab``, ``clk_tdc``, ``rst_core_n``,
        ``rst_fab_n``, ``rst_tdc_n``, ``scan_mode``
      - Metal2
-     - x = 1,062.2 to 1,068.0, at the foot of the spine
+     - x = 1,206.2 to 1,212.0, at the foot of the spine
    * - South
      - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``stat_*``
      - Metal2
-     - ``scan_en`` at x = 1,211.0, ``stat_*`` at x = 703.2 to 928.8, the
-       scan data pins spread along the edge
+     - ``scan_en`` at x = 1,062.2, ``scan_out[7:0]`` at x = 1,128.5 to
+       1,140.0, ``stat_*`` at x = 1,245.6 to 1,574.9, ``scan_in[2:0]`` at the
+       south-west corner and ``scan_in[7:3]`` at the south-east corner
    * - West
      - None
      -
      -
 
-The positions are read from the route-3 layout. Signals are routed on Metal2
-to Metal5, and TopMetal1 and TopMetal2 carry only the power grid.
+Signals are routed on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry
+only the power grid and fill.
 
 Keep-out
 --------
@@ -100,17 +153,18 @@ Keep-out
 The 300 x 300 µm region at the north-east corner of the die (x = 1,974.56
 to 2,274.56 µm, y = 1,598.66 to 1,898.66 µm) is left to the monitor. The
 block has a placement blockage and routing blockages on Metal1 to Metal5
-there, and its rows stop at the region. In the route-3 layout the only block
-shapes over the region are the TopMetal1 and TopMetal2 supply straps and the
-vias between those two layers. There is no block cell, wire, via or fill on
-Metal1 to Metal5 and no via from Metal5 to TopMetal1.
+there, and its rows stop at the region. The block's TopMetal1 and TopMetal2
+supply straps, the vias between those two layers and the block's TopMetal1
+and TopMetal2 fill cross the region. Nothing of the block below TopMetal1
+lies there. A count by layer of the shapes over the region in the
+release-1.0 filled GDS found none on Metal1 to Metal5, on the vias up to
+TopMetal1, or on Activ and GatPoly.
 
-The monitor is placed inside the region and keeps to Metal5 and the layers
-below it there, because the block's TopMetal1 and TopMetal2 straps cross the
-region. Its wiring on those layers leaves the region across its north and
-east sides, which are the block's own die edges. Fill from the block may lie
-in the region only on TopMetal1 and TopMetal2. In the LEF view the region has
-no obstruction below TopMetal1.
+The monitor is placed inside the region, and it keeps itself and its own
+wiring below TopMetal1 there, because the block's top metals cover the
+region. Its wiring leaves the region across the north and east edges, which
+are the block's die edges. In the LEF view the region has no obstruction
+below TopMetal1.
 
 Power
 -----
@@ -121,7 +175,7 @@ block. Metal1 rails reach vertical TopMetal1 straps (2.2 µm wide, 37.8 µm
 pitch) through via stacks. Horizontal TopMetal2 straps carry the block pins,
 and Metal5 straps lie only over the macros.
 
-.. list-table::
+.. list-table:: Supply pins, release-1.0 layout
    :header-rows: 1
    :widths: 12 16 14 58
 
@@ -140,8 +194,7 @@ and Metal5 straps lie only over the macros.
      - Horizontal, 2.2 µm wide, x = 10.08 to 2,264.16 µm, centres at
        y = 24.94 to 1,839.34 µm every 75.6 µm
 
-The counts and shapes are read from the route-3 layout. Four straps of each
-net cross the keep-out.
+Four straps of each net cross the keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -151,17 +204,17 @@ net cross the keep-out.
      - Value
      - Run
    * - Power, workload, typical corner (estimate)
-     - 89.2 mW
-     - route-3 sign-off
+     - 87.8 mW
+     - release-1.0 sign-off
    * - Mean supply current at 1.2 V (estimate)
-     - 74.4 mA
-     - route-3 sign-off, power over 1.2 V
-   * - Static drop on ``VDD`` inside the block
-     - 0.057% (0.683 mV)
-     - route-3 sign-off
-   * - Static drop on ``VSS`` inside the block
-     - 0.059% (0.705 mV)
-     - route-3 sign-off
+     - 73.2 mA
+     - release-1.0 sign-off, power over 1.2 V
+   * - Static drop on ``VDD`` inside the block (estimate)
+     - 0.055% (0.655 mV)
+     - release-1.0 sign-off
+   * - Static drop on ``VSS`` inside the block (estimate)
+     - 0.055% (0.665 mV)
+     - release-1.0 sign-off
 
 The workload is two channels of 0.8 million photons per second each, with
 all three clocks running. Its power is a mean over 2.9 ms of simulated time,
@@ -210,13 +263,13 @@ constraint.
 
 The insertion delay below runs from the port to every register and macro
 clock pin of the domain, root gate included. It was measured by
-``make clock-report`` on the route-3 layout with propagated clocks and
+``make clock-report`` on the release-1.0 layout with propagated clocks and
 extracted wires. The corners are slow (1.08 V, 125 °C), typical (1.20 V,
 25 °C) and fast (1.32 V, -40 °C for the cells and -55 °C for the macros).
 
-.. list-table:: Clock insertion per corner (ns), make clock-report on route-3
+.. list-table:: Clock insertion and skew per corner (ns), make clock-report on release-1.0
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 13 11 11 11 11 11 11 11 11
 
    * - Clock
      - Slow min
@@ -225,39 +278,49 @@ extracted wires. The corners are slow (1.08 V, 125 °C), typical (1.20 V,
      - Typ max
      - Fast min
      - Fast max
+     - Skew slow
+     - Skew fast
    * - ``clk_core``
-     - 1.379
-     - 1.850
-     - 0.880
-     - 1.160
-     - 0.602
-     - 0.794
+     - 1.203
+     - 1.660
+     - 0.769
+     - 1.044
+     - 0.524
+     - 0.716
+     - 0.457
+     - 0.191
    * - ``clk_tdc``
-     - 1.206
-     - 1.590
-     - 0.770
-     - 1.000
-     - 0.525
-     - 0.684
-   * - ``clk_fab``
-     - 1.098
-     - 1.384
-     - 0.704
+     - 1.044
+     - 1.358
+     - 0.669
      - 0.870
-     - 0.480
-     - 0.597
+     - 0.457
+     - 0.595
+     - 0.314
+     - 0.137
+   * - ``clk_fab``
+     - 1.248
+     - 1.553
+     - 0.795
+     - 0.976
+     - 0.545
+     - 0.668
+     - 0.305
+     - 0.124
 
-The skew is 0.471 ns (core), 0.385 ns (TDC) and 0.286 ns (fabric) at the slow
-corner, against the specification's 0.6 ns, and the longest insertion is
-1.850 ns against 2.7 ns. The earliest sinks of ``clk_core`` and ``clk_tdc``
-are macro clock pins, which the tree delivers early for hold. The trees have
-10,716 sinks on ``clk_core`` (8 of them macro clock pins), 1,544 on
-``clk_tdc`` (2) and 300 on ``clk_fab``.
+The specification allows 0.6 ns of skew and 2.7 ns of insertion. The typical
+corner's skew is 0.275 ns (core), 0.201 ns (TDC) and 0.180 ns (fabric). The
+earliest sinks of ``clk_core`` and ``clk_tdc`` are macro clock pins, which
+the tree delivers early for hold. The trees have 10,720 sinks on
+``clk_core`` (8 of them macro clock pins), 1,547 on ``clk_tdc`` (2) and 300
+on ``clk_fab``. The report was run on the wires as routed, without the fill.
 
 The port budgets are counted from the mean clock arrival at the registers
-behind the ports. Sign-off measured that arrival as follows.
+behind the ports. Sign-off measured that arrival as follows, and the SDC
+views carry the insertion that ``make views`` measured in the same way, which
+agrees with these figures within 1 ps.
 
-.. list-table:: Mean clock arrival at the port registers (ns), route-3 sign-off
+.. list-table:: Mean clock arrival at the port registers (ns), release-1.0 sign-off
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -266,20 +329,20 @@ behind the ports. Sign-off measured that arrival as follows.
      - Typical
      - Fast
    * - ``clk_core``
-     - 2.140
-     - 1.366
-     - 0.926
+     - 1.878
+     - 1.210
+     - 0.829
    * - ``clk_tdc``
-     - 1.973
-     - 1.279
-     - 0.879
+     - 1.693
+     - 1.099
+     - 0.760
    * - ``clk_fab``
-     - 1.389
-     - 0.913
-     - 0.635
+     - 1.598
+     - 1.037
+     - 0.715
 
 These arrivals come from sign-off's own timing run. At every corner they
-read later than the latest sink of the clock report, by up to 0.38 ns
+read later than the latest sink of the clock report, by up to 0.335 ns
 (``clk_tdc`` at the slow corner), and the cause of the difference has not
 been found. The chip top times its paths to and from the block with the
 Liberty view.
@@ -300,21 +363,50 @@ Constraints by mode
        5% OCV derates
      - Tag bus input 4.5 ns on ``clk_tdc``, AHB-Lite 10 ns each way on
        ``clk_fab``, status outputs 4.0 ns on ``clk_core``. The scan ports
-       take the budgets of the functional ports of their clock
+       take the budgets of the functional ports of their clock. The reset
+       ports are bounded by one period of their own clock from the port
    * - ``shift``
      - All three clocks at 40 ns. ``scan_mode`` and ``scan_en`` at 1. Setup
        uncertainty 1.2 ns, hold 50 ps, 5% OCV derates
      - ``scan_in`` and ``scan_out`` 10 ns each way on the clock of their
-       chain. The functional ports keep their ``func`` budgets
+       chain. The reset ports change within the first 10 ns after their
+       own clock's edge (see `Scan`_). The functional ports keep their
+       ``func`` budgets
 
 For example, the new value of a tag bus input must reach its pin within
 4.5 ns after the ``clk_tdc`` edge reaches the port registers, which at the
-slow corner is 1.973 + 4.5 = 6.47 ns after the edge at the port, and the old
-value must hold until the edge reaches those registers. In ``func`` the
-reset ports are bounded by one period of their own clock from the port, and
-their ``shift`` timing is given under `Scan`_. Sign-off of route-3 gave a
-worst setup slack of +1.388 ns at the slow corner and a worst hold slack of
-+0.120 ns at the fast corner, both in ``func``.
+slow corner is 1.693 + 4.5 = 6.19 ns after the edge at the port, and the old
+value must hold until the edge reaches those registers.
+
+.. list-table:: Port slack per interface in func (ns), make timing-report on release-1.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Interface
+     - Setup, slow
+     - Hold, fast
+   * - Tag bus inputs
+     - 2.815
+     - 0.295
+   * - AHB-Lite inputs
+     - 5.684
+     - 0.224
+   * - AHB-Lite outputs
+     - 7.100
+     - 0.227
+   * - Status outputs
+     - 2.679
+     - 0.337
+   * - Scan inputs
+     - 2.258
+     - 0.308
+   * - Scan outputs
+     - 2.392
+     - 0.265
+
+Sign-off of release-1.0 gave a worst setup slack of +1.414 ns at the slow
+corner, in ``func``, and a worst hold slack of +0.118 ns at the fast corner,
+in both modes.
 
 Resets
 ------
@@ -351,6 +443,9 @@ domain resets table of `Interface <interface.rst>`__ and in
        edge after the release
      - ``+test=reset_tdc``, ``+test=reset_core``, ``+test=reset_fab``,
        ``make stop-restart`` (20 of each)
+   * - Three TDC resets within ten edges of a 160 ns core clock, and a TDC
+       reset with the core clock stopped
+     - ``+test=reset_tdc``
    * - TDC and core resets overlapping, in either order
      - ``+test=reset_core``
 
@@ -367,7 +462,7 @@ and every band reset is taken straight from its reset port, past the release
 flops and synchronizers. ``scan_out[i]`` shows the bit applied at
 ``scan_in[i]`` exactly ``L`` rising edges of the chain's clock earlier.
 
-.. list-table:: Chains, make scan-shift on the route-3 netlist
+.. list-table:: Chains, make scan-shift on the release-1.0 netlist
    :header-rows: 1
    :widths: 20 25 25 30
 
@@ -375,30 +470,30 @@ flops and synchronizers. ``scan_out[i]`` shows the bit applied at
      - Clock
      - Length ``L``
      - Ports
-   * - 0
-     - ``clk_core``
-     - 1,781
-     - ``scan_in[0]``, ``scan_out[0]``
-   * - 1 to 5
+   * - 0, 2, 4
      - ``clk_core``
      - 1,782 each
-     - ``scan_in[5:1]``, ``scan_out[5:1]``
+     - ``scan_in[i]``, ``scan_out[i]``
+   * - 1, 3, 5
+     - ``clk_core``
+     - 1,783 each
+     - ``scan_in[i]``, ``scan_out[i]``
    * - 6
      - ``clk_tdc``
-     - 1,528
+     - 1,531
      - ``scan_in[6]``, ``scan_out[6]``
    * - 7
      - ``clk_fab``
      - 289
      - ``scan_in[7]``, ``scan_out[7]``
 
-``make scan-shift`` traced each chain through the final netlist, found every
-scan flop in a chain, and shifted three patterns through all eight chains
-with no mismatch. In that simulation the three clocks run in phase,
-``scan_in`` changes at the falling edge and ``scan_out`` is sampled before
-the rising edge. The first stages of the synchronizers and the three core
-reset release flops are in no chain. The chain order comes with the stitched
-netlist.
+``make scan-shift`` traced each chain through the final netlist, found all
+12,515 scan flops in a chain, and shifted 5,541 cycles of fixed and random
+data through all eight chains with no mismatch. In that simulation the three
+clocks run in phase, ``scan_in`` changes at the falling edge and
+``scan_out`` is sampled before the rising edge. The first stages of the
+synchronizers and the three core reset release flops are in no chain. The
+chain order comes with the stitched netlist.
 
 The reset ports are held high (released) during shift, because in
 ``scan_mode`` a low reset port resets its band directly. A reset port may
@@ -423,18 +518,19 @@ SRAM models and estimates
 
 The PDK ships Liberty views of the three SRAM macros used here at the slow,
 typical and fast corners, each with tables of its own. Every timing figure on
-this page uses the macro view of its own corner, so no figure rests on a
-typical-only macro model. The fast corner pairs macro views at -55 °C with
-cell views at -40 °C, as the PDK provides them.
+this page, and the Liberty views of the block, use the macro view of their
+own corner, so no timing figure rests on a typical-only macro model. The fast
+corner pairs macro views at -55 °C with cell views at -40 °C, as the PDK
+provides them.
 
 The macro power in those views is a fixed energy for each kind of access,
-with no leakage. The power figure of 89.2 mW, of which the macros take
+with no leakage. The power figure of 87.8 mW, of which the macros take
 3.9 mW, is therefore an estimate, and so are the supply current and the
 static drop, which are computed from it. The testbench runs and the
 stop-and-restart bench simulate the macros with the PDK's behavioural models
 and no delays, so the bench's narrowest gated clock pulse (50% of the period,
-``make stop-restart`` on the route-3 netlist) holds for the logic and not for
-the clock gate's timing.
+``make stop-restart`` on the release-1.0 netlist) holds for the logic and not
+for the clock gate's timing.
 
 What the chip top provides
 --------------------------
@@ -449,7 +545,8 @@ What the chip top provides
   reset until ``ahb_hreadyout`` is 1, and that does not time out a transfer
   held in wait states by ``RESTART``.
 * ``scan_mode`` and ``scan_en`` at 0 in functional use.
-* The monitor in the keep-out, on Metal5 and below.
+* The monitor in the keep-out, with its own wiring below TopMetal1, leaving
+  the region across the north and east edges.
 * Supply to the 25 TopMetal2 pin shapes of each net within the chip's share
   of the static drop.
 * Firmware that follows `Firmware sequences <firmware.rst>`__.
