@@ -136,7 +136,33 @@ grounded. On the route-3 layout the unfilled run read 1.3785 ns of setup and
      - 0.1212 and 0.1155 ns
      - 0.037 ns
 
-Wire capacitance rose from 645.7 pF to 747.3 pF (15.7%). Per net the median
+.. list-table:: Fill timing bound, release-1.0 layout (``make fill-timing-bound`` on a build of the same RTL and scripts)
+   :header-rows: 1
+   :widths: 14 20 36 30
+
+   * - Mode
+     - Check
+     - Worst slack, without fill and with grounded fill
+     - Largest loss at one endpoint
+   * - ``func``
+     - setup, slow
+     - 1.4153 and 1.4178 ns
+     - 0.596 ns, at a scan data pin (2.736 to 2.140 ns)
+   * - ``func``
+     - hold, fast
+     - 0.1203 and 0.1221 ns
+     - 0.033 ns (0.313 to 0.280 ns)
+   * - ``shift``
+     - setup, slow
+     - 16.715 and 16.539 ns
+     - 0.596 ns
+   * - ``shift``
+     - hold, fast
+     - 0.1203 and 0.1221 ns
+     - 0.032 ns
+
+On the release layout wire capacitance rose from 637.7 pF to 739.6 pF
+(16.0%). On route-3 it rose from 645.7 pF to 747.3 pF (15.7%). Per net the median
 rise was 9.8%, the 99th percentile 51.5% and the largest 119.7%.
 
 Open points:
