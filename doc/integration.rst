@@ -59,7 +59,7 @@ Views
      - 6,436, 6,265
 
 The constraints in ``constraints/`` take the port budgets from the clock
-arrival of the loaded layout, through a helper of the sign-off installation.
+arrival of the loaded layout, through a procedure of the sign-off installation.
 The SDC views hold the same budgets as numbers, with the insertion that
 ``make views`` measured on the routed layout with sign-off's parasitics, so
 they can be read without it. The LEF, Liberty and SDC views are also
