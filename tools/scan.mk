@@ -3,6 +3,7 @@ SCAN_SEED ?= 1
 SCAN_THREADS := 2
 SCAN_TIMEOUT := 600
 SCAN_NETLIST ?= $(FLOW_DIR)/place.v
+ECO_SCAN_RUN = $(SIMULATOR) -nospecify --threads 2 --build-threads 2 --seed 1
 
 # $(1): run folder holding place.v and scan_stitch.log. The chain trace and the simulation both run, and the
 # statuses are left in the folder for the caller.
