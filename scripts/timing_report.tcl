@@ -42,6 +42,9 @@ if {[info exists ::env(TIMING_DEF)]} {
   set def $::env(TIMING_DEF)
 }
 set sdc constraints/badile_mtc_$mode.sdc
+if {[info exists ::env(TIMING_SDC_DIR)]} {
+  set sdc $::env(TIMING_SDC_DIR)/badile_mtc_$mode.sdc
+}
 if {[info exists ::env(TIMING_SDC)]} {
   set sdc $::env(TIMING_SDC)
 }
@@ -50,17 +53,21 @@ if {[info exists ::env(TIMING_SPEF_DIR)]} {
   set spef_dir $::env(TIMING_SPEF_DIR)
 }
 set spef $spef_dir/$cell_corner.spef
-set sections {setup hold recovery removal gating ports bound pulse}
+set sections {setup hold recovery removal gating ports bound resets pulse}
 if {[info exists ::env(TIMING_SECTIONS)]} {
   set sections $::env(TIMING_SECTIONS)
 }
-foreach {what file} [list layout $def SDC $sdc SPEF $spef {*}[concat {*}[lmap file [concat $lefs $libs] { list view $file }]]] {
+set design [list layout $def]
+if {[info exists ::env(TIMING_NETLIST)]} {
+  set design [list netlist $::env(TIMING_NETLIST)]
+}
+foreach {what file} [list {*}$design SDC $sdc SPEF $spef {*}[concat {*}[lmap file [concat $lefs $libs] { list view $file }]]] {
   if {![file readable $file]} {
     puts "FAIL: timing_report: $what $file is missing"
     exit 1
   }
 }
-puts "timing_report: $mode $corner from $def, $spef and $sdc"
+puts "timing_report: $mode $corner from [lindex $design 1], $spef and $sdc"
 
 # design, parasitics and constraints, one corner a session
 suppress_message STA 1212
@@ -70,7 +77,12 @@ foreach lef $lefs {
 foreach lib $libs {
   read_liberty $lib
 }
-read_def $def
+if {[lindex $design 0] eq "netlist"} {
+  read_verilog [lindex $design 1]
+  link_design badile_mtc
+} else {
+  read_def $def
+}
 
 proc read_parasitics {spef} {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
@@ -233,6 +245,11 @@ if {"ports" in $sections} {
       figure $section $interface {*}[linsert [worst $found] 1 0]
     }
   }
+}
+
+# asynchronous reset pins without recovery or removal
+if {"resets" in $sections} {
+  source [file join [file dirname [info script]] reset_pins.tcl]
 }
 
 # narrowest gated clock pulses
