@@ -261,13 +261,16 @@ The three clocks are asynchronous to each other, and every crossing is
 inside the block, so no path between two of them needs a chip-level
 constraint.
 
-The insertion delay below runs from the port to every register and macro
-clock pin of the domain, root gate included. It was measured by
-``make clock-report`` on the release-1.0 layout with propagated clocks and
-extracted wires. The corners are slow (1.08 V, 125 °C), typical (1.20 V,
-25 °C) and fast (1.32 V, -40 °C for the cells and -55 °C for the macros).
+The insertion delay of a sink is the late arrival of the rising edge, with
+the 5% late derate, counted from the edge at the clock port. The root
+buffer and the root gate lie on every gated path. The figures were measured
+by ``make clock-report`` on the release-1.0 layout with sign-off's
+parasitics of each corner and the ``func`` constraints, which drive each
+clock port from an ``sg13g2_buf_2`` (run clock-arrival). The corners are slow
+(1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, -40 °C for the
+cells and -55 °C for the macros).
 
-.. list-table:: Clock insertion and skew per corner (ns), make clock-report on release-1.0
+.. list-table:: Clock insertion and skew per corner (ns), make clock-report on release-1.0 (run clock-arrival)
    :header-rows: 1
    :widths: 13 11 11 11 11 11 11 11 11
 
@@ -281,46 +284,49 @@ extracted wires. The corners are slow (1.08 V, 125 °C), typical (1.20 V,
      - Skew slow
      - Skew fast
    * - ``clk_core``
-     - 1.203
-     - 1.660
-     - 0.769
-     - 1.044
-     - 0.524
-     - 0.716
-     - 0.457
-     - 0.191
+     - 1.635
+     - 2.080
+     - 1.054
+     - 1.308
+     - 0.721
+     - 0.902
+     - 0.445
+     - 0.182
    * - ``clk_tdc``
-     - 1.044
-     - 1.358
+     - 1.469
+     - 1.818
+     - 0.966
+     - 1.170
      - 0.669
-     - 0.870
-     - 0.457
-     - 0.595
-     - 0.314
-     - 0.137
+     - 0.810
+     - 0.348
+     - 0.141
    * - ``clk_fab``
-     - 1.248
-     - 1.553
-     - 0.795
-     - 0.976
-     - 0.545
-     - 0.668
-     - 0.305
-     - 0.124
+     - 1.661
+     - 1.757
+     - 1.081
+     - 1.104
+     - 0.746
+     - 0.758
+     - 0.096
+     - 0.012
 
 The specification allows 0.6 ns of skew and 2.7 ns of insertion. The typical
-corner's skew is 0.275 ns (core), 0.201 ns (TDC) and 0.180 ns (fabric). The
+corner's skew is 0.254 ns (core), 0.204 ns (TDC) and 0.023 ns (fabric). The
 earliest sinks of ``clk_core`` and ``clk_tdc`` are macro clock pins, which
 the tree delivers early for hold. The trees have 10,720 sinks on
 ``clk_core`` (8 of them macro clock pins), 1,547 on ``clk_tdc`` (2) and 300
-on ``clk_fab``. The report was run on the wires as routed, without the fill.
+on ``clk_fab``. The wires are those of the routed layout, without the fill.
 
-The port budgets are counted from the mean clock arrival at the registers
-behind the ports. Sign-off measured that arrival as follows, and the SDC
-views carry the insertion that ``make views`` measured in the same way, which
-agrees with these figures within 1 ps.
+The chip top balances each clock to the mean clock arrival at the block's
+registers, given below for each corner, and not to the latest sink above.
+The port budgets are counted from this mean. It is the mean, over the
+rising-edge registers of the domain without the macros and clock gates, of
+the middle of the early and late arrivals. Sign-off measured it as follows.
+The clock report prints the same figures, and the SDC views carry the mean
+that ``make views`` measured in the same way, both within 1 ps.
 
-.. list-table:: Mean clock arrival at the port registers (ns), release-1.0 sign-off
+.. list-table:: Mean clock arrival at the registers (ns), release-1.0 sign-off
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -341,11 +347,25 @@ agrees with these figures within 1 ps.
      - 1.037
      - 0.715
 
-These arrivals come from sign-off's own timing run. At every corner they
-read later than the latest sink of the clock report, by up to 0.335 ns
-(``clk_tdc`` at the slow corner), and the cause of the difference has not
-been found. The chip top times its paths to and from the block with the
-Liberty view.
+The mean lies 0.04 to 0.20 ns before the latest sink, because it leaves out
+the derate and the spread of the tree. Both figures hold for a clock port
+driven by an ``sg13g2_buf_2``. A chip driver with a sharper edge gives an
+earlier arrival. With an ideal edge at the port the mean of ``clk_tdc`` at
+the slow corner is 1.587 ns instead of 1.693 ns (run clock-arrival).
+
+The chip top times its paths to and from the block with the Liberty view,
+which is written without the driving cells and so follows the chip's own
+edge at the pin. Its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+give the earliest and latest sink without the derate (1.294 and 1.626 ns for
+``clk_tdc`` at the slow corner and the sharpest edge), not the mean. A chip
+tree builder that takes a block's insertion from these arcs must be given
+the mean instead, as the insertion of the block's clock pins.
+
+The release-1.0 clock report timed the trees without wire parasitics and
+read up to 0.335 ns earlier than sign-off's mean (``clk_tdc``, slow). The
+figures above are from the corrected report, and the run record Clock
+arrival against the clock report gives the cause and the figures before and
+after.
 
 Constraints by mode
 -------------------
@@ -370,7 +390,7 @@ Constraints by mode
        uncertainty 1.2 ns, hold 50 ps, 5% OCV derates
      - ``scan_in`` and ``scan_out`` 10 ns each way on the clock of their
        chain. The reset ports change within the first 10 ns after their
-       own clock's edge (see `Scan`_). The functional ports keep their
+       own clock's edge (see `Reset timing`_). The functional ports keep their
        ``func`` budgets
 
 For example, the new value of a tag bus input must reach its pin within
@@ -415,8 +435,7 @@ Resets
 asserted asynchronously and released through the domain's reset synchronizer
 on its ungated clock, so the release takes effect at the second edge of that
 clock after the port rises and needs no timing relation to it. The port
-clock must run for the release to complete. The specification sets no
-minimum reset width.
+clock must run for the release to complete.
 
 At power-up all three resets are held low while the clocks run and are then
 released. After the release ``ahb_hreadyout`` rises two ``clk_fab`` edges
@@ -451,6 +470,85 @@ domain resets table of `Interface <interface.rst>`__ and in
 
 The testbench runs apply domain resets from 2 ns to 6 µs long. In functional
 use ``scan_mode`` and ``scan_en`` are held at 0.
+
+Reset timing
+~~~~~~~~~~~~
+
+In ``func`` the chip top does not time the reset ports against any clock.
+Assertion is asynchronous and may come at any time. Inside the block each
+port reaches only the two stages of its domain's synchronizer and, in the
+core domain, the three release flops, and the ``func`` constraints bound
+that path by one period of the port's clock. The rest of the domain is reset
+from those flops. The release takes effect at the second rising edge of the
+port's clock after the port rises, or one edge later if the first stage goes
+metastable, so the chip top can declare the three ports asynchronous in its
+own constraints.
+
+In ``shift`` the reset ports are timed like ``scan_in``. A reset port changes
+only within the first 10 ns after the rising edge of its own domain's shift
+clock, counted from the mean clock arrival at that domain's registers, and
+holds its value for the rest of the 40 ns cycle. This applies to assertion
+and release alike, because in ``scan_mode`` the port drives every
+asynchronously reset flop of its domain directly, past the synchronizer and
+the release flops, and recovery and removal are timed there against the
+window. From release 1.1 each reset port reaches only the flops of its own
+domain in ``scan_mode``. The three ports are then independent, and each is
+timed against its own shift clock alone.
+
+In release 1.0 ``rst_core_n`` and ``rst_tdc_n`` also reached the reset flops
+of their fabric link senders (``request``, ``u_request_reset_sync`` and
+``u_target_reset_sync``) in ``scan_mode``. These run on ``clk_fab``, and
+their reset paths were bounded only as clock crossings, by one shift period.
+With release 1.0 a change of either port in ``scan_mode`` therefore also
+resets or releases those fabric flops, untimed against ``clk_fab``.
+
+.. list-table:: Reset ports in shift, slack (ns), make timing-report on release-1.0
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Port
+     - Recovery, slow
+     - Removal, slow
+     - Removal, fast
+   * - ``rst_core_n``
+     - 23.771
+     - 0.588
+     - 0.239
+   * - ``rst_tdc_n``
+     - 23.187
+     - 1.649
+     - 0.664
+   * - ``rst_fab_n``
+     - 25.254
+     - 0.373
+     - 0.136
+
+The fabric link-sender paths of release 1.0 had 25.030 ns of slack against
+their 40 ns bound at the slow corner (``rst_core_n`` to
+``u_ahb_slave.u_core_sender.u_target_reset_sync``).
+
+The specification sets no minimum reset width, and neither sign-off nor the
+project's timing report checks a pulse width at the reset ports. The reset
+pins of the kit's flops ask for a low pulse of 0.17 ns at the slow corner
+with a sharp edge, and 0.85 ns with a 0.5 ns edge. In ``func`` the chip top
+holds a reset low for at least 2 ns, the shortest pulse that the testbench
+runs applied. In ``shift`` a pulse starts and ends within the window, so it
+lasts at least 30 ns.
+
+The views carry little of this. The Liberty views model ``func`` only. Each
+reset port there has one ``setup_rising`` arc against its own clock, on the
+rising (release) edge, which is the recovery of the synchronizer's first
+stage as the model sees it through the clock insertion. At the slow corner
+with the sharpest edges it is 0.521 ns for ``rst_tdc_n``, -0.227 ns for
+``rst_core_n`` and -0.787 ns for ``rst_fab_n``. They carry no arc for the
+assertion, no hold or removal arc (the constraints set hold false from the
+ports), no minimum pulse width and nothing of ``shift``, and the view check
+does not compare them. Because the release is synchronized, the chip top can
+leave this arc untimed. The ``func`` SDC view keeps the one-period bound
+from each port. The ``shift`` SDC view holds the window as input delays of 0
+and 10 ns on the port's own clock, each plus the domain's mean arrival at
+the corner that ``badile_mtc_corner`` selects, so the chip top times the reset
+ports in ``shift`` with that view and the netlist.
 
 Scan
 ----
@@ -495,17 +593,12 @@ clocks run in phase, ``scan_in`` changes at the falling edge and
 synchronizers and the three core reset release flops are in no chain. The
 chain order comes with the stitched netlist.
 
-The reset ports are held high (released) during shift, because in
-``scan_mode`` a low reset port resets its band directly. A reset port may
-change only within a window after the rising edge of its domain's shift
-clock.
-
-The window is the first 10 ns after the rising edge of the shift clock,
-counted from the mean clock arrival at the domain's registers, the same window
-as for ``scan_in`` (``constraints/badile_mtc_shift.sdc``). Recovery and
-removal in ``shift`` are timed against it at every asynchronously reset flop
-of the domain, except the reset flops of the fabric link senders, which take
-the core and TDC reset ports and are bounded only as clock crossings.
+The reset ports are held high (released) while the chains shift, because in
+``scan_mode`` a low reset port clears the scan flops of its domain directly.
+A reset in ``scan_mode`` is applied between shifts and changes only within
+the window given in `Reset timing`_. From release 1.1 it clears only its own
+domain's chains. In release 1.0 ``rst_core_n`` and ``rst_tdc_n`` also
+cleared the fabric link-sender flops of chain 7.
 
 The constraints time shift only. Capture with ``scan_en`` at 0 in
 ``scan_mode`` is not a timed mode of the block. Before functional use after
@@ -538,7 +631,9 @@ What the chip top provides
 * ``clk_core`` from the clock pad, ``clk_tdc`` from the TDC front end with
   the tag bus, and ``clk_fab`` from the bus fabric, each running freely to
   its port on the south edge.
-* Active-low resets that may be asserted asynchronously and alone.
+* Active-low resets that may be asserted asynchronously and alone, each
+  held low for at least 2 ns, and in ``shift`` changed only within the
+  window of `Reset timing`_.
 * A tag bus that meets its budget and presents tags in time order, as
   `Interface <interface.rst>`__ requires.
 * An AHB-Lite interconnect that holds the first address phase after a fabric

@@ -1,7 +1,8 @@
 source flow/settings.tcl
 
 # One count macro clocked straight from the clock port, ahead of its tree, as a bad layout for the
-# clock report: its skew at u_count_0 must then fail.
+# clock report: its skew at u_count_0 must then fail. The SPEF of the good layout has no wire to the
+# moved pin, so the port's net must fail for its parasitics as well.
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
