@@ -4,6 +4,7 @@ TOP := badile_mtc
 LANES ?= 8
 THREADS := 8
 FLOW_DIR := build/flow
+ECO_DIR := build/eco
 PYTHON ?= python3
 
 # sources in the order of design.json, else rtl/ with the package first
@@ -84,25 +85,36 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 	$(PYTHON) flow/gds.py $(FLOW_DIR)/final.def $@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 	@tail -1 $(LOGS)/gds.log
 
-# skew and insertion delay of each tree over every sink, at the three corners
+# skew and insertion delay of each tree over every sink, at the three corners, on sign-off's parasitics
+CLOCK_SPEF_DIR ?= $(TIMING_SPEF_DIR)
+CLOCK_LAYOUT ?= $(FLOW_DIR)/final.def
 clock-report: $(FLOW_DIR)/final.odb
 	@status=0; for corner in slow typ fast; do \
-	  CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_CORNER=$$corner CLOCK_ROUTED=1 openroad -exit -no_init scripts/clock_report.tcl \
-	    > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+	  CLOCK_DEF=$(CLOCK_LAYOUT) CLOCK_CORNER=$$corner CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) openroad -exit -no_init \
+	    scripts/clock_report.tcl > $(LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(FAIL|clock_report)|Error" $(LOGS)/clock_report_$$corner.log; \
 	done; exit $$status
 
+# a count macro clocked from the port, and a folder without parasitics
 test-clock-report: $(FLOW_DIR)/final.odb
 	@mkdir -p $(FLOW_DIR)/cases
-	CHECK_SOURCE=$(FLOW_DIR)/final.def CHECK_DEF=$(FLOW_DIR)/cases/clock_early_macro.def \
+	CHECK_SOURCE=$(CLOCK_LAYOUT) CHECK_DEF=$(FLOW_DIR)/cases/clock_early_macro.def \
 	  openroad -exit -no_init scripts/clock_report_case.tcl > $(FLOW_DIR)/cases/clock_early_macro.make.log 2>&1
-	@CLOCK_DEF=$(FLOW_DIR)/cases/clock_early_macro.def CLOCK_CORNER=slow CLOCK_ROUTED=1 openroad -exit -no_init \
+	@CLOCK_DEF=$(FLOW_DIR)/cases/clock_early_macro.def CLOCK_CORNER=slow CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) openroad -exit -no_init \
 	  scripts/clock_report.tcl > $(FLOW_DIR)/cases/clock_early_macro.log 2>&1 && { echo "clock_report passed a bad layout"; exit 1; }; \
 	  grep -E "^FAIL: clk_core slow: skew" $(FLOW_DIR)/cases/clock_early_macro.log || { echo "the expected failure is missing"; exit 1; }; \
+	  grep -E "^FAIL: clk_core slow: every net of the tree has parasitics" $(FLOW_DIR)/cases/clock_early_macro.log \
+	    || { echo "the expected failure is missing"; exit 1; }; \
 	  echo "clock_early_macro: failed as expected"
+	@CLOCK_DEF=$(CLOCK_LAYOUT) CLOCK_CORNER=slow CLOCK_SPEF_DIR=$(FLOW_DIR)/cases/no_spef openroad -exit -no_init \
+	  scripts/clock_report.tcl > $(FLOW_DIR)/cases/clock_no_spef.log 2>&1 && { echo "clock_report passed without parasitics"; exit 1; }; \
+	  grep -E "^FAIL: clock_report: SPEF .* is missing" $(FLOW_DIR)/cases/clock_no_spef.log || { echo "the expected failure is missing"; exit 1; }; \
+	  echo "clock_no_spef: failed as expected"
 
-# the whole flow to the filled GDS, the hand-off views, then sign-off with its figures recorded and the
-# project's own checks side by side, and last the checks on the views against sign-off's figures
+# Release 1.0 is rebuilt to its filled GDS and the release-1.1 ECO is applied to its routed database. The
+# hand-off views and the project's own checks follow the ECO, whose sign-off runs beside those checks and
+# records its figures; release 1.0 is then signed off again, and last the views are checked against the
+# ECO's sign-off.
 SIGNOFF_THREADS := 8
 SIGNOFF_PARASITICS := build/signoff-parasitics
 OWN_CHECKS_DIR := build/own-checks
@@ -112,15 +124,17 @@ OWN_CHECKS := clock-report test-clock-report check-floorplan test-check-floorpla
 
 .PHONY: own-checks equivalence-final stop-restart-final scan-shift-final release
 
-signoff: $(FLOW_DIR)/filled.gds
+signoff: $(FLOW_DIR)/filled.gds $(ECO_DIR)/filled.gds $(ECO_DIR)/synth/$(TOP).v
 	signoff run signoff/badile_mtc.toml --only parasitics --out $(SIGNOFF_PARASITICS) -j $(THREADS)
-	$(MAKE) --no-print-directory views VIEWS_PARASITICS=$(SIGNOFF_PARASITICS)
-	@status=0; rm -rf $(OWN_CHECKS_DIR); mkdir -p $(OWN_CHECKS_DIR); \
-	$(MAKE) --no-print-directory own-checks TIMING_SPEF_DIR=$(SIGNOFF_PARASITICS)/parasitics > $(OWN_CHECKS_DIR)/all.log 2>&1 & \
-	signoff run signoff/badile_mtc.toml --out build/signoff-full -j $(SIGNOFF_THREADS) --record || status=1; \
-	wait $$!; cat $(OWN_CHECKS_DIR)/all.log; \
-	grep -q "^own checks: 0 failed" $(OWN_CHECKS_DIR)/all.log || status=1; \
-	$(MAKE) --no-print-directory check-views test-check-views || status=1; \
+	signoff run signoff/badile_mtc_eco1.toml --only parasitics --out $(ECO_PARASITICS) -j $(THREADS)
+	$(MAKE) --no-print-directory eco1-views
+	@status=0; rm -rf $(ECO_OWN_CHECKS_DIR); mkdir -p $(ECO_OWN_CHECKS_DIR); \
+	$(MAKE) --no-print-directory eco1-own-checks > $(ECO_OWN_CHECKS_DIR)/all.log 2>&1 & \
+	signoff run signoff/badile_mtc_eco1.toml --out $(ECO_SIGNOFF) -j $(SIGNOFF_THREADS) --record || status=1; \
+	wait $$!; cat $(ECO_OWN_CHECKS_DIR)/all.log; \
+	grep -q "^own checks: 0 failed" $(ECO_OWN_CHECKS_DIR)/all.log || status=1; \
+	signoff run signoff/badile_mtc.toml --out build/signoff-full -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco1-check-views || status=1; \
 	exit $$status
 
 # each own check logs to its own file; the last line counts the failures
@@ -142,14 +156,15 @@ stop-restart-final:
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_DIR=build/scan-final
 
-# the release bars after a passing sign-off: nothing may be open
+# the release bars of release 1.1 after a passing sign-off: nothing may be open
 release: signoff
-	signoff run signoff/badile_mtc.toml --release --out build/signoff-release -j $(SIGNOFF_THREADS)
+	signoff run signoff/badile_mtc_eco1.toml --release --out build/signoff-release -j $(SIGNOFF_THREADS)
 
 # equivalence of a layout netlist with the rtl, scan held off and scan outputs removed on both sides
 EQUIVALENCE_STAGE ?= place
-EQUIVALENCE_NETLIST := $(FLOW_DIR)/$(EQUIVALENCE_STAGE).v
-EQUIVALENCE_DIR := $(realpath $(dir $(FLOW_DIR)))/$(notdir $(FLOW_DIR))/equivalence
+EQUIVALENCE_NETLIST ?= $(FLOW_DIR)/$(EQUIVALENCE_STAGE).v
+EQUIVALENCE_HINTS ?= $(FLOW_DIR)/synth/stages
+EQUIVALENCE_DIR ?= $(realpath $(dir $(FLOW_DIR)))/$(notdir $(FLOW_DIR))/equivalence
 EQUIVALENCE_THREADS := 4
 
 # $(1): the folder of the check
@@ -158,7 +173,7 @@ define equivalence_inputs
 	grep -q '^ *scan_out,$$' $(EQUIVALENCE_NETLIST)
 	sed -e '/^module $(TOP) (/,/);/{/^ *scan_out,$$/d}' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
 	  $(EQUIVALENCE_NETLIST) > $(1)/netlist/netlist.v
-	cp -r $(FLOW_DIR)/synth/stages $(1)/hints
+	cp -r $(EQUIVALENCE_HINTS) $(1)/hints
 endef
 
 .PHONY: equivalence-fault

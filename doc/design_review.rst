@@ -3,7 +3,8 @@ Design review
 
 The findings R1 to R13 of the architecture's review each come with a
 failing case. A second review of the plan gave the cases S1 to S6, whose
-rules were in the design before its RTL was written.
+rules were in the design before its RTL was written. The review of the
+release 1.1 change gave E1 to E4.
 
 The last column names the testbench run (``+test=NAME``) or flow step that is
 meant to show each fix. Whether it passes is recorded in runs/, not here.
@@ -203,3 +204,72 @@ Second review
      - ``ahb_hreadyout`` is low while the fabric domain is in reset, until
        the slave can take a transfer.
      - ``+test=reset_fab``
+
+Release 1.1 change
+------------------
+
+The plan of the scan-mode reset change was read against the requirements
+for faults at limits, errors and mode changes. The selection itself held at
+every mode change tried: ``scan_mode`` rising or falling with a reset
+asserted leaves each flop reset or releasing into a cleared synchronizer.
+The four findings below are faults in the checks that the change must pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A check that fails on any reset pin without recovery or removal can
+       never pass in ``func``, where the three domain reset synchronizers,
+       the three release flops and the four link-sender
+       ``u_target_reset_sync`` flops take an asynchronous reset by design
+       (13 pins).
+     - High
+     - The timing report fails on every reset pin without both checks
+       unless a written list names it with a reason. The list holds the 13
+       pins in ``func`` and none in ``shift``, and the specification's scan
+       section states the target in both modes.
+     - ``make timing-report`` (``resets`` section, list in
+       ``constraints/unchecked_reset_pins.txt``), and ``make
+       test-reset-pins``, which sees it fail on the release-1.0 layout in
+       ``shift`` on the ten link-sender flops
+   * - E2
+     - ``[frozen]`` with ``placement`` kept fails on the release-1.0 final
+       database, because its filler cells must be removed where the new
+       cells go.
+     - High
+     - The ECO puts each new cell on a run of at most three filler cells
+       exactly as wide as the cell and removes only those fillers, which it
+       lists in its log. Sign-off's frozen check passes over filler cells,
+       so the start is the release-1.0 final DEF with no except list, and
+       the goals bound the cells added (2), moved (0) and removed (6).
+     - Sign-off's ``frozen`` and ``goals`` checks of
+       ``signoff/badile_mtc_eco1.toml``
+   * - E3
+     - The project's own equivalence check of the final netlist and the
+       formal harness of the link sender read the unpatched RTL, so the ECO
+       netlist fails the first and the second still proves the old sender.
+     - Medium
+     - The ECO's equivalence check reads the patched copy of the RTL, and
+       the test patch points the harness at the patched sender and patches
+       its own mutated copy of it.
+     - ``make eco1-equivalence``, ``make eco-formal-sender`` and ``make
+       test-eco-formal-sender`` (every proof fails with the release-1.0
+       sender)
+   * - E4
+     - The directed scan case sees only chain flops, and the
+       synchronizers' first stages are not in the chains, so an ECO that
+       rewires only the second stages would pass it.
+     - Low
+     - The case reads the chains once right after the reset pulse and once
+       more after one capture edge, which copies each first stage into its
+       second. A netlist with only the second stages rewired passes the
+       shift reads and fails the four capture reads. The first stages also
+       rest on sign-off's ``equiv`` check and on the ``shift`` list of the
+       timing report, which is empty.
+     - ``make eco-scan-reset`` and ``make test-eco-scan-reset``

@@ -80,7 +80,8 @@ Ports
    * - ``scan_mode``
      - in
      - static
-     - Test mode: root clock gates open, band resets taken from the reset ports
+     - Test mode: root clock gates open, every reset flop reset from its own
+       domain's reset port
    * - ``scan_en``
      - in
      - all
@@ -510,7 +511,13 @@ The fabric sees a TDC or core reset through a synchronizer, from up to three
 signal, and an access to that domain ends in ERROR, doing nothing, while it is
 set. Firmware that releases a reset polls ``STATUS`` before its next access to
 that domain. A transfer whose answer had already reached the fabric when the
-reset came ends OKAY. A run or stop command answers once the run flop has
+reset came ends OKAY.
+
+In scan mode the reset ports act on their own domains alone. ``rst_fab_n``
+then also resets the fabric's copies of the TDC and core resets and the link
+requests, which ``rst_tdc_n`` and ``rst_core_n`` reset in functional use
+(release 1.1; in release 1.0 these flops followed ``rst_tdc_n`` and
+``rst_core_n`` in scan mode too). A run or stop command answers once the run flop has
 changed, so a ``STATUS`` read right after it shows the new clock state.
 
 Emptying the FIFO is a handshake between its two sides. The side whose domain

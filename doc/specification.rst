@@ -135,7 +135,9 @@ pins of its band, so the release reaches several thousand flops within one
 core period from three sources placed in their bands. Assertion passes every
 stage asynchronously. In ``scan_mode`` the reset of every band and every
 domain is taken from its reset port, selected after the release flop or
-synchronizer, so shifting can never reset anything.
+synchronizer, so shifting can never reset anything. Each selection is an
+``mtc_reset_select``, kept apart from the logic it feeds as the clock gates
+and synchronizers are.
 
 A reset of one domain returns that domain alone to its reset state, with its
 clock running when the reset ends. It never starts, stops or resets logic in
@@ -410,18 +412,31 @@ latch is needed.
      - AHB-Lite slave, registers, link senders
 
 ``scan_mode`` opens the three root gates through their test enables and takes
-every reset from its port. ``scan_en`` has its own buffer tree. The scan ports
-exist in the RTL, with ``scan_out`` tied low until the chains are stitched.
+every reset from its port. In scan mode every asynchronously reset flop takes
+the reset port of its own clock domain. The fabric link senders' flops, which
+take the core or TDC reset in functional mode (``request``,
+``u_request_reset_sync`` and ``u_target_reset_sync``), take ``rst_fab_n`` in
+scan mode. ``scan_en`` has its own buffer tree. The scan ports exist in the
+RTL, with ``scan_out`` tied low until the chains are stitched.
 
 The tester drives the reset ports as it drives the scan inputs. A reset port
 changes only within the first 10 ns after the rising edge of its own domain's
 shift clock, counted from the mean clock arrival at the registers, and holds
-its value for the rest of the 40 ns cycle. Because ``scan_mode`` takes every
-reset from its port, recovery and removal in ``shift`` are timed against this
-window at every asynchronously reset flop of the domain. The reset flops of
-the fabric link senders are an exception. In ``shift`` they take the core and
-TDC reset ports, which belong to other clocks, and are only bounded as clock
-crossings.
+its value for the rest of the 40 ns cycle. Because each port reaches only its
+own domain in scan mode, recovery and removal in ``shift`` are timed against
+this window at every asynchronously reset flop, with no exception.
+
+In ``func`` recovery and removal are timed at every asynchronously reset flop
+but those that take a reset before it is synchronized: the two stages of each
+domain's ``mtc_reset_sync``, the three core release flops, and the two stages
+of ``u_target_reset_sync`` in each fabric link sender (13 pins). Their reset
+asserts asynchronously by design and is released through the synchronizer, so
+the release has no clock to be timed against. The timing report fails on any
+other reset pin without both checks.
+
+Release 1.0 had one exception in ``shift``. The link senders' flops took the
+core and TDC reset ports there and were only bounded as clock crossings.
+Release 1.1 moved them to ``rst_fab_n`` by an ECO on the routed layout.
 
 Floorplan
 ---------

@@ -1,6 +1,8 @@
 # cells, registers and area by rtl unit
 
 SIZE_DIR := build/size
+SIZE_SYNTH ?= $(NETLIST)
+SIZE_LAYOUT ?= $(FLOW_DIR)/final
 SIZE_RUN := $(PYTHON) scripts/size_by_unit.py
 SIZE_VIEWS := --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -11,8 +13,8 @@ SIZE_VIEWS := --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.l
 # the netlists are read as they stand, so that a stale flow is never rebuilt from here
 size-by-unit:
 	@mkdir -p $(SIZE_DIR)
-	$(SIZE_RUN) $(NETLIST) $(SIZE_VIEWS) --out $(SIZE_DIR)/synth.txt
-	$(SIZE_RUN) $(FLOW_DIR)/final.v $(SIZE_VIEWS) --def $(FLOW_DIR)/final.def --out $(SIZE_DIR)/final.txt
+	$(SIZE_RUN) $(SIZE_SYNTH) $(SIZE_VIEWS) --out $(SIZE_DIR)/synth.txt
+	$(SIZE_RUN) $(SIZE_LAYOUT).v $(SIZE_VIEWS) --def $(SIZE_LAYOUT).def --out $(SIZE_DIR)/final.txt
 
 # bad copies of the synthesized netlist, each of which must fail with its own message
 SIZE_CASES := unknown_master:no.area.in.the.Liberty.or.LEF.for.cell.master.*sg13g2_a21o_9 \

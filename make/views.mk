@@ -11,12 +11,12 @@ VIEWS_MODES := func shift
 VIEWS_SPEF_slow := slow_1p08V_125C
 VIEWS_SPEF_typ := typ_1p20V_25C
 VIEWS_SPEF_fast := fast_1p32V_m40C
-VIEWS_SDC_func := $(FUNC_SDC)
-VIEWS_SDC_shift := $(SHIFT_SDC)
+VIEWS_SDC_func ?= $(FUNC_SDC)
+VIEWS_SDC_shift ?= $(SHIFT_SDC)
 VIEWS_SCRIPTS := views/scripts/settings.tcl flow/settings.tcl
 
 # the layout is read as it stands, so that a stale flow is never rebuilt from here
-VIEWS_LAYOUT := $(FLOW_DIR)/final.def
+VIEWS_LAYOUT ?= $(FLOW_DIR)/final.def
 
 # one thread a session, so that make -j3 runs three at once
 VIEWS_ENV := THREADS=1 VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT)

@@ -138,27 +138,4 @@ max = 2274.56
 figure = "die_height_um"
 max = 1898.66
 
-# hand-off views committed under views/, held to the ones that make views builds from this layout
-[[rebuilt]]
-committed = "views/badile_mtc.lef"
-built = "build/views/badile_mtc.lef"
-
-[[rebuilt]]
-committed = "views/badile_mtc_slow.lib"
-built = "build/views/badile_mtc_slow.lib"
-
-[[rebuilt]]
-committed = "views/badile_mtc_typ.lib"
-built = "build/views/badile_mtc_typ.lib"
-
-[[rebuilt]]
-committed = "views/badile_mtc_fast.lib"
-built = "build/views/badile_mtc_fast.lib"
-
-[[rebuilt]]
-committed = "views/badile_mtc_func.sdc"
-built = "build/views/badile_mtc_func.sdc"
-
-[[rebuilt]]
-committed = "views/badile_mtc_shift.sdc"
-built = "build/views/badile_mtc_shift.sdc"
+# the hand-off views follow the release-1.1 layout, and signoff/badile_mtc_eco1.toml holds them to it

@@ -32,8 +32,8 @@ if {![info exists ::badile_mtc_corner]} {
   set ::badile_mtc_corner slow
 }
 set clk_core_insertion [dict get {slow 1.8779 typ 1.2098 fast 0.8290} $::badile_mtc_corner]
-set clk_fab_insertion [dict get {slow 1.5986 typ 1.0369 fast 0.7153} $::badile_mtc_corner]
-set clk_tdc_insertion [dict get {slow 1.6925 typ 1.0993 fast 0.7596} $::badile_mtc_corner]
+set clk_fab_insertion [dict get {slow 1.6004 typ 1.0384 fast 0.7163} $::badile_mtc_corner]
+set clk_tdc_insertion [dict get {slow 1.6927 typ 1.0994 fast 0.7597} $::badile_mtc_corner]
 set_propagated_clock [all_clocks]
 
 # tag bus
