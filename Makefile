@@ -231,9 +231,11 @@ include tools/checks.mk
 include $(wildcard make/*.mk)
 
 # continuous integration: every target runs, and the last line counts them
-# two lanes side by side: the function checks (up to 6 threads) and the flow with its checks (8 threads)
+# three lanes side by side: the function checks (up to 6 threads), the flow with its checks (8 threads), and
+# the checks of the release-1.1 sources (up to 4 threads)
 TEST_LANE_FUNCTION := signoff-function unit unit-fault reset-x reset-x-fault stop-restart stop-restart-fault
 TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift
+TEST_LANE_ECO := eco1-function eco-formal-sender test-eco-formal-sender eco-formal-mutant32 test-eco-formal-mutant32
 TEST_DIR := build/test
 
 signoff-function:
@@ -242,7 +244,7 @@ signoff-function:
 # each target logs to its own file; a failing one prints its tail, and the last line counts them
 test:
 	@rm -rf $(TEST_DIR) && mkdir -p $(TEST_DIR)
-	@for lane in "$(TEST_LANE_FUNCTION)" "$(TEST_LANE_FLOW)"; do \
+	@for lane in "$(TEST_LANE_FUNCTION)" "$(TEST_LANE_FLOW)" "$(TEST_LANE_ECO)"; do \
 	  ( for target in $$lane; do \
 	      start=$$(date +%s); \
 	      if $(MAKE) --no-print-directory $$target > $(TEST_DIR)/$$target.log 2>&1; then \
@@ -252,7 +254,7 @@ test:
 	    done ) & \
 	done; wait
 	@passed=0; failed=0; \
-	for target in $(TEST_LANE_FUNCTION) $(TEST_LANE_FLOW); do \
+	for target in $(TEST_LANE_FUNCTION) $(TEST_LANE_FLOW) $(TEST_LANE_ECO); do \
 	  if [ "$$(cat $(TEST_DIR)/$$target.status 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "test $$target: FAILED or not run"; fi; \
 	done; \

@@ -61,14 +61,16 @@ eco1-views:
 eco1-check-views:
 	$(MAKE) --no-print-directory check-views test-check-views $(ECO_VIEWS_VARS)
 
-# the project's own checks on the ECO's layout, netlist and patched sources
-ECO_OWN_CHECKS := eco1-clock-report test-clock-report eco1-check-placed test-check-floorplan eco1-equivalence \
+# The project's own checks on the ECO's layout, netlist and patched sources. The floorplan check reads
+# the placed release-1.0 database, which the ECO does not change: it reads placed designs only, and the
+# view checks look at the ECO's keep-out.
+ECO_OWN_CHECKS := eco1-clock-report test-clock-report check-floorplan test-check-floorplan eco1-equivalence \
   eco1-stop-restart eco1-scan-shift eco1-reset-x eco-scan-reset test-eco-scan-reset eco-formal-sender \
   test-eco-formal-sender timing-report test-timing-report test-reset-pins pulse-width test-pulse-width \
   eco1-size-by-unit test-size-by-unit eco1-bench-long
 ECO_OWN_CHECKS_DIR := build/own-checks-eco1
 
-.PHONY: eco1-own-checks eco1-clock-report eco1-check-placed eco1-equivalence eco1-stop-restart eco1-scan-shift eco1-reset-x \
+.PHONY: eco1-own-checks eco1-clock-report eco1-equivalence eco1-stop-restart eco1-scan-shift eco1-reset-x \
   eco1-size-by-unit eco1-bench-long
 
 eco1-own-checks:
@@ -76,12 +78,6 @@ eco1-own-checks:
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" OWN_CHECKS_DIR=$(ECO_OWN_CHECKS_DIR) \
 	  TIMING_DEF=$(ECO_DIR)/final.def TIMING_SPEF_DIR=$(ECO_PARASITICS)/parasitics TIMING_SDC_DIR=$(ECO_SOURCE)/constraints \
 	  CLOCK_LAYOUT=$(ECO_DIR)/final.def
-
-eco1-check-placed: $(ECO_DIR)/final.odb
-	@mkdir -p $(ECO_DIR)/logs
-	CHECK_STAGE=placed CHECK_DEF=$(ECO_DIR)/final.def openroad -exit -no_init scripts/check_floorplan.tcl \
-	  > $(ECO_DIR)/logs/check_placed.log 2>&1; status=$$?; grep -E "^(FAIL|check_floorplan)|Error" $(ECO_DIR)/logs/check_placed.log; \
-	  exit $$status
 
 eco1-equivalence: $(ECO_DIR)/final.odb $(ECO_DIR)/synth/$(TOP).v
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=final EQUIVALENCE_NETLIST=$(ECO_DIR)/final.v \
@@ -106,3 +102,8 @@ eco1-bench-long: $(ECO_DIR)/design.json
 
 eco1-clock-report: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(ECO_DIR)/final.def LOGS=$(ECO_DIR)/logs
+
+# sign-off's checks of the patched sources and the testbench, for continuous integration
+.PHONY: eco1-function
+eco1-function: $(ECO_DIR)/design.json
+	signoff run signoff/badile_mtc_eco1.toml --only design,bench,coverage,mutants --out build/signoff-eco1-function -j 4

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Write the targets table of README.rst from the reports of one sign-off build.
 
-usage: targets_table.py BUILD_DIR RUN_NAME COMMIT README
+usage: targets_table.py BUILD_DIR RUN_NAME COMMIT README [--NAME PATH ...]
+The options name the reports inside BUILD_DIR where they differ from release 1.0's folders.
 """
+import argparse
 import csv
 import json
 import re
@@ -30,9 +32,23 @@ def search(pattern, text, where):
     return match
 
 
-build, run, commit, readme = Path(sys.argv[1]), sys.argv[2], sys.argv[3], Path(sys.argv[4])
+parser = argparse.ArgumentParser()
+parser.add_argument("build", type=Path)
+parser.add_argument("run")
+parser.add_argument("commit")
+parser.add_argument("readme", type=Path)
+parser.add_argument("--signoff", default="signoff-full")
+parser.add_argument("--clock-logs", default="flow/logs")
+parser.add_argument("--floorplan", default="flow/logs/check_floorplan.log")
+parser.add_argument("--own-checks", default="own-checks")
+parser.add_argument("--stop", default="stop-restart-final.log")
+parser.add_argument("--scan", default="scan-shift-final.log")
+parser.add_argument("--bench-long", default="bench-long.log")
+parser.add_argument("--reset-x", default="reset_x/run.log")
+arguments = parser.parse_args()
+build, run, commit, readme = arguments.build, arguments.run, arguments.commit, arguments.readme
 
-report = json.loads(read(build / "signoff-full/report.json"))
+report = json.loads(read(build / arguments.signoff / "report.json"))
 if report["verdict"] != "PASS":
     fail(f"the sign-off run ended {report['verdict']}")
 figures = {name: (value["value"] if isinstance(value, dict) else value) for name, value in report["figures"].items()}
@@ -85,7 +101,7 @@ def per_corner(mode, section, items):
 # clock trees
 trees = {}
 for corner in corners:
-    text = read(build / f"flow/logs/clock_report_{corner}.log")
+    text = read(build / arguments.clock_logs / f"clock_report_{corner}.log")
     search(r"^clock_report: every figure within its limit", text, f"clock_report_{corner}.log")
     for clock in clocks:
         match = search(rf"^clock_report: {clock} {corner} insertion ([\d.]+) to ([\d.]+) ns, skew ([\d.]+) ns", text,
@@ -93,22 +109,23 @@ for corner in corners:
         trees[(clock, corner)] = [float(value) for value in match.groups()]
 
 # floorplan, own checks
-floorplan = read(build / "flow/logs/check_floorplan.log")
+floorplan = read(build / arguments.floorplan)
 utilization = float(search(r"^pass: utilization ([\d.]+)%", floorplan, "check_floorplan.log").group(1))
-stop = read(build / "own-checks/stop-restart-final.log")
+own_checks = build / arguments.own_checks
+stop = read(own_checks / arguments.stop)
 search(r"^BENCH PASS", stop, "stop-restart-final.log")
 narrowest = min(float(value) for value in re.findall(r"narrowest high ([\d.]+), low ([\d.]+)", stop) for value in value)
-scan = read(build / "own-checks/scan-shift-final.log")
+scan = read(own_checks / arguments.scan)
 search(r"^scan shift: 8 chains pass", scan, "scan-shift-final.log")
 lengths = [int(length) for length in re.findall(r"^\s+\d+\s+(\d+)\s+\d+\s+\d+\s+0\s+pass", scan, re.M)]
 if len(lengths) != 8:
     fail("scan-shift-final.log does not list eight passing chains")
-long_runs = read(build / "own-checks/bench-long.log")
+long_runs = read(own_checks / arguments.bench_long)
 long_rate = int(search(r"^FIGURE ktags_per_s (\d+)", long_runs, "bench-long.log").group(1))
 search(r"^bench-long: 13 runs", long_runs, "bench-long.log")
 if "FAILED" in long_runs:
     fail("a long bench run failed")
-reset_x = read(build / "reset_x/run.log")
+reset_x = read(build / arguments.reset_x)
 search(r"^RESET-X PASS", reset_x, "reset_x/run.log")
 
 # rails, decks
