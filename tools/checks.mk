@@ -5,6 +5,7 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
   RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 CELL_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/, sg13g2_udp.v sg13g2_stdcell.v)
+RESET_X_FILES ?= $(RTL_FILES)
 RESET_X_RUN := poppy sim -DFUNCTIONAL --timescale 1ns/1ps --top mtc_reset_x_tb --seed 1 --threads 2
 
 .PHONY: reset-x reset-x-fault
@@ -12,7 +13,7 @@ RESET_X_RUN := poppy sim -DFUNCTIONAL --timescale 1ns/1ps --top mtc_reset_x_tb -
 # four-state run from x: no control output unknown after reset
 reset-x:
 	@mkdir -p $(RESET_X_DIR)
-	printf '%s\n' $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/reset_x/mtc_reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	printf '%s\n' $(RESET_X_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/reset_x/mtc_reset_x_tb.sv > $(RESET_X_DIR)/files.f
 	$(RESET_X_RUN) -f $(RESET_X_DIR)/files.f > $(RESET_X_DIR)/run.log 2>&1 || (tail -20 $(RESET_X_DIR)/run.log; exit 1)
 	grep -q "^RESET-X PASS" $(RESET_X_DIR)/run.log
 	grep "^RESET-X" $(RESET_X_DIR)/run.log
@@ -91,6 +92,7 @@ unit-fault:
 
 # long runs of the top-level testbench with +length=full, outside sign-off, four at a time
 BENCH_LONG_DIR := build/bench-long
+BENCH_LONG_RTL ?= $(RTL_FILES)
 BENCH_LONG_RUNS := workload wrap overflow swap_clear ingress silent restart reset_tdc reset_core reset_fab \
   random,seed=7 random,seed=11 random,seed=29
 BENCH_LONG_SIM := poppy sim -DFUNCTIONAL --timescale 1ns/1ps --top mtc_tb --seed 1 --threads 1 --build-threads 1
@@ -99,7 +101,7 @@ BENCH_LONG_SIM := poppy sim -DFUNCTIONAL --timescale 1ns/1ps --top mtc_tb --seed
 
 bench-long:
 	@rm -rf $(BENCH_LONG_DIR) && mkdir -p $(BENCH_LONG_DIR)
-	@printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) tb/mtc_model_pkg.sv tb/mtc_stimulus_pkg.sv tb/mtc_tb.sv \
+	@printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) $(BENCH_LONG_RTL) tb/mtc_model_pkg.sv tb/mtc_stimulus_pkg.sv tb/mtc_tb.sv \
 	  > $(BENCH_LONG_DIR)/files.f
 	@start=$$(date +%s); \
 	printf '%s\n' $(BENCH_LONG_RUNS) | xargs -P 4 -I RUN sh -c 'begin=$$(date +%s); \

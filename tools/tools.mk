@@ -10,7 +10,7 @@ comma := ,
 # $(1): the real folder of the check, $(2): the netlist below it, $(3): the exit status that passes
 define prove_equivalence
 	$(REFERENCE) --top $(TOP) -G LANES=$(LANES) --names flat $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
-	  -o $(1)/reference/rtl.v --findings $(1)/reference/findings.txt $(RTL_FILES) \
+	  -o $(1)/reference/rtl.v --findings $(1)/reference/findings.txt $(EQUIVALENCE_RTL) \
 	  > $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
 	sed -e "s|@TOP@|$(TOP)|g" -e "s|@NETLIST@|$(2)|" -e "s|@THREADS@|$(EQUIVALENCE_THREADS)|" \
 	  -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" tools/equivalence.yaml > $(1)/job.yaml
