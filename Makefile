@@ -164,6 +164,8 @@ release: signoff
 EQUIVALENCE_STAGE ?= place
 EQUIVALENCE_NETLIST ?= $(FLOW_DIR)/$(EQUIVALENCE_STAGE).v
 EQUIVALENCE_HINTS ?= $(FLOW_DIR)/synth/stages
+EQUIVALENCE_LAYOUT ?= $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
+EQUIVALENCE_RTL ?= $(RTL_FILES)
 EQUIVALENCE_DIR ?= $(realpath $(dir $(FLOW_DIR)))/$(notdir $(FLOW_DIR))/equivalence
 EQUIVALENCE_THREADS := 4
 
@@ -178,7 +180,7 @@ endef
 
 .PHONY: equivalence-fault
 
-equivalence: $(FLOW_DIR)/$(EQUIVALENCE_STAGE).odb
+equivalence: $(EQUIVALENCE_LAYOUT)
 	$(call equivalence_inputs,$(EQUIVALENCE_DIR))
 	$(call prove_equivalence,$(EQUIVALENCE_DIR),netlist/netlist.v,0)
 

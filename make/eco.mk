@@ -81,7 +81,8 @@ eco1-own-checks:
 
 eco1-equivalence: $(ECO_DIR)/final.odb $(ECO_DIR)/synth/$(TOP).v
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=final EQUIVALENCE_NETLIST=$(ECO_DIR)/final.v \
-	  EQUIVALENCE_HINTS=$(ECO_DIR)/synth/stages EQUIVALENCE_DIR=$(realpath $(ECO_DIR))/equivalence RTL_FILES="$(ECO_RTL_FILES)"
+	  EQUIVALENCE_HINTS=$(ECO_DIR)/synth/stages EQUIVALENCE_DIR=$(realpath $(ECO_DIR))/equivalence \
+	  EQUIVALENCE_LAYOUT=$(ECO_DIR)/final.odb EQUIVALENCE_RTL="$(ECO_RTL_FILES)"
 
 eco1-stop-restart: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory stop-restart-netlist STOP_NETLIST=$(ECO_DIR)/final.v STOP_DIR=build/stop-restart-eco1
@@ -91,14 +92,14 @@ eco1-scan-shift: $(ECO_DIR)/final.odb
 
 # the four-state reset check on the routed netlist
 eco1-reset-x: $(ECO_DIR)/final.odb
-	$(MAKE) --no-print-directory reset-x RTL_FILES=$(ECO_DIR)/final.v RESET_X_DIR=build/reset-x-eco1
+	$(MAKE) --no-print-directory reset-x RESET_X_FILES=$(ECO_DIR)/final.v RESET_X_DIR=build/reset-x-eco1
 
 eco1-size-by-unit: $(ECO_DIR)/final.odb $(ECO_DIR)/synth/$(TOP).v
 	$(MAKE) --no-print-directory size-by-unit SIZE_SYNTH=$(ECO_DIR)/synth/$(TOP).v SIZE_LAYOUT=$(ECO_DIR)/final \
 	  SIZE_DIR=build/size-eco1
 
 eco1-bench-long: $(ECO_DIR)/design.json
-	$(MAKE) --no-print-directory bench-long RTL_FILES="$(ECO_RTL_FILES)" BENCH_LONG_DIR=build/bench-long-eco1
+	$(MAKE) --no-print-directory bench-long BENCH_LONG_RTL="$(ECO_RTL_FILES)" BENCH_LONG_DIR=build/bench-long-eco1
 
 eco1-clock-report: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(ECO_DIR)/final.def LOGS=$(ECO_DIR)/logs
