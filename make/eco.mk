@@ -108,3 +108,10 @@ eco1-clock-report: $(ECO_DIR)/final.odb
 .PHONY: eco1-function
 eco1-function: $(ECO_DIR)/design.json
 	signoff run signoff/badile_mtc_eco1.toml --only design,bench,coverage,mutants --out build/signoff-eco1-function -j 4
+
+# the picture of the routed layout in the run records, from the ECO's layout
+.PHONY: eco1-layout-image
+eco1-layout-image: $(ECO_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/final.def IMAGE=$(ECO_DIR)/layout.png IMAGE_RESOLUTION=4 IMAGE_ROUTING=1 \
+	  openroad -exit -no_init flow/picture.tcl > $(ECO_DIR)/logs/image_final.log 2>&1
+	convert $(ECO_DIR)/layout.png -colors 32 PNG8:runs/layout.png

@@ -110,11 +110,13 @@ def table(run):
                     fail(f"{site}: {count} endpoints covered, {len(ends)} paths from {name} in the timing report")
                 resets = [end for end in ends if end.endswith("/RESET_B")]
                 muxes = [end for end in ends if re.search(r"^_\d+_/A1$", end)]
-                if len(resets) + len(muxes) != len(ends):
+                dead = [end for end in ends if end not in resets + muxes and unloaded(end)]
+                if len(resets) + len(muxes) + len(dead) != len(ends):
                     fail(f"{site}: {name} reaches pins other than reset pins and scan-mode mux inputs")
                 entry.update(count=count, ends=patterns(ends, 4), inside=(
                     f"yes, inside the clock of its input delay: {len(resets)} asynchronous reset pins and "
-                    f"{len(muxes)} reset mux inputs that case analysis deselects, no data pin"))
+                    f"{len(muxes)} reset mux inputs that case analysis deselects, no data pin"
+                    + (f", and {len(dead)} cell output that drives nothing" if dead else "")))
             else:
                 fail(f"{site}: no rule to read the paths of '{line}'")
             entries.append(entry)
@@ -143,11 +145,34 @@ def table(run):
     return "\n".join(out) + "\n"
 
 
+# An output pin ends a path when its net has no load, as the old scan-mode reset of a link sender does
+# after the ECO of release 1.1. The netlist must show the net with its driver alone.
+netlist_text = None
+
+
+def unloaded(pin):
+    match = re.fullmatch(r"(\S+)/(X|Y|Q)", pin)
+    if not match or netlist_text is None:
+        return False
+    instance = re.escape(match.group(1))
+    cell = re.search(rf"^ *\S+ \\?{instance} ?\((.*?)\);", netlist_text, re.M | re.S)
+    if not cell:
+        return False
+    net = re.search(rf"\.{match.group(2)}\(([^()]+)\)", cell.group(1))
+    if not net:
+        return False
+    return len(re.findall(rf"\(\s*{re.escape(net.group(1).strip())}\s*\)", netlist_text)) == 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="Table of the timing exceptions of a sign-off run.")
     parser.add_argument("run", type=pathlib.Path, help="the run's folder, holding report.json and timing/")
     parser.add_argument("--into", type=pathlib.Path, help="replace the generated table in this file")
+    parser.add_argument("--netlist", type=pathlib.Path, help="the final netlist, to tell outputs that drive nothing")
     arguments = parser.parse_args()
+    global netlist_text
+    if arguments.netlist:
+        netlist_text = arguments.netlist.read_text()
     text = table(arguments.run)
     if not arguments.into:
         sys.stdout.write(text)
