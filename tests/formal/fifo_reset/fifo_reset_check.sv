@@ -1,4 +1,13 @@
+`ifdef HANDSHAKE_ASSUMED
+`define HANDSHAKE
+`define HANDSHAKE_INVARIANT(x) assume (x);
+`else
+`define HANDSHAKE_INVARIANT(x) assert (x);
+`endif
+
 module fifo_reset_check #(
+  parameter int ADDRESS_BITS = 9,
+  parameter int BALANCE_BITS = 11,
   parameter int QUIET_STEPS = 120,
   parameter int DRAIN_STEPS = 120
 ) (
@@ -15,15 +24,15 @@ module fifo_reset_check #(
   logic read_rst_n;
   logic write_ready;
   logic sram_write;
-  logic [8:0] write_address;
-  logic [9:0] write_pointer_gray;
-  logic [9:0] read_pointer_gray;
+  logic [ADDRESS_BITS-1:0] write_address;
+  logic [ADDRESS_BITS:0] write_pointer_gray;
+  logic [ADDRESS_BITS:0] read_pointer_gray;
   logic write_request;
   logic write_acknowledge;
   logic read_request;
   logic read_acknowledge;
   logic sram_read;
-  logic [8:0] read_address;
+  logic [ADDRESS_BITS-1:0] read_address;
   logic [40:0] sram_data;
   logic read_valid;
   logic read_channel;
@@ -113,7 +122,7 @@ module fifo_reset_check #(
 
   // what a port sampled at an edge: its value one step earlier
   logic write_fire_past = 1'b0;
-  logic [8:0] write_address_past = '0;
+  logic [ADDRESS_BITS-1:0] write_address_past = '0;
   logic take_past = 1'b0;
   logic marked_data_past = 1'b0;
   logic write_fire;
@@ -137,7 +146,7 @@ module fifo_reset_check #(
   // one marked write, chosen by the solver; every other entry reads as unmarked
   logic marked = 1'b0;
   logic marked_present = 1'b0;
-  logic [8:0] marked_address = '0;
+  logic [ADDRESS_BITS-1:0] marked_address = '0;
   logic marked_delivered = 1'b0;
   logic stale_by_read_reset = 1'b0;
   logic stale_by_write_reset = 1'b0;
@@ -170,7 +179,7 @@ module fifo_reset_check #(
 
   // macro port b: output registered at a read edge and held between reads
   logic sram_read_past = 1'b0;
-  logic [8:0] read_address_past = '0;
+  logic [ADDRESS_BITS-1:0] read_address_past = '0;
 
   always @($global_clock) begin
     sram_read_past <= sram_read && read_rst_n;
@@ -182,11 +191,15 @@ module fifo_reset_check #(
 
   assign sram_data = {read_word_marked, 40'h0};
 
-  // writes and deliveries since the last reset of either side; a word taken in the first two
-  // read edges after a write reset began is not counted, as the request is still on its way
-  logic [10:0] written = '0;
-  logic [10:0] delivered = '0;
+  // words written and not yet taken since the last reset of either side; a word taken in the first
+  // two read edges after a write reset began is not counted, as the request is still on its way
+  logic [BALANCE_BITS-1:0] balance = '0;
+  logic balance_top = 1'b0;
+  logic overdrawn = 1'b0;
   logic [1:0] read_edges_since_write_reset = 2'd3;
+  logic counted_take;
+
+  assign counted_take = take_at_edge && read_edges_since_write_reset >= 2'd2;
 
   always @($global_clock) begin
     if (write_reset_event) begin
@@ -195,20 +208,137 @@ module fifo_reset_check #(
       read_edges_since_write_reset <= read_edges_since_write_reset + 2'd1;
     end
 
+    // the check stops at the top of the balance until the next reset
     if (write_reset_event || read_reset_event) begin
-      written <= '0;
-      delivered <= '0;
-    end else begin
-      if (write_fire_at_edge && written != 11'h7ff) begin
-        written <= written + 11'd1;
-      end
-      if (take_at_edge && read_edges_since_write_reset >= 2'd2 && delivered != 11'h7ff) begin
-        delivered <= delivered + 11'd1;
+      balance <= '0;
+      balance_top <= 1'b0;
+      overdrawn <= 1'b0;
+    end else if (!balance_top) begin
+      if (counted_take && !write_fire_at_edge && balance == '0) begin
+        overdrawn <= 1'b1;
+      end else if (write_fire_at_edge && !counted_take) begin
+        if (balance == '1) begin
+          balance_top <= 1'b1;
+        end else begin
+          balance <= balance + 1'b1;
+        end
+      end else if (counted_take && !write_fire_at_edge) begin
+        balance <= balance - 1'b1;
       end
     end
   end
 
-`ifndef LIVENESS
+`ifdef HANDSHAKE
+  // handshake flops inside the sides, driven by the probe script after flattening; kept so that
+  // a task which reads only some of them still finds them all
+  (* keep *) logic write_settled_1;
+  (* keep *) logic write_settled_2;
+  (* keep *) logic write_armed;
+  (* keep *) logic write_read_request_1;
+  (* keep *) logic write_read_request_seen;
+  (* keep *) logic write_read_acknowledge_1;
+  (* keep *) logic write_read_acknowledge_seen;
+  (* keep *) logic read_settled_1;
+  (* keep *) logic read_settled_2;
+  (* keep *) logic read_armed;
+  (* keep *) logic read_write_acknowledge_late;
+  (* keep *) logic read_write_request_1;
+  (* keep *) logic read_write_request_seen;
+  (* keep *) logic read_write_acknowledge_1;
+  (* keep *) logic read_write_acknowledge_seen;
+  logic write_in_reset;
+  logic read_in_reset;
+
+  assign write_in_reset = !write_rst_n;
+  assign read_in_reset = !read_rst_n;
+
+  // Whether each side has cleared since the other side's last reset, and how many of its edges
+  // followed that reset. They change in the step of the event, so they line up with the flops.
+  // In a step with both resets the write reset counts as the earlier one.
+  logic read_cleared;
+  logic write_cleared;
+  logic read_cleared_past = 1'b0;
+  logic write_cleared_past = 1'b1;
+  logic read_edges_past_1 = 1'b0;
+  logic read_edges_past_2 = 1'b0;
+  logic write_edges_past_1 = 1'b0;
+  logic write_edges_past_2 = 1'b0;
+  logic read_write_request_seen_past = 1'b0;
+  logic write_read_request_seen_past = 1'b0;
+  logic read_edges_after_write_reset_1;
+  logic read_edges_after_write_reset_2;
+  logic write_edges_after_read_reset_1;
+  logic write_edges_after_read_reset_2;
+
+  always @* begin
+    if (read_reset_event) begin
+      read_cleared = 1'b1;
+    end else if (write_reset_event) begin
+      read_cleared = 1'b0;
+    end else begin
+      read_cleared = read_cleared_past || read_edge && read_rst_n_past && read_write_request_seen_past;
+    end
+
+    if (read_reset_event) begin
+      write_cleared = 1'b0;
+    end else if (write_reset_event) begin
+      write_cleared = 1'b1;
+    end else begin
+      write_cleared = write_cleared_past || write_edge && write_rst_n_past && write_read_request_seen_past;
+    end
+
+    // at least one and at least two edges
+    if (write_reset_event) begin
+      read_edges_after_write_reset_1 = 1'b0;
+      read_edges_after_write_reset_2 = 1'b0;
+    end else begin
+      read_edges_after_write_reset_1 = read_edges_past_1 || read_edge;
+      read_edges_after_write_reset_2 = read_edge ? read_edges_past_1 : read_edges_past_2;
+    end
+
+    if (read_reset_event) begin
+      write_edges_after_read_reset_1 = 1'b0;
+      write_edges_after_read_reset_2 = 1'b0;
+    end else begin
+      write_edges_after_read_reset_1 = write_edges_past_1 || write_edge;
+      write_edges_after_read_reset_2 = write_edge ? write_edges_past_1 : write_edges_past_2;
+    end
+  end
+
+  always @($global_clock) begin
+    read_cleared_past <= read_cleared;
+    write_cleared_past <= write_cleared;
+    read_edges_past_1 <= read_edges_after_write_reset_1;
+    read_edges_past_2 <= read_edges_after_write_reset_2;
+    write_edges_past_1 <= write_edges_after_read_reset_1;
+    write_edges_past_2 <= write_edges_after_read_reset_2;
+    read_write_request_seen_past <= read_write_request_seen;
+    write_read_request_seen_past <= write_read_request_seen;
+  end
+
+  // a side that is not blocked two of its edges after the other side's reset has cleared since
+  logic read_open;
+  logic write_open;
+
+  assign read_open = read_rst_n && !(read_request || read_acknowledge || read_write_acknowledge_seen ||
+                                     read_write_acknowledge_late || read_write_request_seen);
+  assign write_open = write_rst_n && !(write_request || write_acknowledge || write_read_acknowledge_seen ||
+                                       write_read_request_seen);
+
+  always @* begin
+    if (started) begin
+      `HANDSHAKE_INVARIANT(!read_open || !read_edges_after_write_reset_2 || read_cleared)
+      `HANDSHAKE_INVARIANT(!write_open || !write_edges_after_read_reset_2 || write_cleared)
+
+`ifndef CLEARING_ONLY
+      // four-phase states of both handshakes
+`include "handshake_invariants.svh"
+`endif
+    end
+  end
+`endif
+
+`ifdef SAFETY
   always @* begin
     if (started) begin
 `ifndef COUNT_ONLY
@@ -221,7 +351,7 @@ module fifo_reset_check #(
 `endif
 `ifndef MARKED_ONLY
       // no more words are taken since a reset than were written since it
-      if (written != 11'h7ff) assert (delivered <= written);
+      assert (!overdrawn);
 `endif
     end
   end
@@ -255,7 +385,7 @@ module fifo_reset_check #(
     end
     // the words written at the start of a quiet period are all delivered
     if (started && quiet > QUIET_STEPS + DRAIN_STEPS && write_rst_n && read_rst_n) begin
-      assert (written == delivered);
+      assert (balance == '0 && !balance_top);
     end
   end
 `endif
