@@ -14,7 +14,7 @@ RESET_X_RUN := poppy sim -DFUNCTIONAL --timescale 1ns/1ps --top mtc_reset_x_tb -
 reset-x:
 	@mkdir -p $(RESET_X_DIR)
 	printf '%s\n' $(RESET_X_FILES) $(SRAM_MODELS) $(CELL_MODELS) tests/reset_x/mtc_reset_x_tb.sv > $(RESET_X_DIR)/files.f
-	$(RESET_X_RUN) -f $(RESET_X_DIR)/files.f > $(RESET_X_DIR)/run.log 2>&1 || (tail -20 $(RESET_X_DIR)/run.log; exit 1)
+	$(RESET_X_RUN) -f $(RESET_X_DIR)/files.f $(RESET_X_ARGS) > $(RESET_X_DIR)/run.log 2>&1 || (tail -20 $(RESET_X_DIR)/run.log; exit 1)
 	grep -q "^RESET-X PASS" $(RESET_X_DIR)/run.log
 	grep "^RESET-X" $(RESET_X_DIR)/run.log
 
