@@ -90,9 +90,10 @@ eco1-stop-restart: $(ECO_DIR)/final.odb
 eco1-scan-shift: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_DIR=build/scan-eco1
 
-# the four-state reset check on the routed netlist
+# the four-state reset check on the routed netlist, with the scan outputs left out
 eco1-reset-x: $(ECO_DIR)/final.odb
-	$(MAKE) --no-print-directory reset-x RESET_X_FILES=$(ECO_DIR)/final.v RESET_X_DIR=build/reset-x-eco1
+	$(MAKE) --no-print-directory reset-x RESET_X_FILES=$(ECO_DIR)/final.v RESET_X_DIR=build/reset-x-eco1 \
+	  RESET_X_ARGS=+scan_out_unchecked
 
 eco1-size-by-unit: $(ECO_DIR)/final.odb $(ECO_DIR)/synth/$(TOP).v
 	$(MAKE) --no-print-directory size-by-unit SIZE_SYNTH=$(ECO_DIR)/synth/$(TOP).v SIZE_LAYOUT=$(ECO_DIR)/final \

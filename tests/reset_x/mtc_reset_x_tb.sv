@@ -57,10 +57,15 @@ module mtc_reset_x_tb;
     .stat_saturated(stat_saturated)
   );
 
+  // On a stitched netlist scan_out shows the last flop of each chain, which in functional use may be an
+  // unreset datapath flop, so a netlist run leaves it out with +scan_out_unchecked.
+  bit check_scan_out;
+  initial check_scan_out = !$test$plusargs("scan_out_unchecked");
+
   task automatic check_outputs(input string when);
-    logic [11:0] control;
-    control = {ahb_hreadyout, ahb_hresp, stat_busy, stat_half, stat_overflow, stat_saturated, scan_out[5:0]};
-    if ($isunknown(control) || $isunknown(scan_out)) begin
+    logic [5:0] control;
+    control = {ahb_hreadyout, ahb_hresp, stat_busy, stat_half, stat_overflow, stat_saturated};
+    if ($isunknown(control) || (check_scan_out && $isunknown(scan_out))) begin
       $display("RESET-X FAIL %s: hreadyout %b hresp %b busy %b half %b overflow %b saturated %b scan_out %b",
                when, ahb_hreadyout, ahb_hresp, stat_busy, stat_half, stat_overflow, stat_saturated, scan_out);
       failures++;
