@@ -10,7 +10,10 @@ and the design itself in `Specification <specification.rst>`__.
 The figures on this page come from run release-1.0, in which ``make release``
 built the layout, the fill and the views from a clean checkout and ran
 sign-off and the project's own checks on them. Each table names the report
-that gave its figures.
+that gave its figures. Release 1.1 is an ECO on that layout that adds two
+cells and routes 11 nets again, and the views under ``views/`` are built from
+it. Its own figures are in ``runs/eco1.rst``; no worst slack of the timing
+report moved by more than 0.12 ns.
 
 Views
 -----
@@ -602,7 +605,10 @@ cleared the fabric link-sender flops of chain 7.
 
 The constraints time shift only. Capture with ``scan_en`` at 0 in
 ``scan_mode`` is not a timed mode of the block. Before functional use after
-scan, the chip asserts all three resets. ``+test=registers`` sets
+scan, the chip leaves ``scan_mode`` and then holds all three resets low
+together, each over at least two edges of its own clock, as at power-up. The
+formal check of the link senders after scan (``make eco-formal-sender``)
+assumes exactly this sequence. ``+test=registers`` sets
 ``scan_mode``, pulses each reset, leaves ``scan_mode`` and runs the power-up
 reset, after which the block reads its reset values.
 
