@@ -99,6 +99,15 @@ runs time ideal clocks. Area is that of the standard cells and macros.
      - 0
      - 0
      - 2.479
+   * - eco1
+     - ECO on release-1.0, filled GDS, sign-off pass
+     - 8
+     - 0.25 / 1.94 / 4.24
+     - 0
+     - 0.07
+     - 0
+     - 0
+     - 2.479
 
 From cts-2 on, timing is the layout tool's with sign-off's factors on
 (``set_signoff_aim``), which reads setup about 1.1 ns worse than sign-off
@@ -130,9 +139,13 @@ The records:
   timing effect.
 - ``release-1.0.rst``: the clean rebuild of release 1.0, its sign-off and
   release runs, the own checks and the views.
+- ``clock-arrival.rst``: why the clock report read the trees earlier than
+  sign-off's mean arrival, and the report on sign-off's parasitics.
+- ``eco1.rst``: release 1.1, the scan-mode reset change of the link senders
+  as an ECO on the release-1.0 database, its checks and sign-off.
 
-``layout.png`` is the routed layout of release-1.0, made by ``make layout-image``
-(``flow/picture.tcl``). ``signoff.csv`` holds the figures that the sign-off
+``layout.png`` is the routed layout of release 1.1 (eco1), made by ``make
+eco1-layout-image`` (``flow/picture.tcl``). ``signoff.csv`` holds the figures that the sign-off
 runs recorded.
 
 RTL freeze
@@ -148,3 +161,9 @@ The RTL changed once after the freeze, at commit 84b6b85. A testbench case
 showed that a FIFO side could take a stale acknowledge after its own reset
 and let the other side miss that reset (``fifo-reset.rst``). The change adds
 seven flops to the two FIFO sides and touches no other module.
+
+Release 1.1 changes the RTL again, by ``eco/rtl.patch`` on a copy, with the
+reason from a report: the timing report listed ten reset pins of the fabric
+link senders with no removal check in ``shift`` (``eco1.rst``). The
+release-1.0 sources in ``rtl/`` stay as they are, so that they rebuild the
+release-1.0 layout on which the ECO is made.

@@ -187,3 +187,20 @@ rules pass. The whole of ``make release`` took 6,010 s.
 The same day, ``.ci/run`` on a clean clone of a later commit (4c5bfe6, which
 adds only records and documents) with an empty ``HOME`` passed 11 of 11
 targets in 995 s while the release run shared the machine.
+
+Repeat with the locked limits
+-----------------------------
+
+A clean checkout of b7722ac (release 1.0 with later records only), with the
+locked files beside it and an empty build folder, was built with
+``make signoff`` at 8 threads. It gave SIGNOFF PASS with 30 checks, the
+``lock`` check passing where the run above had N/A, the own checks 14 of 14,
+the view checks passing with every bad view failing as expected, and
+``runs/signoff.csv`` unchanged, in 64 minutes in all. Its logs were not kept
+beside this record.
+
+At commit bc24cdd the flow of the same sources and scripts was built again in
+the project folder at 8 threads: its final DEF and final netlist are
+byte-identical to those of the release run, and ``signoff run
+signoff/badile_mtc.toml --only parasitics`` passed on it. That layout is the
+start of release 1.1 (``runs/eco1.rst``).
