@@ -14,3 +14,18 @@ badile_mtc,setup_slack_ns,1.41422
 badile_mtc,synth_cells,62525
 badile_mtc,timed_endpoints,54046
 badile_mtc,wire_length_um,4.41442e+06
+badile_mtc_eco1,bench_ktags_per_s,1834
+badile_mtc_eco1,cell_area_um2,1.39058e+06
+badile_mtc_eco1,core_area_um2,4.22613e+06
+badile_mtc_eco1,die_area_um2,4.31862e+06
+badile_mtc_eco1,die_aspect,1.19798
+badile_mtc_eco1,excepted_endpoints,1088
+badile_mtc_eco1,exceptions,34
+badile_mtc_eco1,hold_slack_ns,0.118259
+badile_mtc_eco1,max_delays_ns,78.695
+badile_mtc_eco1,period_ns,8.695
+badile_mtc_eco1,power_mw,87.8342
+badile_mtc_eco1,setup_slack_ns,1.41422
+badile_mtc_eco1,synth_cells,62572
+badile_mtc_eco1,timed_endpoints,54043
+badile_mtc_eco1,wire_length_um,4.41563e+06

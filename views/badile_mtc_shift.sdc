@@ -62,8 +62,8 @@ set_output_delay -clock clk_core -min [expr {0.0 - $clk_core_insertion}] [get_po
 
 # resets
 # The tester changes a reset port only within the first 10 ns after the rising edge of its own shift clock,
-# as it does the scan inputs. In shift each port drives its domain's reset pins past the release flops and
-# synchronizers, so recovery and removal are timed there against that window.
+# as it does the scan inputs. In shift each port drives every reset pin of its own domain past the release
+# flops and synchronizers and no other, so recovery and removal are timed there against that window.
 set_input_delay -clock clk_core -max [expr {10.0 + $clk_core_insertion}] [get_ports rst_core_n]
 set_input_delay -clock clk_core -min [expr {0.0 + $clk_core_insertion}] [get_ports rst_core_n]
 set_input_delay -clock clk_tdc -max [expr {10.0 + $clk_tdc_insertion}] [get_ports rst_tdc_n]
@@ -73,8 +73,7 @@ set_input_delay -clock clk_fab -min [expr {0.0 + $clk_fab_insertion}] [get_ports
 
 # clock domain crossings
 # The shift clocks come from three pins and stay asynchronous. Chains never leave their domain, so only the
-# functional crossings into the synchronizers' first stages remain, bounded by one shift period. The core and
-# TDC reset ports also reach the reset flops of their fabric link senders here, which are bounded the same way.
+# functional crossings into the synchronizers' first stages remain, bounded by one shift period.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_tdc] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_tdc] -to [get_clocks clk_core]
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tdc]
