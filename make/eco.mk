@@ -51,7 +51,7 @@ $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/design.json $(FUNC_SDC) tools/synthesis.tc
 ECO_SIGNOFF := build/signoff-eco1
 ECO_PARASITICS := build/signoff-eco1-parasitics
 ECO_VIEWS_VARS := VIEWS_LAYOUT=$(ECO_DIR)/final.def VIEWS_GDS=$(ECO_DIR)/filled.gds \
-  VIEWS_SDC_shift=$(ECO_SOURCE)/constraints/badile_mtc_shift.sdc VIEWS_PARASITICS=$(ECO_PARASITICS) VIEWS_SIGNOFF=$(ECO_SIGNOFF)
+  VIEWS_SDC_func=$(ECO_SOURCE)/constraints/badile_mtc_func.sdc VIEWS_SDC_shift=$(ECO_SOURCE)/constraints/badile_mtc_shift.sdc VIEWS_PARASITICS=$(ECO_PARASITICS) VIEWS_SIGNOFF=$(ECO_SIGNOFF)
 
 .PHONY: eco1-views eco1-check-views
 

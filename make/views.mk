@@ -19,7 +19,8 @@ VIEWS_SCRIPTS := views/scripts/settings.tcl flow/settings.tcl
 VIEWS_LAYOUT ?= $(FLOW_DIR)/final.def
 
 # one thread a session, so that make -j3 runs three at once
-VIEWS_ENV := THREADS=1 VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT)
+VIEWS_ENV := THREADS=1 VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_SDC_FUNC=$(VIEWS_SDC_func) \
+  VIEWS_SDC_SHIFT=$(VIEWS_SDC_shift)
 VIEWS_PNR := $(VIEWS_ENV) $(PNR)
 VIEWS_STA := $(VIEWS_ENV) sta -no_init -exit
 VIEWS_OPENROAD := $(VIEWS_ENV) openroad -no_init -threads 1 -exit
@@ -154,7 +155,7 @@ test-check-views-lef: $(VIEWS_DIR)/badile_mtc.lef $(VIEWS_LAYOUT)
 	@CHECK_SOURCE=$(VIEWS_LAYOUT) CHECK_DEF=$(VIEWS_CASES)/layout_wire_in_keepout.def $(VIEWS_OPENROAD) \
 	  tests/views/layout_wire_in_keepout.tcl > $(VIEWS_CASES)/layout_wire_in_keepout.make.log 2>&1 \
 	  || { echo "layout_wire_in_keepout: bad layout not written"; exit 1; }
-	@THREADS=1 VIEWS_DIR=$(VIEWS_CASES)/layout_wire_in_keepout VIEWS_LAYOUT=$(VIEWS_CASES)/layout_wire_in_keepout.def \
+	@THREADS=1 VIEWS_SDC_FUNC=$(VIEWS_SDC_func) VIEWS_SDC_SHIFT=$(VIEWS_SDC_shift) VIEWS_DIR=$(VIEWS_CASES)/layout_wire_in_keepout VIEWS_LAYOUT=$(VIEWS_CASES)/layout_wire_in_keepout.def \
 	  $(PNR) views/scripts/lef.tcl > $(VIEWS_CASES)/layout_wire_in_keepout.log 2>&1 \
 	  && { echo "layout_wire_in_keepout: an abstract was written of a bad layout"; exit 1; }; \
 	  grep "shapes below TopMetal1 in the keep-out" $(VIEWS_CASES)/layout_wire_in_keepout.log \

@@ -8,7 +8,7 @@ file mkdir $work
 # corners as sign-off names them: cells, macros and parasitics
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set macro_corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-set modes {func constraints/badile_mtc_func.sdc shift constraints/badile_mtc_shift.sdc}
+set modes [list func $::env(VIEWS_SDC_FUNC) shift $::env(VIEWS_SDC_SHIFT)]
 
 # the platform's cell libraries and the kit's macro libraries, as sign-off reads them
 proc corner_libraries {corner} {
