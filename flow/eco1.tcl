@@ -11,7 +11,6 @@ set_dont_use $dont_use
 
 set max_fanout 8
 set select_master [$db findMaster sg13g2_mux2_1]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set changed_nets {}
 set added {}
 set removed {}
