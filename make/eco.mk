@@ -116,3 +116,10 @@ eco1-layout-image: $(ECO_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/final.def IMAGE=$(ECO_DIR)/layout.png IMAGE_RESOLUTION=4 IMAGE_ROUTING=1 \
 	  openroad -exit -no_init flow/picture.tcl > $(ECO_DIR)/logs/image_final.log 2>&1
 	convert $(ECO_DIR)/layout.png -colors 32 PNG8:runs/layout.png
+
+# the fill's effect on timing, bounded on the ECO's layout and fill as on release 1.0's
+.PHONY: eco1-fill-timing-bound
+eco1-fill-timing-bound:
+	@test -f $(ECO_DIR)/fill_shapes.txt || { echo "eco1-fill-timing-bound: $(ECO_DIR)/fill_shapes.txt is missing"; exit 1; }
+	$(MAKE) --no-print-directory fill-timing-bound FILL_BOUND_DIR=build/fill-bound-eco1 FILL_BOUND_LAYOUT=$(ECO_DIR)/final.def \
+	  FILL_BOUND_SHAPES_FILE=$(ECO_DIR)/fill_shapes.txt

@@ -29,10 +29,12 @@ test-metal-fill: $(FLOW_DIR)/final.gds
 
 # Extraction with and without the fill, the fill as one grounded net, then setup at the slow corner and
 # hold at the fast one in each mode, one session each, and the changes by endpoint.
-FILL_BOUND_DIR := build/fill-bound
+FILL_BOUND_DIR ?= build/fill-bound
+FILL_BOUND_LAYOUT ?= $(FLOW_DIR)/final.def
+FILL_BOUND_SHAPES_FILE ?= $(FILL_SHAPES)
 FILL_BOUND_JOBS := 6
 FILL_BOUND_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(foreach case,base fill,$(mode)_$(corner)_$(case))))
-FILL_BOUND_ENV := THREADS=1 FILL_BOUND_DIR=$(FILL_BOUND_DIR) FILL_BOUND_DEF=$(FLOW_DIR)/final.def FILL_BOUND_SHAPES=$(FILL_SHAPES)
+FILL_BOUND_ENV := THREADS=1 FILL_BOUND_DIR=$(FILL_BOUND_DIR) FILL_BOUND_DEF=$(FILL_BOUND_LAYOUT) FILL_BOUND_SHAPES=$(FILL_BOUND_SHAPES_FILE)
 FILL_BOUND_OPENROAD := openroad -no_splash -no_init -threads 1 -exit scripts/fill_timing_bound.tcl
 
 fill-timing-bound: $(FILLED_GDS) scripts/fill_timing_bound.tcl

@@ -161,6 +161,35 @@ grounded. On the route-3 layout the unfilled run read 1.3785 ns of setup and
      - 0.1203 and 0.1221 ns
      - 0.032 ns
 
+.. list-table:: Fill timing bound, release-1.1 layout (``make eco1-fill-timing-bound``, 6 minutes)
+   :header-rows: 1
+   :widths: 14 20 36 30
+
+   * - Mode
+     - Check
+     - Worst slack, without fill and with grounded fill
+     - Largest loss at one endpoint
+   * - ``func``
+     - setup, slow
+     - 1.4153 and 1.4178 ns
+     - 0.596 ns, at a scan data pin (2.735 to 2.139 ns)
+   * - ``func``
+     - hold, fast
+     - 0.1201 and 0.1223 ns
+     - 0.034 ns (0.316 to 0.282 ns)
+   * - ``shift``
+     - setup, slow
+     - 16.700 and 16.520 ns
+     - 0.596 ns
+   * - ``shift``
+     - hold, fast
+     - 0.1201 and 0.1223 ns
+     - 0.031 ns
+
+The release-1.1 run reads both modes' constraints from ``constraints/``,
+whose timing statements equal those of the patched copy. On the release-1.1
+layout wire capacitance rose from 637.7 pF to 739.8 pF (16.0%).
+
 On the release layout wire capacitance rose from 637.7 pF to 739.6 pF
 (16.0%). On route-3 it rose from 645.7 pF to 747.3 pF (15.7%). Per net the median
 rise was 9.8%, the 99th percentile 51.5% and the largest 119.7%.
