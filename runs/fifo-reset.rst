@@ -298,3 +298,18 @@ load the two mutant proofs took 221 s and 264 s. ``formal-fifo-liveness`` and
 pointers was stopped undecided after 33 minutes, so the liveness proof is
 still open, and the full-width bounded check was not repeated with the new
 counter.
+
+A further hour went into ``count``, none of it committed. ``pdr`` after
+``scorr`` and retiming stayed undecided after 14 to 32 minutes, also with the
+whole reachable set of the handshake model assumed, which itself proves by
+induction in 56 s. A k-induction with invariants that tie the counter to the
+pointer difference, the read in flight and the output stage closed in about
+a second once nine pointer invariants were assumed, but those invariants,
+which state that each Gray copy of a pointer lags the pointer it copies, did
+not become inductive in about 25 rounds. One of them failed in a ``pdr`` run
+at step 55: the write side leaves its block with its copy of the read
+pointer one write edge behind that pointer's synchronizer. Both pointers are
+zero at that moment, and the copy catches up at the next write edge, so the
+words are not affected, but this rests on reasoning, not on a proof. The
+read side has ``write_acknowledge_late`` for the same lag and the write side
+has no such flop. ``count`` therefore stays open.
