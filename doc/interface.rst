@@ -506,10 +506,11 @@ is running when the reset ends, whatever the run command said before.
        state
 
 The fabric sees a TDC or core reset through a synchronizer, from up to three
-``clk_fab`` edges after ``rst_tdc_n`` or ``rst_core_n`` falls until about six
-``clk_fab`` cycles after it rises. ``STATUS`` bits 2 and 3 show the same
-signal, and an access to that domain ends in ERROR, doing nothing, while it is
-set. Firmware that releases a reset polls ``STATUS`` before its next access to
+``clk_fab`` edges after ``rst_tdc_n`` or ``rst_core_n`` falls until two edges
+of that domain's clock and then four ``clk_fab`` edges after it rises (four
+to five ``clk_fab`` cycles at the specified clocks). ``STATUS`` bits 2 and 3 show
+the same signal, and an access to that domain ends in ERROR, doing nothing,
+while it is set. Firmware that releases a reset polls ``STATUS`` before its next access to
 that domain. A transfer whose answer had already reached the fabric when the
 reset came ends OKAY.
 
@@ -560,7 +561,8 @@ Where a bus request meets the tag stream or a reset, the outcome is:
    * - Reset of the fabric domain during a command
      - The transfer is lost with the bus reset. The target domain runs the
        command once or not at all
-   * - Tag in the cycle in which ``rst_tdc_n`` is asserted or released
+   * - Tag in the cycle in which ``rst_tdc_n`` is asserted, or up to two
+       ``clk_tdc`` edges after its release
      - Ignored, or taken and counted
    * - ``RESTART`` while tags arrive
      - Each such tag is correlated with the old or the new level state.
