@@ -52,13 +52,20 @@ module mtc_stop_tb;
   localparam int FAB = 2;
 
   localparam real TDC_PERIOD = 10.0;
-  localparam real CORE_PERIOD = 8.696;
   localparam real FAB_PERIOD = 20.0;
   localparam real MIN_PHASE = 0.45;
 
   localparam real TAG_RATE = 0.8e6;
-  localparam int BUS_TIMEOUT = 20000;
   localparam int IDLE_TIMEOUT = 400_000;
+
+  // a transfer gets this many clk_fab cycles plus the time of the longest core command,
+  // RESTART with a full FIFO, at the core period of the run
+  localparam int BUS_TIMEOUT = 2000;
+  localparam int CORE_COMMAND_CYCLES = 35_000;
+
+  // STATUS shows a TDC or core release about six clk_fab cycles after it; the bench allows eight,
+  // after the two edges of the domain's own reset synchronizer
+  localparam int RELEASE_SEEN_CYCLES = 8;
 
   // core stops are sized so that the 512-tag FIFO never holds more than this
   localparam int FIFO_ROOM = 400;
@@ -156,9 +163,17 @@ module mtc_stop_tb;
   );
 
   // clocks, with unrelated phases
+  real core_period = 8.695;
+  real nominal_period[3];
+
   initial begin
+    if ($value$plusargs("period_ns=%f", core_period))
+      ;
+    // whole picoseconds per half period, rounded as in the top-level testbench
+    core_period = 2.0 * real'($rtoi(core_period * 500.0 + 0.5)) / 1000.0;
+    nominal_period = '{TDC_PERIOD, core_period, FAB_PERIOD};
     #(2.1);
-    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
   initial begin
@@ -205,7 +220,6 @@ module mtc_stop_tb;
   endfunction
 
   // gated clock monitors
-  real nominal_period[3] = '{TDC_PERIOD, CORE_PERIOD, FAB_PERIOD};
   string clock_name[3] = '{"clk_tdc", "clk_core", "clk_fab"};
   logic previous_level[3] = '{1'bx, 1'bx, 1'bx};
   realtime rise_at[3] = '{-1.0, -1.0, -1.0};
@@ -268,6 +282,12 @@ module mtc_stop_tb;
       fail("bus response unknown");
 
   // bus master, one transfer at a time
+  int longest_transfer = 0;
+
+  function automatic int transfer_limit();
+    return BUS_TIMEOUT + $rtoi(real'(CORE_COMMAND_CYCLES) * core_period / FAB_PERIOD);
+  endfunction
+
   task automatic address_phase(input bit write, input logic [15:0] address);
     ahb_hsel = 1;
     ahb_htrans = 2'b10;
@@ -285,7 +305,7 @@ module mtc_stop_tb;
       if (ahb_hready === 1'b1)
         break;
       waits++;
-      if (waits > BUS_TIMEOUT)
+      if (waits > transfer_limit())
         stop_run($sformatf("address phase at 0x%04h never taken", address));
     end
     @(posedge clk_fab);
@@ -299,9 +319,11 @@ module mtc_stop_tb;
       if (ahb_hreadyout === 1'b1)
         break;
       waits++;
-      if (waits > BUS_TIMEOUT)
+      if (waits > transfer_limit())
         stop_run($sformatf("transfer at 0x%04h never completed", address));
     end
+    if (waits > longest_transfer)
+      longest_transfer = waits;
     error = ahb_hresp === 1'b1;
     read_data = ahb_hrdata;
     if (!error && !write && $isunknown(read_data))
@@ -352,6 +374,10 @@ module mtc_stop_tb;
   endtask
 
   // the address phase is on the bus at the release, so it is taken at the first edge after it
+  realtime released_at[3];
+  int first_access_errors[2] = '{0, 0};
+  int first_access_okays[2] = '{0, 0};
+
   task automatic release_with_access(input int domain, input logic [15:0] address, output logic [31:0] data,
                                      output bit error);
     @(posedge clk_fab);
@@ -363,24 +389,43 @@ module mtc_stop_tb;
       CORE: rst_core_n = 1;
       default: rst_fab_n = 1;
     endcase
+    released_at[domain] = $realtime;
     data_phase(0, address, 0, data, error);
+    if (domain != FAB) begin
+      if (error)
+        first_access_errors[domain]++;
+      else
+        first_access_okays[domain]++;
+    end
+  endtask
+
+  // latest time at which STATUS may still show the reset
+  function automatic realtime release_seen_by(int domain);
+    return released_at[domain] + 2.0 * nominal_period[domain] + real'(RELEASE_SEEN_CYCLES) * FAB_PERIOD;
+  endfunction
+
+  // a read that starts after the deadline and still sees a mismatch fails
+  task automatic poll_status(input logic [31:0] mask, input logic [31:0] expected, input realtime deadline,
+                             input string when, output logic [31:0] status);
+    realtime asked;
+    forever begin
+      asked = $realtime;
+      read_register(STATUS, status);
+      if ((status & mask) === expected)
+        break;
+      if (asked > deadline) begin
+        fail($sformatf("STATUS 0x%0h %s, %0.1f ns past the latest time for 0x%0h in bits 0x%0h", status, when,
+                       asked - deadline, expected, mask));
+        break;
+      end
+    end
   endtask
 
   // reset seen released by the fabric, clock running
   task automatic wait_out_of_reset(int domain);
     logic [31:0] status;
-    int tries;
-    tries = 0;
-    forever begin
-      read_register(STATUS, status);
-      if (status[domain + 2] === 1'b0)
-        break;
-      tries++;
-      if (tries > 100) begin
-        fail($sformatf("STATUS shows the %s domain in reset long after the release", clock_name[domain]));
-        break;
-      end
-    end
+    poll_status(32'(1) << (domain + 2), 0, release_seen_by(domain),
+                $sformatf("after the %s domain reset", clock_name[domain]), status);
     if (status[domain] !== 1'b1)
       fail($sformatf("%s stopped after its domain reset, STATUS 0x%0h", clock_name[domain], status));
   endtask
@@ -827,7 +872,8 @@ module mtc_stop_tb;
       #(length);
     end
 
-    #(real'(random.below(10000)) / 1000.0);
+    // any phase of the core clock, also at periods above 10 ns
+    #(real'(random.below(core_period > 10.0 ? $rtoi(core_period * 1000.0) : 10000)) / 1000.0);
     quiet[CORE] = 0;
     rst_core_n = 0;
     #(1000.0 * log_uniform(0.05, 2.0));
@@ -922,14 +968,17 @@ module mtc_stop_tb;
   // injected fault
   task automatic inject_glitch();
     @(posedge `MTC_GCLK_CORE);
-    #(0.2 * CORE_PERIOD);
+    #(0.2 * core_period);
     force `MTC_GCLK_CORE = 1'b0;
-    #(0.5 * CORE_PERIOD);
+    #(0.5 * core_period);
     release `MTC_GCLK_CORE;
     $display("inject: gated clk_core forced low 0.2 of a period after a rising edge at %0t", $time);
   endtask
 
+  // the first read waits in its address phase until the slave leaves its reset
   task automatic start_up();
+    logic [31:0] status;
+    realtime deadline;
     rst_core_n = 0;
     rst_tdc_n = 0;
     rst_fab_n = 0;
@@ -937,12 +986,15 @@ module mtc_stop_tb;
     rst_fab_n = 1;
     #(13);
     rst_tdc_n = 1;
+    released_at[TDC] = $realtime;
     #(7);
     rst_core_n = 1;
+    released_at[CORE] = $realtime;
     reset_tdc_expectations();
-    wait (ahb_hreadyout === 1'b1);
-    repeat (600)
-      @(posedge clk_core);
+    deadline = release_seen_by(TDC);
+    if (release_seen_by(CORE) > deadline)
+      deadline = release_seen_by(CORE);
+    poll_status(32'hFFFF_FFFF, 32'h3, deadline, "at start-up", status);
     wait_idle();
     started = 1;
     expect_register(ID, ID_VALUE, "ID");
@@ -950,7 +1002,8 @@ module mtc_stop_tb;
   endtask
 
   task automatic summary();
-    $display("summary: seed %0d, %0.2f ms simulated, %0d steps", run_seed, $realtime / 1.0e6, steps.size());
+    $display("summary: seed %0d, core period %0.3f ns, %0.2f ms simulated, %0d steps", run_seed, core_period,
+             $realtime / 1.0e6, steps.size());
     $display("summary: clk_tdc stopped %0d times by TDC_STOP and TDC_RUN, %0d more restarted by rst_tdc_n",
              tdc_stops, tdc_reset_restarts);
     $display("summary: clk_core stopped %0d times by CORE_STOP and CORE_RUN, %0d more restarted by rst_core_n",
@@ -965,6 +1018,9 @@ module mtc_stop_tb;
     $display("summary: tags waiting for the engine, largest %0d before a core stop and %0d at its restart",
              largest_backlog, largest_fill);
     $display("summary: histogram readouts %0d halves, %0d counts compared", readouts, counts_compared);
+    $display("summary: first access at a release, rst_tdc_n %0d ERROR and %0d OKAY, rst_core_n %0d ERROR and %0d OKAY",
+             first_access_errors[TDC], first_access_okays[TDC], first_access_errors[CORE], first_access_okays[CORE]);
+    $display("summary: longest transfer %0d clk_fab cycles, time-out %0d", longest_transfer, transfer_limit());
     for (int i = 0; i < 3; i++)
       $display("summary: gated %s narrowest high %0.3f, low %0.3f of its period, %0d rising edges", clock_name[i],
                narrowest_high[i], narrowest_low[i], rises[i]);

@@ -2,8 +2,9 @@
 
 module clocking_tb;
 
-  localparam realtime CORE_PERIOD = 8.696;
   localparam realtime FAB_PERIOD = 20.0;
+
+  real core_period = 8.695;
 
   logic clk_core = 1'b0;
   logic clk_fab = 1'b0;
@@ -25,8 +26,12 @@ module clocking_tb;
   logic fab_rst_n;
 
   initial begin
+    if ($value$plusargs("period_ns=%f", core_period))
+      ;
+    // whole picoseconds per half period
+    core_period = 2.0 * real'($rtoi(core_period * 500.0 + 0.5)) / 1000.0;
     #1.3;
-    forever #(CORE_PERIOD / 2) clk_core = ~clk_core;
+    forever #(core_period / 2) clk_core = ~clk_core;
   end
 
   initial begin
@@ -69,17 +74,15 @@ module clocking_tb;
     .rst_n     (fab_rst_n)
   );
 
-  pulse_monitor #(
-    .PERIOD(CORE_PERIOD)
-  ) u_core_pulses (
+  pulse_monitor u_core_pulses (
     .clk   (core_clk_gated),
+    .period(core_period),
     .enable(1'b1)
   );
 
-  pulse_monitor #(
-    .PERIOD(FAB_PERIOD)
-  ) u_fab_pulses (
+  pulse_monitor u_fab_pulses (
     .clk   (fab_clk_gated),
+    .period(FAB_PERIOD),
     .enable(1'b1)
   );
 
@@ -186,6 +189,7 @@ module clocking_tb;
   initial begin
     int steps;
     int resets_stopped;
+    int phase_range;
 
     if (!$value$plusargs("inject=%s", inject)) begin
       inject = "";
@@ -196,10 +200,14 @@ module clocking_tb;
     resets_stopped = 0;
 
     #37.0;
+    phase_range = $rtoi(core_period * 1000.0 + 0.5);
     rst_fab_n = 1'b1;
     rst_core_n = 1'b1;
     release_edge = 0;
-    repeat (4) @(posedge clk_fab);
+    fork
+      repeat (4) @(posedge clk_fab);
+      repeat (4) @(posedge clk_core);
+    join
     checking = 1'b1;
 
     if (inject == "glitch") begin
@@ -220,7 +228,7 @@ module clocking_tb;
         pulse(1'b1);
       end else if (action < 9) begin
         wait (release_edge < 0);
-        #($urandom_range(0, 8696) / 1000.0);
+        #($urandom_range(0, phase_range) / 1000.0);
         if (!core_running) resets_stopped++;
         core_reset(($urandom_range(0, 1) == 1) ? $urandom_range(0, 2000) / 1000.0 : $urandom_range(0, 60000) / 1000.0);
         wait (release_edge < 0);
@@ -229,7 +237,7 @@ module clocking_tb;
         pulse(1'b1);
       end
       repeat (int'($urandom_range(0, 6))) @(posedge clk_core);
-      #($urandom_range(0, 8696) / 1000.0);
+      #($urandom_range(0, phase_range) / 1000.0);
     end
     wait (release_edge < 0);
 
@@ -271,8 +279,8 @@ module clocking_tb;
     if (resets_stopped == 0 || stopped_edges == 0) begin
       fail("no reset while stopped was exercised");
     end
-    $display("clocking: %0d running edges, %0d stopped edges, %0d resets while stopped",
-             running_edges, stopped_edges, resets_stopped);
+    $display("clocking: core clock %0.3f ns, %0d running edges, %0d stopped edges, %0d resets while stopped",
+             core_period, running_edges, stopped_edges, resets_stopped);
     if (failures != 0) begin
       $fatal(1, "clocking_tb: %0d failures", failures);
     end

@@ -1,8 +1,7 @@
-module pulse_monitor #(
-  parameter realtime PERIOD = 10.0
-) (
-  input logic clk,
-  input logic enable
+module pulse_monitor (
+  input logic    clk,
+  input realtime period,
+  input logic    enable
 );
 
   realtime     rise_time = -1.0;
@@ -15,7 +14,7 @@ module pulse_monitor #(
   // changes to or from an unknown value, and the settling at time 0, are not edges
   always @(clk) begin
     if ($realtime > 0.0 && previous === 1'b0 && clk === 1'b1) begin
-      if (enable && fall_time >= 0.0 && ($realtime - fall_time) < 0.45 * PERIOD) begin
+      if (enable && fall_time >= 0.0 && ($realtime - fall_time) < 0.45 * period) begin
         short_pulses = short_pulses + 1;
         $display("%0t %m: low phase of %0.3f ns", $realtime, $realtime - fall_time);
       end
@@ -24,7 +23,7 @@ module pulse_monitor #(
     end
 
     if ($realtime > 0.0 && previous === 1'b1 && clk === 1'b0) begin
-      if (enable && rise_time >= 0.0 && ($realtime - rise_time) < 0.45 * PERIOD) begin
+      if (enable && rise_time >= 0.0 && ($realtime - rise_time) < 0.45 * period) begin
         short_pulses = short_pulses + 1;
         $display("%0t %m: high pulse of %0.3f ns", $realtime, $realtime - rise_time);
       end

@@ -4,7 +4,15 @@ module tb_mtc_count_stage;
 
   logic clk = 0;
   logic rst_n = 0;
-  always #4 clk = ~clk;
+  real  period_ns = 8.695;
+
+  // core clock from +period_ns, whole picoseconds per half period
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    period_ns = 2.0 * real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    forever #(period_ns / 2) clk = ~clk;
+  end
 
   logic             push = 0;
   logic [4:0]       push_level = 0;
@@ -30,6 +38,8 @@ module tb_mtc_count_stage;
   mtc_sram_1p_512x64 u_sram (.clk(clk), .enable(sram_enable), .write(sram_write), .address(sram_address),
     .write_data(sram_write_data), .write_mask({64{1'b1}}), .read_data(sram_read_data));
 
+  localparam int TIMEOUT_CYCLES = 1000;
+
   longint unsigned model [512];
   int errors = 0;
   int hazards = 0;
@@ -42,11 +52,17 @@ module tb_mtc_count_stage;
   end
 
   task automatic host_read(input logic [8:0] address, output logic [63:0] data);
+    int waited;
     @(negedge clk);
     read_start = 1; read_address = address;
     @(negedge clk);
     read_start = 0;
-    while (!read_valid) @(negedge clk);
+    waited = 0;
+    while (!read_valid) begin
+      @(negedge clk);
+      waited++;
+      if (waited > TIMEOUT_CYCLES) $fatal(1, "count stage: read of address %0d never returned", address);
+    end
     data = read_data;
   endtask
 
@@ -87,7 +103,10 @@ module tb_mtc_count_stage;
     end
     @(negedge clk);
     push = 0;
-    while (busy || occupancy != 0) @(negedge clk);
+    for (int waited = 0; busy || occupancy != 0; waited++) begin
+      if (waited > TIMEOUT_CYCLES) $fatal(1, "count stage: queues never emptied");
+      @(negedge clk);
+    end
     repeat (4) @(negedge clk);
     for (int a = 0; a < 512; a++) begin
       logic [63:0] data;

@@ -7,9 +7,9 @@ module tb_mtc_engine #(
   import mtc_pkg::*;
   import engine_model_pkg::*;
 
-  localparam real PERIOD_NS = 8.695;
-  localparam real UNITS_PER_CYCLE = 869.5;
   localparam int READ_BOUND = 40;
+
+  real period_ns = 8.695;
 
   logic        clk;
   logic        rst_engine_n;
@@ -33,8 +33,14 @@ module tb_mtc_engine #(
     .LANES (LANES)
   ) dut (.*);
 
-  initial clk = 1'b0;
-  always #(PERIOD_NS / 2) clk = ~clk;
+  // core clock from +period_ns, whole picoseconds per half period
+  initial begin
+    clk = 1'b0;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    period_ns = 2.0 * real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    forever #(period_ns / 2) clk = ~clk;
+  end
 
   engine_model model;
   int unsigned failures;
@@ -195,7 +201,7 @@ module tb_mtc_engine #(
       end
       tag.channel = $urandom_range(1, 0);
       if (silent_channel >= 0) tag.channel = ~silent_channel[0];
-      tag.arrival = start_cycle + longint'(arrival_units / UNITS_PER_CYCLE);
+      tag.arrival = start_cycle + longint'(arrival_units / (period_ns * 100.0));
       source.push_back(tag);
     end
   endtask
@@ -320,7 +326,7 @@ module tb_mtc_engine #(
     model.clear();
     wait_idle();
     read_register(CORE_BUSY_CYCLES, value);
-    ktags = real'(model.tags - tags_start) / (real'(value - busy_start) / 115.0e6) / 1000.0;
+    ktags = real'(model.tags - tags_start) / (real'(value - busy_start) * period_ns * 1.0e-9) / 1000.0;
     $display("FIGURE engine_ktags_per_s %0d", int'(ktags));
     read_register(CORE_ENGINE_STATUS, value);
     if (value[3]) fail("overflow flag set at 2 x 0.8 million tags per second");

@@ -6,8 +6,22 @@ module host_tb;
 
   localparam realtime FAB_PERIOD = 20.0;
   localparam realtime TDC_PERIOD = 10.0;
-  localparam realtime CORE_PERIOD = 8.696;
   localparam int TIMEOUT_CYCLES = 2000;
+
+  // crossing bounds
+  // A link operation crosses two synchronizers each way, through the receiver's states and the
+  // target model's longest latency, and a transfer runs up to three operations (RESTART). A
+  // domain leaves reset in STATUS after the domain's reset synchronizer and, in the fabric, a
+  // reset synchronizer and a synchronizer.
+  localparam int SYNC_STAGES = 2;
+  localparam int RESET_SYNC_STAGES = 2;
+  localparam int MODEL_LATENCY = 256;
+  localparam int RECEIVER_EDGES = 8;
+  localparam int SENDER_EDGES = 8;
+  localparam int LINK_OPERATIONS = 3;
+  localparam int POLL_EDGES = 2;
+
+  real core_period = 8.695;
 
   // clocks and resets
   logic clk_fab = 1'b0;
@@ -24,9 +38,25 @@ module host_tb;
   end
 
   initial begin
+    if ($value$plusargs("period_ns=%f", core_period))
+      ;
+    // whole picoseconds per half period
+    core_period = 2.0 * real'($rtoi(core_period * 500.0 + 0.5)) / 1000.0;
     #1.7;
-    forever #(CORE_PERIOD / 2) clk_core = ~clk_core;
+    forever #(core_period / 2) clk_core = ~clk_core;
   end
+
+  function automatic realtime link_limit();
+    realtime target_period;
+    target_period = core_period > TDC_PERIOD ? core_period : TDC_PERIOD;
+    return LINK_OPERATIONS * ((2 * SYNC_STAGES + RECEIVER_EDGES + MODEL_LATENCY) * target_period
+                              + (2 * SYNC_STAGES + SENDER_EDGES) * FAB_PERIOD);
+  endfunction
+
+  function automatic realtime status_limit(input logic core);
+    return (RESET_SYNC_STAGES + 1) * (core ? core_period : TDC_PERIOD)
+         + (RESET_SYNC_STAGES + SYNC_STAGES + 1 + 2 * POLL_EDGES) * FAB_PERIOD;
+  endfunction
 
   initial begin
     forever #(FAB_PERIOD / 2) clk_fab = ~clk_fab;
@@ -229,24 +259,21 @@ module host_tb;
     .command_read_data(core_command_read_data)
   );
 
-  pulse_monitor #(
-    .PERIOD(TDC_PERIOD)
-  ) u_tdc_pulses (
+  pulse_monitor u_tdc_pulses (
     .clk   (tdc_clk_gated),
+    .period(TDC_PERIOD),
     .enable(1'b1)
   );
 
-  pulse_monitor #(
-    .PERIOD(CORE_PERIOD)
-  ) u_core_pulses (
+  pulse_monitor u_core_pulses (
     .clk   (core_clk_gated),
+    .period(core_period),
     .enable(1'b1)
   );
 
-  pulse_monitor #(
-    .PERIOD(FAB_PERIOD)
-  ) u_fab_pulses (
+  pulse_monitor u_fab_pulses (
     .clk   (fab_clk_gated),
+    .period(FAB_PERIOD),
     .enable(1'b1)
   );
 
@@ -354,12 +381,15 @@ module host_tb;
   int          link_wait_max = 0;
   int          read_wait_min = 1000;
   int          read_wait_max = 0;
+  realtime     longest_data_phase = 0.0;
+  realtime     longest_status = 0.0;
 
   task automatic transfer(input logic write, input logic [15:0] address, input logic [31:0] write_data,
                           input logic [2:0] size, output logic [31:0] read_data, output logic response,
                           output int waits);
-    logic error_pending;
-    int   cycles;
+    logic    error_pending;
+    int      cycles;
+    realtime data_start;
 
     bus_aborted = 1'b0;
     hsel = 1'b1;
@@ -391,6 +421,7 @@ module host_tb;
     error_pending = 1'b0;
     response = 1'b0;
     read_data = 32'd0;
+    data_start = $realtime;
 
     while (!bus_aborted) begin
       @(posedge clk_fab);
@@ -404,12 +435,13 @@ module host_tb;
       if (hreadyout) begin
         read_data = hrdata;
         response = hresp;
+        if ($realtime - data_start > longest_data_phase) longest_data_phase = $realtime - data_start;
         break;
       end
       error_pending = hresp;
       waits = waits + 1;
-      if (waits > TIMEOUT_CYCLES) begin
-        fail($sformatf("data phase of 0x%04h never ended", address));
+      if ($realtime - data_start > link_limit()) begin
+        fail($sformatf("data phase of 0x%04h still open after %0.1f ns", address, link_limit()));
         bus_aborted = 1'b1;
       end
     end
@@ -489,16 +521,17 @@ module host_tb;
   task automatic wait_domain(input logic core);
     logic [31:0] status;
     logic        response;
-    int          polls;
+    realtime     start;
     cycles(3);
-    polls = 0;
+    start = $realtime;
     do begin
       read_word(ADDRESS_STATUS, status, response);
-      polls = polls + 1;
-    end while ((core ? status[3] : status[2]) && polls < 200);
-    if (polls >= 200) begin
-      fail("domain never left reset in STATUS");
+    end while ((core ? status[3] : status[2]) && $realtime - start <= status_limit(core));
+    if (core ? status[3] : status[2]) begin
+      fail($sformatf("%s domain still in reset in STATUS %0.1f ns after polling began", core ? "core" : "tdc",
+                     status_limit(core)));
     end
+    if ($realtime - start > longest_status) longest_status = $realtime - start;
   endtask
 
   // fabric reset release with the first transfer presented at once
@@ -696,10 +729,15 @@ module host_tb;
     end
   endtask
 
+  // as many edges of the stopped domain's ungated clock as of the fabric clock
   task automatic expect_no_pulses(input logic core, input int fab_cycles);
     int unsigned start;
     start = core ? u_core_pulses.pulses : u_tdc_pulses.pulses;
-    cycles(fab_cycles);
+    fork
+      cycles(fab_cycles);
+      if (core) repeat (fab_cycles) @(posedge clk_core);
+      else repeat (fab_cycles) @(posedge clk_tdc);
+    join
     if ((core ? u_core_pulses.pulses : u_tdc_pulses.pulses) != start) begin
       fail($sformatf("%s gated clock pulsed while stopped", core ? "core" : "tdc"));
     end
@@ -947,6 +985,8 @@ module host_tb;
     end
     release_fabric_and_read_id();
     known_check = 1'b1;
+    wait_domain(1'b0);
+    wait_domain(1'b1);
 
     if (inject == "stopped_error") begin
       force u_core_receiver.running = 1'b1;
@@ -983,6 +1023,9 @@ module host_tb;
              link_wait_min, link_wait_max);
     $display("domain reset in transfer: tdc %0d OKAY %0d ERROR, core %0d OKAY %0d ERROR",
              reset_outcomes[0][0], reset_outcomes[0][1], reset_outcomes[1][0], reset_outcomes[1][1]);
+    $display("core clock %0.3f ns: longest data phase %0.1f ns against %0.1f ns, STATUS out of reset after %0.1f ns against %0.1f ns",
+             core_period, longest_data_phase, link_limit(), longest_status,
+             status_limit(1'b1) < status_limit(1'b0) ? status_limit(1'b1) : status_limit(1'b0));
     if (failures != 0) begin
       $fatal(1, "host_tb: %0d failures", failures);
     end
