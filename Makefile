@@ -235,7 +235,8 @@ include $(wildcard make/*.mk)
 # continuous integration: every target runs, and the last line counts them
 # three lanes side by side: the function checks (up to 6 threads), the flow with its checks (8 threads), and
 # the checks of the release-1.1 sources (up to 4 threads)
-TEST_LANE_FUNCTION := signoff-function unit unit-fault reset-x reset-x-fault stop-restart stop-restart-fault
+TEST_LANE_FUNCTION := signoff-function unit unit-fault reset-x reset-x-fault stop-restart stop-restart-fault core-period \
+  bench-period-fault
 TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift
 TEST_LANE_ECO := eco1-function eco-formal-sender test-eco-formal-sender eco-formal-mutant32 test-eco-formal-mutant32
 TEST_DIR := build/test
