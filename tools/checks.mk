@@ -34,33 +34,42 @@ reset-x-fault:
 STOP_DIR := build/stop_restart
 STOP_RUN := poppy sim --top mtc_stop_tb --seed 1 --threads 1 --build-threads 2
 STOP_NETLIST ?= $(FLOW_DIR)/place.v
+STOP_PERIOD_NS ?= 8.695
 
-.PHONY: stop-restart stop-restart-fault stop-restart-netlist
+# the top-level, stop-and-restart and fifo benches at a second core period
+CORE_PERIOD_NS ?= 7.142
+
+.PHONY: stop-restart stop-restart-fault stop-restart-netlist stop-restart-period core-period
+
+core-period: bench-period stop-restart-period unit-fifo-period
+
+stop-restart-period:
+	$(MAKE) --no-print-directory stop-restart STOP_PERIOD_NS=$(CORE_PERIOD_NS) STOP_DIR=build/stop_restart_period
 
 stop-restart:
 	@mkdir -p $(STOP_DIR)
 	printf '%s\n' $(RTL_FILES) -f tests/stop_restart/models.f -f tests/stop_restart/bench.f > $(STOP_DIR)/rtl.f
-	$(STOP_RUN) -f $(STOP_DIR)/rtl.f +seed=1 > $(STOP_DIR)/rtl.log 2>&1 || (tail -20 $(STOP_DIR)/rtl.log; exit 1)
+	$(STOP_RUN) -f $(STOP_DIR)/rtl.f +seed=1 +period_ns=$(STOP_PERIOD_NS) > $(STOP_DIR)/rtl.log 2>&1 || (tail -20 $(STOP_DIR)/rtl.log; exit 1)
 	! grep -q "BENCH FAIL" $(STOP_DIR)/rtl.log
 	grep -q "^BENCH PASS" $(STOP_DIR)/rtl.log
-	grep -iE "narrowest|stops|BENCH" $(STOP_DIR)/rtl.log | tail -8
+	grep -iE "core period|narrowest|BENCH" $(STOP_DIR)/rtl.log | tail -8
 
 # a short pulse forced onto the gated core clock must fail the pulse monitor
 stop-restart-fault:
 	@mkdir -p $(STOP_DIR)
 	printf '%s\n' $(RTL_FILES) -f tests/stop_restart/models.f -f tests/stop_restart/bench.f > $(STOP_DIR)/rtl.f
-	$(STOP_RUN) -f $(STOP_DIR)/rtl.f +seed=1 +inject=glitch > $(STOP_DIR)/fault.log 2>&1 || true
+	$(STOP_RUN) -f $(STOP_DIR)/rtl.f +seed=1 +period_ns=$(STOP_PERIOD_NS) +inject=glitch > $(STOP_DIR)/fault.log 2>&1 || true
 	grep -q "BENCH FAIL" $(STOP_DIR)/fault.log
 	@echo "stop-restart-fault: the pulse monitor failed on the forced glitch, as expected"
 
 stop-restart-netlist:
 	@mkdir -p $(STOP_DIR)
 	cp $(STOP_NETLIST) $(STOP_DIR)/netlist.v
-	STOP_NETLIST=$(STOP_DIR)/netlist.v $(STOP_RUN) -nospecify -f tests/stop_restart/netlist.f +seed=1 \
+	STOP_NETLIST=$(STOP_DIR)/netlist.v $(STOP_RUN) -nospecify -f tests/stop_restart/netlist.f +seed=1 +period_ns=$(STOP_PERIOD_NS) \
 	  > $(STOP_DIR)/netlist.log 2>&1 || (tail -20 $(STOP_DIR)/netlist.log; exit 1)
 	! grep -q "BENCH FAIL" $(STOP_DIR)/netlist.log
 	grep -q "^BENCH PASS" $(STOP_DIR)/netlist.log
-	grep -iE "narrowest|stops|BENCH" $(STOP_DIR)/netlist.log | tail -8
+	grep -iE "core period|narrowest|BENCH" $(STOP_DIR)/netlist.log | tail -8
 
 # unit benches, each from its own file list, with the kit's cell and SRAM models
 UNIT_DIR := build/unit
@@ -68,7 +77,7 @@ UNIT_BENCHES := clocking:clocking_tb count:tb_mtc_count_stage engine:tb_mtc_engi
   host:host_tb ingress:tb_mtc_ingress
 UNIT_RUN := poppy sim -DFUNCTIONAL --timescale 1ns/1ps --seed 1 --threads 1 $(SRAM_MODELS) $(CELL_MODELS)
 
-.PHONY: unit unit-fault
+.PHONY: unit unit-fault unit-fifo-period
 
 unit:
 	@mkdir -p $(UNIT_DIR)
@@ -78,6 +87,14 @@ unit:
 	    && ! grep -qE "FAIL|[1-9][0-9]* failed" $(UNIT_DIR)/$$name.log; then echo "unit $$name: passed"; \
 	  else echo "unit $$name: FAILED"; tail -5 $(UNIT_DIR)/$$name.log; status=1; fi; \
 	done; exit $$status
+
+# the fifo bench with its read side on a core clock of another period
+unit-fifo-period:
+	@mkdir -p $(UNIT_DIR)
+	$(UNIT_RUN) -f tests/unit/fifo/files.f --top tb_mtc_tag_fifo +period_ns=$(CORE_PERIOD_NS) \
+	  > $(UNIT_DIR)/fifo-period.log 2>&1 || (tail -20 $(UNIT_DIR)/fifo-period.log; exit 1)
+	! grep -qE "FAIL|[1-9][0-9]* failed" $(UNIT_DIR)/fifo-period.log
+	grep -E "core clock|passed" $(UNIT_DIR)/fifo-period.log
 
 # the ingress bench on a copy of the rtl whose merge bound ignores tags dropped at a full queue must fail
 unit-fault:
@@ -115,3 +132,43 @@ bench-long:
 	done; \
 	grep -h "^FIGURE\|^workload:" $(BENCH_LONG_DIR)/workload.log; \
 	echo "bench-long: $(words $(BENCH_LONG_RUNS)) runs in $$(( $$(date +%s) - start )) s"; exit $$status
+
+# every run of the top-level testbench that sign-off makes, with the core clock at another period
+BENCH_PERIOD_DIR := build/bench-period
+BENCH_PERIOD_RTL ?= $(RTL_FILES)
+BENCH_PERIOD_RUNS := $(shell $(PYTHON) -c 'import json; \
+  print(" ".join(",".join(a.lstrip("+").replace("test=", "", 1) for a in p.split()) \
+  for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-period bench-period-fault
+
+bench-period:
+	@test -n "$(BENCH_PERIOD_RUNS)" || (echo "bench-period: no runs read from design.json"; exit 1)
+	@rm -rf $(BENCH_PERIOD_DIR) && mkdir -p $(BENCH_PERIOD_DIR)
+	@printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) $(BENCH_PERIOD_RTL) tb/mtc_model_pkg.sv tb/mtc_stimulus_pkg.sv tb/mtc_tb.sv \
+	  > $(BENCH_PERIOD_DIR)/files.f
+	@start=$$(date +%s); \
+	printf '%s\n' $(BENCH_PERIOD_RUNS) | xargs -P 4 -I RUN sh -c 'begin=$$(date +%s); \
+	  $(BENCH_LONG_SIM) -f $(BENCH_PERIOD_DIR)/files.f $$(echo +test=RUN | sed "s/,/ +/g") +period_ns=$(CORE_PERIOD_NS) \
+	  > $(BENCH_PERIOD_DIR)/RUN.log 2>&1; echo $$? $$(( $$(date +%s) - begin )) > $(BENCH_PERIOD_DIR)/RUN.status'; \
+	status=0; for run in $(BENCH_PERIOD_RUNS); do \
+	  log=$(BENCH_PERIOD_DIR)/$$run.log; read code seconds < $(BENCH_PERIOD_DIR)/$$run.status; \
+	  if [ "$$code" = 0 ] && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "bench-period $$run at $(CORE_PERIOD_NS) ns: BENCH PASS in $$seconds s"; \
+	  else echo "bench-period $$run at $(CORE_PERIOD_NS) ns: FAILED (exit $$code)"; grep "BENCH FAIL" $$log | head -5; status=1; fi; \
+	done; \
+	grep -h "^FIGURE" $(BENCH_PERIOD_DIR)/workload.log || status=1; \
+	echo "bench-period: $(words $(BENCH_PERIOD_RUNS)) runs in $$(( $$(date +%s) - start )) s"; exit $$status
+
+# the reset release check on a copy of the rtl whose fabric sees each domain reset six edges late must fail
+bench-period-fault:
+	rm -rf $(BENCH_PERIOD_DIR)/fault && mkdir -p $(BENCH_PERIOD_DIR)/fault/rtl
+	cp $(RTL_FILES) $(BENCH_PERIOD_DIR)/fault/rtl/
+	sed -i -f tests/bench/late_release.sed $(BENCH_PERIOD_DIR)/fault/rtl/mtc_link_sender.sv
+	! cmp -s rtl/mtc_link_sender.sv $(BENCH_PERIOD_DIR)/fault/rtl/mtc_link_sender.sv
+	printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) $(addprefix $(BENCH_PERIOD_DIR)/fault/,$(RTL_FILES)) \
+	  tb/mtc_model_pkg.sv tb/mtc_stimulus_pkg.sv tb/mtc_tb.sv > $(BENCH_PERIOD_DIR)/fault/files.f
+	$(BENCH_LONG_SIM) -f $(BENCH_PERIOD_DIR)/fault/files.f +test=reset_core +period_ns=$(CORE_PERIOD_NS) \
+	  > $(BENCH_PERIOD_DIR)/fault/run.log 2>&1 || true
+	grep -q "^BENCH FAIL: reset_core: STATUS 0x[0-9a-f]* still shows the core reset" $(BENCH_PERIOD_DIR)/fault/run.log
+	@echo "bench-period-fault: the release check failed on the late reset copy, as expected"
