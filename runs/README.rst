@@ -143,6 +143,9 @@ The records:
   sign-off's mean arrival, and the report on sign-off's parasitics.
 - ``eco1.rst``: release 1.1, the scan-mode reset change of the link senders
   as an ECO on the release-1.0 database, its checks and sign-off.
+- ``core-period.rst``: the testbenches at a 7.142 ns core period, the
+  core-reset case that failed there, its cause in the testbench and the fix,
+  and why the throughput figure falls at shorter periods.
 
 ``layout.png`` is the routed layout of release 1.1 (eco1), made by ``make
 eco1-layout-image`` (``flow/picture.tcl``). ``signoff.csv`` holds the figures that the sign-off

@@ -231,6 +231,16 @@ before the steps that read it:
   them, with ``frozen``, ``rebuilt``, ``levels`` and ``faults`` having
   nothing to judge. Release 1.0 thus still signs off on its own layout.
 
+``make signoff`` later ran in one piece. A clean checkout of 8883964, with
+the locked files beside it and an empty build folder, was built with ``make
+signoff`` at 8 threads and exited 0 in 51 minutes. Release 1.1 gave SIGNOFF
+PASS with 31 checks passed (``lock``, ``frozen`` and ``rebuilt`` among them,
+``record`` written), the own checks failed 0 of 20, release 1.0 gave SIGNOFF
+PASS with 30 checks passed (``record`` 17 of 17), the view checks passed with
+every bad view failing as expected, and its ``--record`` left
+``runs/signoff.csv`` unchanged. The logs of that run are not kept here; the
+figures are those reported with it.
+
 The frozen check compared the ECO's final DEF with release 1.0's: ports,
 pins, pin order, outline, placement and clock tree unchanged. Its figures
 against the goals set before the first run:

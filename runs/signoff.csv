@@ -1,5 +1,5 @@
 name,figure,value
-badile_mtc,bench_ktags_per_s,1834
+badile_mtc,bench_ktags_per_s,1833
 badile_mtc,cell_area_um2,1.39055e+06
 badile_mtc,core_area_um2,4.22613e+06
 badile_mtc,die_area_um2,4.31862e+06
@@ -14,7 +14,7 @@ badile_mtc,setup_slack_ns,1.41422
 badile_mtc,synth_cells,62525
 badile_mtc,timed_endpoints,54046
 badile_mtc,wire_length_um,4.41442e+06
-badile_mtc_eco1,bench_ktags_per_s,1834
+badile_mtc_eco1,bench_ktags_per_s,1833
 badile_mtc_eco1,cell_area_um2,1.39058e+06
 badile_mtc_eco1,core_area_um2,4.22613e+06
 badile_mtc_eco1,die_area_um2,4.31862e+06
