@@ -126,8 +126,9 @@ Errors and retries
 
 An access that ends in ERROR because its domain was in reset or stopped can
 be sent again once ``STATUS`` shows the domain out of reset and its clock
-running (``make stop-restart`` reads ``STATUS`` this way after every TDC
-and core reset). A command cut short by a reset of its target domain ends in
+running (the top-level testbench and ``make stop-restart`` read ``STATUS``
+this way after every TDC and core reset, at core periods of 8.695 ns and
+7.142 ns). A command cut short by a reset of its target domain ends in
 ERROR. It has run once or not at all, and the reset has undone its effect
 (``+test=reset_tdc`` with ``APPLY`` and ``FLUSH``, ``+test=reset_core`` with
 ``SWAP`` and ``CLEAR``).
