@@ -106,6 +106,11 @@ eco1-clock-report: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(ECO_DIR)/final.def LOGS=$(ECO_DIR)/logs
 
 # sign-off's checks of the patched sources and the testbench, for continuous integration
+# the kit's extra DRC rules on the filled GDS of release 1.1, which a release run of over 10,000 cells leaves out
+.PHONY: eco1-extra-drc
+eco1-extra-drc: $(ECO_DIR)/filled.gds
+	signoff run signoff/badile_mtc_eco1_extra_drc.toml --only drc --out build/signoff-eco1-extra-drc
+
 .PHONY: eco1-function
 eco1-function: $(ECO_DIR)/design.json
 	signoff run signoff/badile_mtc_eco1.toml --only design,bench,coverage,mutants --out build/signoff-eco1-function -j 4

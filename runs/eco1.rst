@@ -241,6 +241,24 @@ every bad view failing as expected, and its ``--record`` left
 ``runs/signoff.csv`` unchanged. The logs of that run are not kept here; the
 figures are those reported with it.
 
+The kit's extra DRC rules, which a release run of over 10,000 cells leaves
+out, ran once on the filled GDS of release 1.1 (md5
+776013d69210ffb4bc4dc20c18543efd, the GDS of the release run) in a drc run of
+its own, ``make eco1-extra-drc`` with ``signoff/badile_mtc_eco1_extra_drc.toml``,
+whose only difference for this check is ``extra_rules = true``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6608 s
+           deck: ran 862 KLayout rules, density
+           (the release run: 590 rules)
+   figures: drc_violations 0
+
+The six parts of the extra deck found no marker (the longest part took 98
+minutes on one core), so release 1.1 has no open point from them and no
+metal-only ECO is needed. The SRAM macros are the kit's black boxes, not
+checked inside, as in every drc run.
+
 The frozen check compared the ECO's final DEF with release 1.0's: ports,
 pins, pin order, outline, placement and clock tree unchanged. Its figures
 against the goals set before the first run:
