@@ -172,13 +172,16 @@ top-level runs are the twelve of ``design.json``.
        release ERROR 20 of 20 for each domain, longest transfer 228 of
        17,218 ``clk_fab`` cycles
      - pass, 0.500, ERROR 20 of 20, 189 of 14,498
+   * - Stop and restart, RTL, release-1.1 sources
+     - pass, 0.500, ERROR 20 of 20
+     - pass, 0.500, ERROR 20 of 20
    * - Stop and restart, placed netlist
      - pass, 0.500
      - pass, 0.500
    * - Stop and restart, glitch fault
      - fails, as it must (core high 0.200)
      - fails, as it must
-   * - FIFO unit
+   * - FIFO unit (the FIFO is the same in both releases)
      - 14 passed, handshake closest to its bound 174 of 299 ns
      - 14 passed, 171 of 274 ns
 
