@@ -8,7 +8,7 @@ proc hook_constraints {} {
 
 # skew bound of the tree, spent on the SRAM clock pins first
 proc hook_clock_tree_options {} {
-  lappend ::tree_args -max_skew $::tree_skew -useful_skew $::tree_skew
+  lappend ::tree_args -max_skew $::tree_skew -useful_skew $::tree_useful_skew
 }
 
 # markers and open rings that the routing passes leave
