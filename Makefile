@@ -47,9 +47,11 @@ LANES_STAMP := $(FLOW_DIR)/synth/lanes_$(LANES)
 $(LANES_STAMP):
 	@mkdir -p $(dir $@) && rm -f $(FLOW_DIR)/synth/lanes_* && touch $@
 
-$(NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synthesis.tcl $(LANES_STAMP)
+# the sources synthesized: those of design.json, or a grade's copy
+SYNTH_RTL ?= $(RTL_FILES)
+$(NETLIST): $(SYNTH_RTL) $(FUNC_SDC) tools/synthesis.tcl $(LANES_STAMP)
 	@mkdir -p $(LOGS)
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="LANES=$(LANES)" \
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(SYNTH_RTL)" SYNTH_PARAMETERS="LANES=$(LANES)" \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_OUT=$(FLOW_DIR)/synth \
 	$(SYNTHESIS) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
@@ -71,7 +73,7 @@ $(eval $(call stage,global_place,$(FLOW_DIR)/power_grid.odb))
 $(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place.odb))
 $(eval $(call stage,place,$(FLOW_DIR)/scan_stitch.odb))
 
-$(eval $(call stage,cts,$(FLOW_DIR)/place.odb flow/corners.tcl))
+$(eval $(call stage,cts,$(FLOW_DIR)/place.odb flow/corners.tcl flow/count_offset.tcl))
 $(eval $(call stage,global_route,$(FLOW_DIR)/cts.odb flow/corners.tcl))
 $(eval $(call stage,antenna,$(FLOW_DIR)/global_route.odb flow/corners.tcl))
 $(eval $(call stage,detailed_route,$(FLOW_DIR)/antenna.odb flow/corners.tcl))

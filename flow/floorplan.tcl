@@ -45,6 +45,23 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set core_height [expr {$row_height * round(sqrt($core_area / $width_over_height) / $row_height)}]
 set core_width [expr {$site_width * round($core_height * $width_over_height / $site_width)}]
+
+# A grade built in the outline of an earlier release takes its die from that release's layout.
+if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
+  set outline [open $::env(FLOORPLAN_OUTLINE)]
+  set text ""
+  while {[gets $outline line] >= 0 && ![string match "COMPONENTS *" $line]} {
+    append text $line "\n"
+  }
+  close $outline
+  if {![regexp -line {^UNITS DISTANCE MICRONS ([0-9]+) ;} $text -> def_units] || \
+      ![regexp -line {^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;} $text -> die_x die_y]} {
+    error "floorplan: no units or die area in $::env(FLOORPLAN_OUTLINE)"
+  }
+  set def_units [expr {double($def_units)}]
+  set core_width [expr {$die_x / $def_units - 2 * $core_margin}]
+  set core_height [expr {$die_y / $def_units - 2 * $core_margin}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
@@ -224,6 +241,39 @@ set south_ports [lmap port [get_ports {scan_in* scan_out* stat_*}] { get_name $p
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# A grade built in the outline of an earlier release takes that release's pins, shape for shape, so that
+# the chip top can take either.
+if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
+  set outline [open $::env(FLOORPLAN_OUTLINE)]
+  set in_pins 0
+  set pin ""
+  set moved 0
+  while {[gets $outline line] >= 0} {
+    if {[string match "PINS *" $line]} {
+      set in_pins 1
+    } elseif {[string match "END PINS*" $line]} {
+      break
+    } elseif {$in_pins && [regexp {^\s*- (\S+) \+ NET} $line -> pin]} {
+      set layer ""
+    } elseif {$in_pins && [regexp {\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $line -> layer x1 y1 x2 y2]} {
+    } elseif {$in_pins && [regexp {\+ PLACED \( (-?[0-9]+) (-?[0-9]+) \) N ;} $line -> x y] && [get_ports -quiet $pin] ne ""} {
+      if {$layer eq "" || [string match "Top*" $layer]} {
+        error "floorplan: pin $pin of $::env(FLOORPLAN_OUTLINE) has no signal layer"
+      }
+      place_pin -pin_name $pin -layer $layer \
+        -location [list [expr {($x + ($x1 + $x2) / 2.0) / $def_units}] [expr {($y + ($y1 + $y2) / 2.0) / $def_units}]] \
+        -pin_size [list [expr {($x2 - $x1) / $def_units}] [expr {($y2 - $y1) / $def_units}]] -placed_status
+      incr moved
+    }
+  }
+  close $outline
+  set signal_ports [llength [lsearch -all -inline -not -regexp [lmap port [get_ports *] { get_name $port }] {^(VDD|VSS)$}]]
+  if {$moved != $signal_ports} {
+    error "floorplan: $moved of $signal_ports pins found in $::env(FLOORPLAN_OUTLINE)"
+  }
+  puts "floorplan: $moved pins placed as in $::env(FLOORPLAN_OUTLINE)"
+}
 
 # root clock gates at the foot of the spine, each above its clock pin, so that every tree starts there
 set gate_row 1

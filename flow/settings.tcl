@@ -66,6 +66,9 @@ set place_density 0.60
 # clock tree
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+if {[info exists ::env(CTS_BUFFERS)] && $::env(CTS_BUFFERS) ne ""} {
+  set cts_buffers [expr {$::env(CTS_BUFFERS) eq "builder" ? {} : $::env(CTS_BUFFERS)}]
+}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set hold_margin 0.1

@@ -6,12 +6,14 @@ ECO_COPIED := rtl tb tests constraints
 
 .PHONY: eco-source
 
-# the patched copy of the sources, and a design description that names it
+# the patched copy of the sources, and a design description that names it; files whose content is
+# unchanged keep their dates
 eco-source: $(ECO_DIR)/design.json
 $(ECO_DIR)/design.json: $(ECO_PATCHES) eco/design_json.py design.json $(shell find $(ECO_COPIED) -type f)
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	rm -rf $(ECO_SOURCE).new && mkdir -p $(ECO_SOURCE).new $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE).new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE).new < $$patch || exit 1; done
+	rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/ && rm -rf $(ECO_SOURCE).new
 	$(PYTHON) eco/design_json.py design.json $(ECO_SOURCE) > $@.tmp && mv $@.tmp $@
 
 # the change on the routed release-1.0 database: new cells on filler sites, the changed nets routed again

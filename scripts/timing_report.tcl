@@ -257,6 +257,12 @@ if {"pulse" in $sections} {
   source [file join [file dirname [info script]] pulse_width.tcl]
 }
 
+# worst setup slack by kind of endpoint, for the comparison with the router's timer
+if {"classes" in $sections} {
+  source [file join [file dirname [info script]] slack_classes.tcl]
+  slack_classes sign-off
+}
+
 puts "timing_report: $mode $corner: $figures figures, $failures failures"
 if {$failures} {
   exit 1

@@ -1,0 +1,44 @@
+# release 1.2: the 140 MHz grade, the release-1.1 design with clk_core at 7.142 ns, implemented anew in
+# the outline and pins of release 1.1
+
+GRADE_PERIOD := 7.142
+GRADE_DIR := build/grade140
+GRADE_SOURCE := $(GRADE_DIR)/src
+GRADE_PATCHES := $(sort $(wildcard grade140/*.patch))
+GRADE_SDC := $(GRADE_SOURCE)/constraints/badile_mtc_func.sdc
+GRADE_SHIFT_SDC := $(GRADE_SOURCE)/constraints/badile_mtc_shift.sdc
+GRADE_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_DIR)/design.json"))["files"]))')
+# the frozen start: release 1.1's routed layout, whose outline, pins and pin order the grade keeps
+GRADE_FROZEN_DEF := $(ECO_DIR)/final.def
+
+.PHONY: grade140-source grade140-synth
+
+# the grade's copy of the sources: release 1.1's patched copy with the grade's patches on top; files
+# whose content is unchanged keep their dates, so that the stages after them are not run again
+grade140-source: $(GRADE_DIR)/design.json
+$(GRADE_DIR)/design.json: $(ECO_DIR)/design.json $(GRADE_PATCHES) grade140/design_json.py
+	rm -rf $(GRADE_SOURCE).new && mkdir -p $(GRADE_SOURCE).new $(GRADE_SOURCE)
+	cp -r $(addprefix $(ECO_SOURCE)/,$(ECO_COPIED)) $(GRADE_SOURCE).new/
+	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SOURCE).new < $$patch || exit 1; done
+	rsync -rc --delete $(GRADE_SOURCE).new/ $(GRADE_SOURCE)/ && rm -rf $(GRADE_SOURCE).new
+	$(PYTHON) eco/design_json.py design.json $(GRADE_SOURCE) | $(PYTHON) grade140/design_json.py $(GRADE_PERIOD) $(GRADE_SOURCE) > $@.tmp
+	mv $@.tmp $@
+
+# the flow of release 1.0 and 1.1 on the grade's sources, constraints and folder
+# The tree is balanced to 0.2 ns without useful skew, from the cells that the tree builder picks itself
+# (mostly inverters, whose rise and fall mismatch cancels in pairs), and its few sg13g2_buf_4 cells then
+# become sg13g2_buf_8: a sg13g2_buf_4 stage lost up to 0.056 ns of the high pulse at the slow corner.
+# Release 1.1's list of buffers gave a tree about 0.2 ns later. The count reads get their offset by hand
+# (flow/count_offset.tcl).
+GRADE_FLOW := FLOORPLAN_OUTLINE=$(GRADE_FROZEN_DEF) CTS_TREE_SKEW=0.2 CTS_USEFUL_SKEW=0 CTS_BUFFERS=builder \
+  CTS_RESIZE="sg13g2_buf_4 sg13g2_buf_8" COUNT_READ_OFFSET=1 \
+  $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_DIR) FUNC_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) SYNTH_RTL="$(GRADE_RTL_FILES)"
+
+grade140-synth: $(GRADE_DIR)/design.json
+	$(GRADE_FLOW) synth
+
+GRADE_STAGES := floorplan scan_swap power_grid global_place scan_stitch place cts global_route antenna detailed_route \
+  route_eco fill final gds
+.PHONY: $(addprefix grade140-,$(GRADE_STAGES))
+$(addprefix grade140-,$(GRADE_STAGES)): grade140-%: $(GRADE_DIR)/design.json
+	$(GRADE_FLOW) $*
