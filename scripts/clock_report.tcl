@@ -25,6 +25,34 @@ switch $corner {
   }
 }
 
+# A speed grade adds its own bounds: the credit of each count read, the nominal spread of clk_core and a
+# lower insertion limit per clock. They fail only at the corners named and are reported at the others.
+set grade_bounds {}
+foreach name [concat CLOCK_CREDIT_MIN CLOCK_SPREAD_MAX [lsort [array names ::env CLOCK_INSERTION_MAX_*]]] {
+  if {![info exists ::env($name)]} {
+    continue
+  }
+  if {![string is double -strict $::env($name)]} {
+    puts "FAIL: clock_report: $name is '$::env($name)', not a figure in ns"
+    exit 1
+  }
+  if {[regexp {^CLOCK_INSERTION_MAX_(.*)} $name -> clock] && $clock ni {clk_core clk_tdc clk_fab}} {
+    puts "FAIL: clock_report: $name names no clock of the design"
+    exit 1
+  }
+  dict set grade_bounds $name $::env($name)
+}
+set bound_corners slow
+if {[info exists ::env(CLOCK_BOUND_CORNERS)]} {
+  set bound_corners $::env(CLOCK_BOUND_CORNERS)
+}
+foreach bound_corner $bound_corners {
+  if {$bound_corner ni {slow typ fast}} {
+    puts "FAIL: clock_report: CLOCK_BOUND_CORNERS names $bound_corner, not slow, typ or fast"
+    exit 1
+  }
+}
+
 # views as sign-off reads them: the platform's where it has one, else the kit's
 set lefs [list $tech_lef $cell_lef]
 set libs [list $platform/lib/sg13g2_stdcell_$cell_corner.lib]
@@ -83,6 +111,15 @@ proc result {ok text} {
   } else {
     incr ::failures
     puts "FAIL: $text"
+  }
+}
+
+# a grade's bound, which fails only at the corners named
+proc bounded {ok text} {
+  if {$::corner in $::bound_corners} {
+    result $ok $text
+  } else {
+    puts "clock_report: $text ([expr {$ok ? "met" : "missed"}], bounded at [join $::bound_corners {, }] only)"
   }
 }
 
@@ -216,7 +253,11 @@ foreach clock {clk_core clk_tdc clk_fab} {
   }
   result [expr {[llength $sinks] > 0 && $untimed == 0}] \
     "$clock $corner: [llength $sinks] sinks, $macro_sinks of them macro clock pins, $untimed without a clock arrival"
+  dict set trees $clock $sinks
   if {$earliest eq ""} {
+    if {[dict exists $grade_bounds CLOCK_INSERTION_MAX_$clock]} {
+      result 0 "$clock $corner: no latest insertion for the grade's bound"
+    }
     continue
   }
   set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
@@ -228,6 +269,191 @@ foreach clock {clk_core clk_tdc clk_fab} {
   result [expr {$skew <= $skew_limit}] [format "%s %s: skew %.3f ns within %.1f ns" $clock $corner $skew $skew_limit]
   result [expr {[lindex $latest 0] <= $insertion_limit}] \
     [format "%s %s: insertion %.3f ns within %.1f ns" $clock $corner [lindex $latest 0] $insertion_limit]
+  if {[dict exists $grade_bounds CLOCK_INSERTION_MAX_$clock]} {
+    set limit [dict get $grade_bounds CLOCK_INSERTION_MAX_$clock]
+    bounded [expr {[lindex $latest 0] <= $limit}] \
+      [format "%s %s: latest insertion %.3f ns within the grade's %.2f ns" $clock $corner [lindex $latest 0] $limit]
+  }
+}
+
+# Count reads at a speed grade. The credit of a read is what sign-off's setup check from the macro's A_CLK
+# through A_DOUT to a capture flop of the count stage gains from the clock: the flop's early arrival less
+# the macro's late arrival, plus the pessimism removed on their shared tree. It is taken from the timer's
+# listing of each path, so that it holds exactly what the check adds up.
+proc listed_paths {text launch_pin} {
+  set paths {}
+  foreach block [lrange [split [string map [list Startpoint: \x01] $text] \x01] 1 end] {
+    set flop ""
+    set edges {}
+    set launch ""
+    set capture ""
+    set pessimism ""
+    set slack ""
+    foreach line [split $block \n] {
+      regexp {^Endpoint: (\S+)} $line -> flop
+      regexp {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism} $line -> pessimism
+      regexp {^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack
+      if {[regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+clock \S+ \(rise edge\)} $line -> time]} {
+        lappend edges $time
+      } elseif {[regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+\^ (\S+) \(} $line -> time pin]} {
+        if {[llength $edges] == 1 && $pin eq $launch_pin} {
+          set launch [expr {$time - [lindex $edges 0]}]
+        } elseif {[llength $edges] == 2 && $pin eq "$flop/CLK"} {
+          set capture [expr {$time - [lindex $edges 1]}]
+        }
+      }
+    }
+    if {[llength $edges] == 2 && $launch ne "" && $capture ne "" && $pessimism ne "" && $slack ne ""} {
+      lappend paths [list $flop [expr {$capture + $pessimism - $launch}] $launch $capture $pessimism $slack]
+    } else {
+      lappend paths [list $flop]
+    }
+  }
+  return $paths
+}
+
+if {[dict exists $grade_bounds CLOCK_CREDIT_MIN] || [dict exists $grade_bounds CLOCK_SPREAD_MAX]} {
+  # count macros and the flops that capture their read data
+  set count_macros [get_cells -quiet -hierarchical -filter "ref_name==$count_master"]
+  set capture_flops {}
+  foreach cell [get_cells -quiet -hierarchical u_engine.u_count_bank.*capture*] {
+    if {[regexp {\.capture\[\d+\]} [get_full_name $cell]] \
+      && [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"] ne ""} {
+      lappend capture_flops $cell
+    }
+  }
+  result [expr {[llength $count_macros] > 0}] "clk_core $corner: [llength $count_macros] count macros ($count_master)"
+  result [expr {[llength $capture_flops] > 0}] "clk_core $corner: [llength $capture_flops] capture flops in the count stages"
+  set capture_inputs {}
+  if {$capture_flops ne ""} {
+    set capture_inputs [get_pins -of_objects $capture_flops -filter "lib_pin_name==D"]
+  }
+
+  set count_reads {}
+  set read_from {}
+  set read_paths 0
+  foreach macro $count_macros {
+    set name [get_full_name $macro]
+    set clock_pin [get_pins -of_objects $macro -filter "lib_pin_name==A_CLK"]
+    set bits [llength [get_pins -of_objects $macro -filter "direction==output"]]
+    set paths {}
+    if {$capture_inputs ne "" && $clock_pin ne ""} {
+      sta::redirect_string_begin
+      report_checks -from $clock_pin -to $capture_inputs -path_delay max -group_path_count [llength $capture_inputs] \
+        -endpoint_path_count 1 -format full_clock_expanded -digits 5 -no_line_splits
+      set paths [listed_paths [sta::redirect_string_end] $name/A_CLK]
+    }
+    set read [lmap path $paths { if {[llength $path] == 1} continue; set path }]
+    if {$paths eq ""} {
+      result 0 "clk_core $corner: no timed path from $name/A_CLK to a capture flop"
+      continue
+    }
+    result [expr {[llength $paths] == $bits && [llength $read] == $bits}] \
+      "clk_core $corner: $name reads into [llength $paths] capture flops for $bits data bits, [expr {[llength $paths] - [llength $read]}] paths without their figures"
+    foreach path $paths {
+      dict lappend read_from [lindex $path 0] $name
+      incr read_paths
+    }
+    if {$read eq ""} {
+      continue
+    }
+    dict set count_reads $name [lmap path $read { lindex $path 0 }]
+
+    lassign [lindex [lsort -real -index 1 $read] 0] flop credit launch capture pessimism slack
+    set text [format "clk_core %s: count read credit %.3f ns at %s" $corner $credit $name]
+    if {[dict exists $grade_bounds CLOCK_CREDIT_MIN]} {
+      set limit [dict get $grade_bounds CLOCK_CREDIT_MIN]
+      bounded [expr {$credit >= $limit}] [format "%s, at least %.2f ns" $text $limit]
+    } else {
+      puts "clock_report: $text"
+    }
+    puts [format "  worst at %s: capture clock %.3f ns early, macro clock %.3f ns late, pessimism removal %.3f ns, setup slack %.3f ns" \
+      $flop $capture $launch $pessimism $slack]
+  }
+  if {$capture_flops ne ""} {
+    set unread [lmap flop $capture_flops { if {[dict exists $read_from [get_full_name $flop]]} continue; get_full_name $flop }]
+    result [expr {$unread eq "" && $read_paths == [dict size $read_from]}] \
+      "clk_core $corner: each capture flop is read from one count macro ([llength $unread] from none, [expr {$read_paths - [dict size $read_from]}] more than once)"
+    foreach flop [lrange $unread 0 9] {
+      puts "  $flop"
+    }
+  }
+
+  # nominal arrivals, the same tree without the derates
+  set sinks [dict get $trees clk_core]
+  unset_timing_derate
+  sta::find_timing_cmd 1
+  set port_arrival [arrival [sta::get_port_pin_error port [get_ports clk_core]] max]
+  set nominal {}
+  foreach pin $sinks {
+    set arrival [arrival $pin max]
+    if {$arrival ne ""} {
+      dict set nominal [get_full_name $pin] [expr {$arrival - $port_arrival}]
+    }
+  }
+  result [expr {$sinks ne "" && [dict size $nominal] == [llength $sinks]}] \
+    "clk_core $corner: [llength $sinks] sinks, [expr {[llength $sinks] - [dict size $nominal]}] without a nominal clock arrival"
+  set order [lsort -real -stride 2 -index 1 $nominal]
+  if {$order ne ""} {
+    lassign [lrange $order 0 1] earliest_pin earliest
+    lassign [lrange $order end-1 end] latest_pin latest
+    set text [format "clk_core %s: nominal spread %.3f ns, %.3f to %.3f ns" $corner [expr {$latest - $earliest}] $earliest $latest]
+    if {[dict exists $grade_bounds CLOCK_SPREAD_MAX]} {
+      set limit [dict get $grade_bounds CLOCK_SPREAD_MAX]
+      bounded [expr {$latest - $earliest <= $limit}] [format "%s, within %.2f ns" $text $limit]
+    } else {
+      puts "clock_report: $text"
+    }
+    puts "  earliest $earliest_pin"
+    puts "  latest $latest_pin"
+  }
+
+  # Offset of each count read, nominal, and the sinks that are not between the earliest count macro and
+  # the latest capture flop. These are reported and not bounded.
+  set count_pins {}
+  foreach macro $count_macros {
+    dict set count_pins [get_full_name $macro]/A_CLK macro
+  }
+  foreach flop $capture_flops {
+    dict set count_pins [get_full_name $flop]/CLK capture
+  }
+  set missing [dict filter $count_pins script {pin role} { expr {![dict exists $nominal $pin]} }]
+  result [expr {[dict size $missing] == 0}] \
+    "clk_core $corner: every count macro and capture flop is a sink of the tree ([dict size $missing] clock pins not)"
+  foreach pin [lrange [dict keys $missing] 0 9] {
+    puts "  $pin"
+  }
+  foreach {name flops} $count_reads {
+    set pins [concat $name/A_CLK [lmap flop $flops { string cat $flop /CLK }]]
+    if {[lmap pin $pins { if {[dict exists $nominal $pin]} continue; set pin }] ne ""} {
+      continue
+    }
+    set macro_arrival [dict get $nominal $name/A_CLK]
+    set flop_arrivals [lsort -real [lmap pin [lrange $pins 1 end] { dict get $nominal $pin }]]
+    puts [format "clock_report: clk_core %s: %s clock %.3f ns, capture flops %.3f to %.3f ns, nominal offset %.3f to %.3f ns" \
+      $corner $name $macro_arrival [lindex $flop_arrivals 0] [lindex $flop_arrivals end] \
+      [expr {[lindex $flop_arrivals 0] - $macro_arrival}] [expr {[lindex $flop_arrivals end] - $macro_arrival}]]
+  }
+  set macro_arrivals [lmap {pin role} $count_pins { if {$role ne "macro" || ![dict exists $nominal $pin]} continue; dict get $nominal $pin }]
+  set capture_arrivals [lmap {pin role} $count_pins { if {$role ne "capture" || ![dict exists $nominal $pin]} continue; dict get $nominal $pin }]
+  if {$macro_arrivals ne "" && $capture_arrivals ne ""} {
+    set first [tcl::mathfunc::min {*}$macro_arrivals]
+    set last [tcl::mathfunc::max {*}$capture_arrivals]
+    set outside {}
+    foreach {pin arrival} $order {
+      if {![dict exists $count_pins $pin] && ($arrival < $first || $arrival > $last)} {
+        lappend outside $pin $arrival
+      }
+    }
+    puts [format "clock_report: clk_core %s: %d of %d other sinks outside %.3f to %.3f ns, the earliest count macro clock and the latest capture flop" \
+      $corner [expr {[llength $outside] / 2}] [expr {[dict size $nominal] - [dict size $count_pins] + [dict size $missing]}] $first $last]
+    if {[llength $outside] > 12} {
+      set outside [concat [lrange $outside 0 5] [lrange $outside end-5 end]]
+    }
+    foreach {pin arrival} $outside {
+      puts [format "  %.3f ns %s" $arrival $pin]
+    }
+  }
 }
 
 if {$failures > 0} {
