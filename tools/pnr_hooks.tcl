@@ -2,8 +2,13 @@ proc hook_tracks {} {
   align_tracks
 }
 
+# A grade may give the aim's factor on late data; by default it follows the design.
 proc hook_constraints {} {
-  set_signoff_aim
+  if {[info exists ::env(PNR_AIM_SHARE)] && $::env(PNR_AIM_SHARE) ne ""} {
+    set_signoff_aim -share $::env(PNR_AIM_SHARE)
+  } else {
+    set_signoff_aim
+  }
 }
 
 # skew bound of the tree, spent on the SRAM clock pins first
