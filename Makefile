@@ -66,12 +66,12 @@ $(FLOW_DIR)/$(1).odb: $(2) flow/$(1).tcl flow/settings.tcl $(FUNC_SDC) $(PNR_HOO
 	@! grep -E "$(LOG_FAULTS)" $(LOGS)/$(1).log || (echo "$(1): the log above names a fault"; exit 1)
 endef
 
-$(eval $(call stage,floorplan,$(NETLIST)))
+$(eval $(call stage,floorplan,$(NETLIST) $(FLOORPLAN_OUTLINE)))
 $(eval $(call stage,scan_swap,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call stage,power_grid,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call stage,global_place,$(FLOW_DIR)/power_grid.odb))
 $(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place.odb))
-$(eval $(call stage,place,$(FLOW_DIR)/scan_stitch.odb))
+$(eval $(call stage,place,$(FLOW_DIR)/scan_stitch.odb flow/reset_trees.tcl))
 
 $(eval $(call stage,cts,$(FLOW_DIR)/place.odb flow/corners.tcl flow/count_offset.tcl))
 $(eval $(call stage,global_route,$(FLOW_DIR)/cts.odb flow/corners.tcl))
@@ -235,21 +235,23 @@ include tools/checks.mk
 include $(wildcard make/*.mk)
 
 # continuous integration: every target runs, and the last line counts them
-# three lanes side by side: the function checks (up to 6 threads), the flow with its checks (8 threads), and
-# the checks of the release-1.1 sources (up to 4 threads)
+# Four lanes side by side: the function checks of release 1.0 (up to 4 threads), the flow with its checks
+# (8 threads), the checks of the release-1.1 sources (up to 4 threads) and those of the 140 MHz grade (up to
+# 4 threads). The frozen releases' coverage and mutants run in make signoff, within their whole sign-off.
 TEST_LANE_FUNCTION := signoff-function unit unit-fault reset-x reset-x-fault stop-restart stop-restart-fault core-period \
   bench-period-fault
-TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift
+TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift grade140-ci-flow
 TEST_LANE_ECO := eco1-function eco-formal-sender test-eco-formal-sender eco-formal-mutant32 test-eco-formal-mutant32
+TEST_LANE_GRADE := grade140-function grade140-unit-fifo grade140-unit-fifo-fault grade140-bench-fault
 TEST_DIR := build/test
 
 signoff-function:
-	signoff run signoff/badile_mtc.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j 6
+	signoff run signoff/badile_mtc.toml --only lock,design,bench --out build/signoff-function -j 4
 
 # each target logs to its own file; a failing one prints its tail, and the last line counts them
 test:
 	@rm -rf $(TEST_DIR) && mkdir -p $(TEST_DIR)
-	@for lane in "$(TEST_LANE_FUNCTION)" "$(TEST_LANE_FLOW)" "$(TEST_LANE_ECO)"; do \
+	@for lane in "$(TEST_LANE_FUNCTION)" "$(TEST_LANE_FLOW)" "$(TEST_LANE_ECO)" "$(TEST_LANE_GRADE)"; do \
 	  ( for target in $$lane; do \
 	      start=$$(date +%s); \
 	      if $(MAKE) --no-print-directory $$target > $(TEST_DIR)/$$target.log 2>&1; then \
@@ -259,7 +261,7 @@ test:
 	    done ) & \
 	done; wait
 	@passed=0; failed=0; \
-	for target in $(TEST_LANE_FUNCTION) $(TEST_LANE_FLOW) $(TEST_LANE_ECO); do \
+	for target in $(TEST_LANE_FUNCTION) $(TEST_LANE_FLOW) $(TEST_LANE_ECO) $(TEST_LANE_GRADE); do \
 	  if [ "$$(cat $(TEST_DIR)/$$target.status 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "test $$target: FAILED or not run"; fi; \
 	done; \

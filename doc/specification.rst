@@ -279,6 +279,47 @@ are 10-bit Gray codes that cross through two-flop synchronizers
 (``mtc_sync``). The write pointer advances after the write edge, so the read
 side never addresses an entry that is being written.
 
+The read side reads both macros at a ``clk_core`` edge (the read edge), and
+only while the two-entry output stage has room for every word in flight. The
+word passes through the read data flops (``data``) into the output stage,
+which drives ``read_valid``, ``read_channel`` and ``read_time``. Releases 1.0
+and 1.1 read port B in one cycle. Release 1.2, the 140 MHz grade, reads it as
+a two-cycle path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Read of port B
+     - Releases 1.0 and 1.1
+     - Release 1.2
+   * - Reads
+     - At any edge
+     - At most at every other edge
+   * - ``data`` takes the word at
+     - The first edge after the read edge
+     - The second edge after the read edge, through its enable
+       (``read_late``)
+   * - ``read_valid`` is asserted after
+     - The second edge after the read edge
+     - The third edge after the read edge
+   * - Path from ``B_CLK`` to ``data``
+     - One cycle
+     - Multicycle, 2 for setup and 1 for hold
+
+In release 1.2 the macros' output changes during the first cycle after a read
+and then holds the word until the next read, which comes two edges after the
+read edge at the earliest. ``data`` never samples the changing output, so the
+path from ``B_CLK`` of both macros to ``data`` is a multicycle path of 2 for
+setup and 1 for hold. Setup is checked at the second edge after the read, and
+hold at the edge that launches the next read, which must not disturb the word
+that ``data`` takes there. The assertion ``no_read_after_read`` in
+``mtc_fifo_read_side`` states that no read follows a read at the next edge,
+and every simulation of the RTL checks it. A word reaches ``read_valid`` one
+core cycle later than in release 1.1. With ``read_ready`` held high the read
+side still delivers two words every five cycles, more than the one tag every
+three cycles that the scheduler takes.
+
 Correlation engine
 ~~~~~~~~~~~~~~~~~~
 

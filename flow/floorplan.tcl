@@ -46,21 +46,16 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set core_height [expr {$row_height * round(sqrt($core_area / $width_over_height) / $row_height)}]
 set core_width [expr {$site_width * round($core_height * $width_over_height / $site_width)}]
 
-# A grade built in the outline of an earlier release takes its die from that release's layout.
+# A grade built in the outline of an earlier release takes the size of that release's hand-off LEF.
 if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
   set outline [open $::env(FLOORPLAN_OUTLINE)]
-  set text ""
-  while {[gets $outline line] >= 0 && ![string match "COMPONENTS *" $line]} {
-    append text $line "\n"
-  }
+  set outline_lef [read $outline]
   close $outline
-  if {![regexp -line {^UNITS DISTANCE MICRONS ([0-9]+) ;} $text -> def_units] || \
-      ![regexp -line {^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;} $text -> die_x die_y]} {
-    error "floorplan: no units or die area in $::env(FLOORPLAN_OUTLINE)"
+  if {![regexp -line {^\s*SIZE ([0-9.]+) BY ([0-9.]+) ;} $outline_lef -> outline_width outline_height]} {
+    error "floorplan: no size in $::env(FLOORPLAN_OUTLINE)"
   }
-  set def_units [expr {double($def_units)}]
-  set core_width [expr {$die_x / $def_units - 2 * $core_margin}]
-  set core_height [expr {$die_y / $def_units - 2 * $core_margin}]
+  set core_width [expr {$outline_width - 2 * $core_margin}]
+  set core_height [expr {$outline_height - 2 * $core_margin}]
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -242,32 +237,25 @@ set_io_pin_constraint -pin_names $south_ports -region bottom:*
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
-# A grade built in the outline of an earlier release takes that release's pins, shape for shape, so that
-# the chip top can take either.
+# A grade built in the outline of an earlier release takes that release's signal pins, shape for shape,
+# from its LEF, so that the chip top can take either.
 if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
-  set outline [open $::env(FLOORPLAN_OUTLINE)]
-  set in_pins 0
-  set pin ""
   set moved 0
-  while {[gets $outline line] >= 0} {
-    if {[string match "PINS *" $line]} {
-      set in_pins 1
-    } elseif {[string match "END PINS*" $line]} {
-      break
-    } elseif {$in_pins && [regexp {^\s*- (\S+) \+ NET} $line -> pin]} {
-      set layer ""
-    } elseif {$in_pins && [regexp {\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $line -> layer x1 y1 x2 y2]} {
-    } elseif {$in_pins && [regexp {\+ PLACED \( (-?[0-9]+) (-?[0-9]+) \) N ;} $line -> x y] && [get_ports -quiet $pin] ne ""} {
-      if {$layer eq "" || [string match "Top*" $layer]} {
-        error "floorplan: pin $pin of $::env(FLOORPLAN_OUTLINE) has no signal layer"
-      }
-      place_pin -pin_name $pin -layer $layer \
-        -location [list [expr {($x + ($x1 + $x2) / 2.0) / $def_units}] [expr {($y + ($y1 + $y2) / 2.0) / $def_units}]] \
-        -pin_size [list [expr {($x2 - $x1) / $def_units}] [expr {($y2 - $y1) / $def_units}]] -placed_status
-      incr moved
+  foreach {- pin body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1(?=\n)} $outline_lef] {
+    if {[regexp {USE (POWER|GROUND) ;} $body]} {
+      continue
     }
+    if {[regexp -all {RECT } $body] != 1 ||
+        ![regexp {LAYER (\S+) ;\s+RECT\s+([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+) ;} $body -> layer x1 y1 x2 y2]} {
+      error "floorplan: pin $pin of $::env(FLOORPLAN_OUTLINE) has not exactly one shape"
+    }
+    if {[get_ports -quiet $pin] eq ""} {
+      error "floorplan: pin $pin of $::env(FLOORPLAN_OUTLINE) is no port of the design"
+    }
+    place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -placed_status
+    incr moved
   }
-  close $outline
   set signal_ports [llength [lsearch -all -inline -not -regexp [lmap port [get_ports *] { get_name $port }] {^(VDD|VSS)$}]]
   if {$moved != $signal_ports} {
     error "floorplan: $moved of $signal_ports pins found in $::env(FLOORPLAN_OUTLINE)"

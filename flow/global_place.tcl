@@ -9,3 +9,4 @@ report_wns
 report_tns
 
 save_stage global_place
+write_def $results/global_place.def

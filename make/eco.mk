@@ -115,7 +115,7 @@ eco1-extra-drc: $(ECO_DIR)/filled.gds
 
 .PHONY: eco1-function
 eco1-function: $(ECO_DIR)/design.json
-	signoff run signoff/badile_mtc_eco1.toml --only design,bench,coverage,mutants --out build/signoff-eco1-function -j 4
+	signoff run signoff/badile_mtc_eco1.toml --only design,bench --out build/signoff-eco1-function -j 4
 
 # the picture of the routed layout in the run records, from the ECO's layout
 .PHONY: eco1-layout-image

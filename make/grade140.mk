@@ -10,6 +10,8 @@ GRADE_SHIFT_SDC := $(GRADE_SOURCE)/constraints/badile_mtc_shift.sdc
 GRADE_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_DIR)/design.json"))["files"]))')
 # the frozen start: release 1.1's routed layout, whose outline, pins and pin order the grade keeps
 GRADE_FROZEN_DEF := $(ECO_DIR)/final.def
+# the outline and pins that the floorplan takes: release 1.1's hand-off LEF
+GRADE_OUTLINE := views/badile_mtc.lef
 
 .PHONY: grade140-source grade140-synth
 
@@ -30,8 +32,12 @@ $(GRADE_DIR)/design.json: $(ECO_DIR)/design.json $(GRADE_PATCHES) grade140/desig
 # become sg13g2_buf_8: a sg13g2_buf_4 stage lost up to 0.056 ns of the high pulse at the slow corner.
 # Release 1.1's list of buffers gave a tree about 0.2 ns later. The count reads get their offset by hand
 # (flow/count_offset.tcl).
-GRADE_FLOW := FLOORPLAN_OUTLINE=$(GRADE_FROZEN_DEF) CTS_TREE_SKEW=0.2 CTS_USEFUL_SKEW=0 CTS_BUFFERS=builder \
-  CTS_RESIZE="sg13g2_buf_4 sg13g2_buf_8" COUNT_READ_OFFSET=1 \
+# The core reset release trees are built by hand (flow/reset_trees.tcl). The router's timer aims at
+# sign-off with a factor of 1.01 on late data (PNR_AIM_SHARE): with the factor it picks itself once the
+# clocks are propagated (1.15), it read the count and window reads about 1.06 ns worse than sign-off on the
+# first route, and without an aim within 0.03 ns of it (runs/grade140-route.rst).
+GRADE_FLOW := FLOORPLAN_OUTLINE=$(GRADE_OUTLINE) CTS_TREE_SKEW=0.2 CTS_USEFUL_SKEW=0 CTS_BUFFERS=builder \
+  CTS_RESIZE="sg13g2_buf_4 sg13g2_buf_8" COUNT_READ_OFFSET=1 RESET_TREES=1 PNR_AIM_SHARE=1.01 \
   $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_DIR) FUNC_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) SYNTH_RTL="$(GRADE_RTL_FILES)"
 
 grade140-synth: $(GRADE_DIR)/design.json
@@ -42,3 +48,27 @@ GRADE_STAGES := floorplan scan_swap power_grid global_place scan_stitch place ct
 .PHONY: $(addprefix grade140-,$(GRADE_STAGES))
 $(addprefix grade140-,$(GRADE_STAGES)): grade140-%: $(GRADE_DIR)/design.json
 	$(GRADE_FLOW) $*
+
+# sign-off's parasitics of the grade's layout, and the clock report with the grade's bounds on them
+GRADE_PARASITICS := build/grade140-parasitics
+.PHONY: grade140-parasitics grade140-clock-report
+grade140-parasitics: $(GRADE_DIR)/design.json
+	signoff run signoff/badile_mtc_140.toml --only parasitics --out $(GRADE_PARASITICS) -j $(THREADS)
+
+# the layout is read as it stands, so that a stale flow is never rebuilt from here
+grade140-clock-report: $(GRADE_DIR)/design.json
+	$(GRADE_FLOW) -o $(GRADE_DIR)/final.odb clock-report CLOCK_SPEF_DIR=$(GRADE_PARASITICS)/parasitics $(CLOCK_GRADE_BOUNDS)
+
+.PHONY: grade140-metal-fill
+grade140-metal-fill: $(GRADE_DIR)/design.json
+	$(GRADE_FLOW) metal-fill
+
+# sign-off's function checks of the grade's configuration, and the grade's flow through global placement
+# with sign-off's early checks, for continuous integration
+.PHONY: grade140-function grade140-ci-flow
+grade140-function: $(GRADE_DIR)/design.json
+	signoff run signoff/badile_mtc_140.toml --only lock,design,bench,coverage,mutants --out build/signoff-grade140-function -j 4
+
+grade140-ci-flow: $(GRADE_DIR)/design.json
+	$(GRADE_FLOW) global_place
+	signoff run signoff/badile_mtc_140.toml --early $(GRADE_DIR)/global_place.def --out build/signoff-grade140-early -j 4

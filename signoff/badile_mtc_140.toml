@@ -1,16 +1,18 @@
 include = "signoff/badile_mtc_140.limits.toml"
 design = "build/grade140/design.json"
 
-# an earlier stage's layout can be timed with -D layout=STAGE
+# an earlier stage's layout can be timed with -D layout=STAGE, and a copy of the grade's results in
+# another folder with -D results=FOLDER
 [vars]
 layout = "final"
+results = "build/grade140"
 
 # release 1.2, the 140 MHz grade: release 1.1's sources with the grade's patches, synthesized at 7.142 ns
 # and laid out anew in release 1.1's outline
 [files]
-synth = "build/grade140/synth/badile_mtc.v"
-def = "build/grade140/$layout.def"
-gds = "build/grade140/filled.gds"
+synth = "$results/synth/badile_mtc.v"
+def = "$results/$layout.def"
+gds = "$results/filled.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,103 @@
+# Core reset release trees. Each release flop reaches the reset pins of its band through its scan-mode
+# selection and a tree built here: leaves of sg13g2_buf_8 for up to eight pins near each other, then
+# sg13g2_buf_16 levels of up to eight, and one sg13g2_buf_16 beside the selection. The repairs otherwise
+# grow chains of sg13g2_buf_1 on these nets, up to 13 deep.
+set reset_leaf_cell sg13g2_buf_8
+set reset_tree_cell sg13g2_buf_16
+set reset_fanout 8
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc pin_place {pin} {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  lrange [$iterm getAvgXY] 1 2
+}
+
+# groups of at most $size pins, split at the median along the longer side
+proc split_pins {places size} {
+  if {[llength $places] <= $size} {
+    return [list $places]
+  }
+  set xs [lmap place $places { lindex $place 1 }]
+  set ys [lmap place $places { lindex $place 2 }]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $places]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $size] [split_pins [lrange $sorted $half end] $size]
+}
+
+proc middle {group} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[tcl::mathop::+ {*}[lmap place $group { lindex $place 1 }]] / double([llength $group]) / $dbu}] \
+    [expr {[tcl::mathop::+ {*}[lmap place $group { lindex $place 2 }]] / double([llength $group]) / $dbu}]
+}
+
+set reset_cells {}
+foreach band {fifo engine count} {
+  # the selection behind the release flop, through any buffers
+  set selections {}
+  set waiting [list [get_nets -of_objects [get_pins "u_core_resets.u_release_$band.q*/Q"]]]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+        lappend waiting [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend selections $cell
+      }
+    }
+  }
+  if {[llength $selections] != 1 || ![string match sg13g2_mux2* [get_property [lindex $selections 0] ref_name]]} {
+    error "reset_trees: u_release_$band drives [llength $selections] cells, not one selection"
+  }
+  set root_pin [get_pins -of_objects [lindex $selections 0] -filter "direction == output"]
+  set root [get_nets -of_objects $root_pin]
+
+  # the buffers that the repairs left, and the pins that they serve
+  set buffers {}
+  set sinks {}
+  set waiting [list $root]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+        lappend buffers [get_full_name $cell]
+        lappend waiting [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend sinks [get_full_name $pin]
+      }
+    }
+  }
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+  }
+
+  # leaves, then levels of eight, then the buffer beside the selection
+  set loads [lmap name $sinks { concat [list $name] [pin_place [get_pins $name]] }]
+  set cell $reset_leaf_cell
+  set level 0
+  while {1} {
+    set next {}
+    foreach group [split_pins $loads $reset_fanout] {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap place $group { lindex $place 0 }]] \
+        -location [middle $group] -buffer_name ${band}_reset_$level -net_name ${band}_reset_$level]
+      lappend reset_cells $buffer
+      set input [get_pins [get_full_name $buffer]/A]
+      lappend next [concat [list [get_full_name $input]] [pin_place $input]]
+    }
+    set loads $next
+    set cell $reset_tree_cell
+    incr level
+    if {[llength $loads] == 1} {
+      break
+    }
+  }
+  lassign [pin_place $root_pin] x y
+  lappend reset_cells [insert_buffer -buffer_cell $reset_tree_cell -net $root \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${band}_reset_root -net_name ${band}_reset_root]
+  puts "reset_trees: u_release_$band: [llength $sinks] reset pins, [llength $buffers] buffers removed, $level levels built"
+}
+set_dont_touch $reset_cells
