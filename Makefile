@@ -77,7 +77,7 @@ $(eval $(call stage,cts,$(FLOW_DIR)/place.odb flow/corners.tcl flow/count_offset
 $(eval $(call stage,global_route,$(FLOW_DIR)/cts.odb flow/corners.tcl))
 $(eval $(call stage,antenna,$(FLOW_DIR)/global_route.odb flow/corners.tcl))
 $(eval $(call stage,detailed_route,$(FLOW_DIR)/antenna.odb flow/corners.tcl))
-$(eval $(call stage,route_eco,$(FLOW_DIR)/detailed_route.odb flow/corners.tcl))
+$(eval $(call stage,route_eco,$(FLOW_DIR)/detailed_route.odb flow/corners.tcl flow/count_offset_eco.tcl))
 $(eval $(call stage,fill,$(FLOW_DIR)/route_eco.odb flow/corners.tcl))
 $(eval $(call stage,final,$(FLOW_DIR)/fill.odb flow/corners.tcl))
 
@@ -115,8 +115,8 @@ test-clock-report: $(FLOW_DIR)/final.odb
 
 # Release 1.0 is rebuilt to its filled GDS and the release-1.1 ECO is applied to its routed database. The
 # hand-off views and the project's own checks follow the ECO, whose sign-off runs beside those checks and
-# records its figures; release 1.0 is then signed off again, and last the views are checked against the
-# ECO's sign-off.
+# records its figures; release 1.0 is then signed off again, the views are checked against the ECO's
+# sign-off, and last the 140 MHz grade (release 1.2) is built and signed off the same way.
 SIGNOFF_THREADS := 8
 SIGNOFF_PARASITICS := build/signoff-parasitics
 OWN_CHECKS_DIR := build/own-checks
@@ -137,6 +137,7 @@ signoff: $(FLOW_DIR)/filled.gds $(ECO_DIR)/filled.gds $(ECO_DIR)/synth/$(TOP).v
 	grep -q "^own checks: 0 failed" $(ECO_OWN_CHECKS_DIR)/all.log || status=1; \
 	signoff run signoff/badile_mtc.toml --out build/signoff-full -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco1-check-views || status=1; \
+	$(MAKE) --no-print-directory grade140-signoff || status=1; \
 	exit $$status
 
 # each own check logs to its own file; the last line counts the failures

@@ -4,7 +4,8 @@ Design review
 The findings R1 to R13 of the architecture's review each come with a
 failing case. A second review of the plan gave the cases S1 to S6, whose
 rules were in the design before its RTL was written. The review of the
-release 1.1 change gave E1 to E4.
+release 1.1 change gave E1 to E4, and the review of the 140 MHz grade
+(release 1.2) gave G1 to G5.
 
 The last column names the testbench run (``+test=NAME``) or flow step that is
 meant to show each fix. Whether it passes is recorded in runs/, not here.
@@ -273,3 +274,83 @@ The four findings below are faults in the checks that the change must pass.
        rest on sign-off's ``equiv`` check and on the ``shift`` list of the
        timing report, which is empty.
      - ``make eco-scan-reset`` and ``make test-eco-scan-reset``
+
+140 MHz grade
+-------------
+
+The plan of the 140 MHz grade was read against the requirements, the
+derivations and reports of release 1.1, and the Liberty views of the kit's
+cells and SRAMs, for faults against the budgets at 7.142 ns. The reset
+release, the root gate enables, the status outputs, the scan ports in
+``func``, macro input setup and hold, the crossings and the throughput
+scaling held. The five findings below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The SRAM read offset was planned as a nominal arrival difference.
+       Release 1.1's worst read (FIFO ``B_CLK`` to ``u_read_side.data[32]``)
+       gets 0.24 ns of credit as sign-off times it, 0.10 ns of nominal offset
+       and 0.14 ns of pessimism removal on 1.4 ns of shared tree. A 0.45 ns
+       offset split after the root gate gives 0.31 ns, under the 0.32 to
+       0.39 ns that the FIFO read needs at 7.142 ns.
+     - Serious
+     - Credit is stated as sign-off times it, with derates and pessimism
+       removal. The FIFO read becomes a two-cycle path: a read at most every
+       other cycle, the word taken through an enable at the second edge, a
+       multicycle path of 2 for setup and 1 for hold, and the assertion
+       ``no_read_after_read``. The count reads keep one cycle, with at least
+       0.30 ns of credit, and each macro's branch splits from its capture
+       flops at a buffer beside the macro.
+     - The clock report's credit per count macro at the slow corner
+       (``make grade140-clock-report``, seen failing on release 1.1 by
+       ``make test-clock-report-grade``); ``make grade140-unit-fifo`` and
+       ``make grade140-unit-fifo-fault``; the assertion in every bench run
+       and ``make grade140-bench-fault``
+   * - G2
+     - The skew budget added up to exactly the limit: 0.45 ns of offset and
+       0.15 ns of spread, measured on derated arrivals, is 0.63 ns against
+       0.6 ns, with no reserve for routing.
+     - Serious
+     - The count macros' clock pins are the earliest sinks and the capture
+       flops the latest, so the skew is the offset. The nominal spread of
+       the domain stays within 0.47 ns. The FIFO read needs no skew.
+     - The clock report's nominal spread and skew at every corner, on
+       sign-off's parasitics
+   * - G3
+     - The 45% pulse rule caps the ``clk_core`` insertion below 2.7 ns. The
+       static pulse check takes the early fall after the late rise, so at
+       2.7 ns of insertion the pulse is 3.195 ns, under 3.214 ns.
+     - Medium
+     - The latest ``clk_core`` insertion is bounded at 2.3 ns at the slow
+       corner, offsets are built from ``sg13g2_buf_16`` stages, and the
+       static pulse check runs at every corner from the first tree on.
+     - The clock report's 2.3 ns bound and ``make grade140-pulse-width`` at
+       every mode and corner
+   * - G4
+     - Bounds that stand for one core period were written as 8.695 ns. At
+       140 MHz the read pointer's Gray code changes every 7.142 ns, so two
+       codes can skew into one sampled value.
+     - Low
+     - The grade's SDC sets the core period once and derives the core reset
+       port's bound and the clock-pair bounds between ``clk_core`` and the
+       other clocks from it.
+     - Sign-off's ``sdc`` and ``exceptions`` checks of
+       ``signoff/badile_mtc_140.toml``, and ``make grade140-check-views``
+   * - G5
+     - The outline goals allowed a smaller die. A 2,200 x 1,836 um die passed
+       the area and aspect goals with neither the outline nor the pins of
+       release 1.1.
+     - Low
+     - The grade's limits fix the die width and height to release 1.1's,
+       and its configuration keeps ports, pins, pin order and outline frozen
+       against the release-1.1 final DEF.
+     - Sign-off's ``goals`` and ``frozen`` checks of
+       ``signoff/badile_mtc_140.toml``, and ``make grade140-lef-match``

@@ -7,7 +7,8 @@ set offset_stages 2
 set offset_leaf_cell sg13g2_buf_8
 set offset_leaf_size 8
 set offset_margin 0.02
-set offset_latest 2.2
+set offset_latest 2.26
+set offset_spread 0.48
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -54,8 +55,14 @@ proc late_arrival {pin} {
   get_property [get_pins $pin] arrival_max_rise
 }
 
+proc capture_latest {macro_index} {
+  lindex [lsort -real [lmap pin [get_pins "u_engine.u_count_bank.g_stage\\\[$macro_index\\\].u_stage.capture*/CLK"] {
+    get_property $pin arrival_max_rise }]] end
+}
+
 set branch_buffers {}
 set offset_cells {}
+set taps {}
 foreach macro_index {0 1 2 3} {
   set macro [$block findInst u_engine.u_count_$macro_index.u_sram]
   set clock_pin [$macro findITerm A_CLK]
@@ -124,21 +131,32 @@ foreach macro_index {0 1 2 3} {
 # arrivals of the rest of the domain, and the offset each macro got
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set others {}
-foreach pin [all_registers -clock clk_core -clock_pins] {
-  set name [get_full_name $pin]
-  if {![string match {u_engine.u_count_?.u_sram/A_CLK} $name] && ![string match {*.u_stage.capture*} $name]} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne ""} {
-      lappend others $arrival
+# the other clk_core sinks; the FIFO macros' write clock pins are on clk_tdc
+proc other_arrivals {} {
+  set others {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match {u_engine.u_count_?.u_sram/A_CLK} $name] && ![string match {*.u_stage.capture*} $name] &&
+        ![string match {u_tag_fifo.u_fifo_*/A_CLK} $name]} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq ""} {
+        error "count_offset: $name has no clock arrival"
+      }
+      lappend others [list $arrival $name]
     }
   }
+  lsort -real -index 0 $others
 }
-set others [lsort -real $others]
-set capture_low [expr {[lindex $others end] + $offset_margin}]
-set capture_target [expr {($capture_low + $offset_latest) / 2.0}]
+set others [lmap entry [other_arrivals] { lindex $entry 0 }]
+set others_latest [lindex $others end]
+# The capture flops should arrive after every other sink, with each macro no earlier than the earliest
+# other sink, and within the spread allowed over the whole domain.
+set offset [expr {[capture_latest 0] - [late_arrival u_engine.u_count_0.u_sram/A_CLK]}]
+set capture_low [expr {max([lindex $others end] + $offset_margin, [lindex $others 0] + $offset)}]
+set capture_high [expr {min($offset_latest, [lindex $others 0] + $offset_spread)}]
+set capture_target [expr {($capture_low + $capture_high) / 2.0}]
 puts [format "count_offset: other clk_core sinks %.3f to %.3f ns, capture flops aimed at %.3f to %.3f ns" \
-  [lindex $others 0] [lindex $others end] $capture_low $offset_latest]
+  [lindex $others 0] [lindex $others end] $capture_low $capture_high]
 
 # Each branch buffer is then fed, through a tap buffer beside the driver of the net it taps so that the
 # net's other loads keep their timing, from the clock net nearby that brings the capture flops nearest the
@@ -148,13 +166,9 @@ set tap_tries 12
 
 # how far an arrival of the capture flops lies outside the window aimed at
 proc window_miss {arrival} {
-  expr {max(0.0, $::capture_low - $arrival, $arrival - $::offset_latest)}
+  expr {max(0.0, $::capture_low - $arrival, $arrival - $::capture_high)}
 }
 
-proc capture_latest {macro_index} {
-  lindex [lsort -real [lmap pin [get_pins "u_engine.u_count_bank.g_stage\\\[$macro_index\\\].u_stage.capture*/CLK"] {
-    get_property $pin arrival_max_rise }]] end
-}
 
 # Cells of the gated clk_core tree, from the root gate down. The tree may be built of inverters, so only
 # nets that carry the clock uninverted may be tapped.
@@ -207,7 +221,8 @@ foreach macro_index {0 1 2 3} branch $branch_buffers {
     lappend candidates [list [expr {abs($guess - $capture_target)}] $net $driver]
   }
 
-  set best [list $leaf_net "" 1e9]
+  # Each tap is judged by the spread of the domain that it leaves, the capture flops and macro included.
+  set best [list $leaf_net "" 1e9 1e9]
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$tap_tries - 1}]] {
     lassign $candidate miss net driver
     $tap_input disconnect
@@ -216,18 +231,23 @@ foreach macro_index {0 1 2 3} branch $branch_buffers {
     $tap_inst setLocation $x $y
     estimate_parasitics -placement
     set latest [capture_latest $macro_index]
-    puts [format "count_offset: u_count_%d: from %s, capture flops at %.3f ns (guess %.3f off)" $macro_index [$net getName] $latest $miss]
-    if {[window_miss $latest] < [window_miss [lindex $best 2]] ||
-        ([window_miss $latest] == 0 && $latest < [lindex $best 2])} {
-      set best [list $net $driver $latest]
+    set now [other_arrivals]
+    set slowed [expr {max(0.0, [lindex $now end 0] - $others_latest)}]
+    set score [expr {max($latest, [lindex $now end 0]) - min($latest - $offset, [lindex $now 0 0]) + \
+      max(0.0, $latest - $offset_latest)}]
+    puts [format "count_offset: u_count_%d: from %s, capture flops at %.3f ns, others %.3f ns later (guess %.3f off)" \
+      $macro_index [$net getName] $latest $slowed $miss]
+    if {$score < [lindex $best 3] || ($score == [lindex $best 3] && $latest < [lindex $best 2])} {
+      set best [list $net $driver $latest $score]
     }
   }
-  lassign $best net driver latest
+  lassign $best net driver latest score
   $tap_input disconnect
   $tap_input connect $net
   lassign [$driver getLocation] x y
   $tap_inst setLocation $x $y
   lappend offset_cells $tap
+  dict set taps $macro_index [get_full_name $tap]
   remove_unloaded $leaf_net
 
   # A second tap buffer halfway to the branch buffer closes a gap of more than half a stage.
@@ -253,8 +273,52 @@ foreach macro_index {0 1 2 3} branch $branch_buffers {
   puts [format "count_offset: u_count_%d: capture flops at %.3f ns, fed from %s" $macro_index $latest [$net getName]]
 }
 
-set_dont_touch [concat $branch_buffers $offset_cells]
+# Smaller tap buffers bring the capture flops of the earlier macros nearer the latest ones, which narrows
+# the spread between the earliest macro and the latest capture flop.
 estimate_parasitics -placement
+set capture_top [tcl::mathfunc::max {*}[lmap macro_index {0 1 2 3} { capture_latest $macro_index }]]
+foreach macro_index {0 1 2 3} {
+  set tap [dict get $taps $macro_index]
+  set best [list [get_property [get_cells $tap] ref_name] [capture_latest $macro_index]]
+  foreach cell {sg13g2_buf_8 sg13g2_buf_4} {
+    replace_cell [get_cells $tap] $cell
+    estimate_parasitics -placement
+    set latest [capture_latest $macro_index]
+    if {$latest <= $capture_top + 0.005 && $latest > [lindex $best 1]} {
+      set best [list $cell $latest]
+    }
+  }
+  replace_cell [get_cells $tap] [lindex $best 0]
+  puts [format "count_offset: u_count_%d: tap %s, capture flops at %.3f ns" $macro_index [lindex $best 0] [lindex $best 1]]
+}
+
+set_dont_touch [concat $branch_buffers $offset_cells]
+
+# The repairs that follow may otherwise spend skew on the tree (they moved sinks up to 0.28 ns later behind
+# the capture flops), so every cell and net of the clk_core tree is kept as it stands.
+set kept_cells {}
+set kept_nets {}
+set waiting [list [[$block findBTerm clk_core] getNet]]
+while {[llength $waiting] > 0} {
+  set waiting [lassign $waiting net]
+  lappend kept_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || !([tree_buffer $inst] || [tree_inverter $inst] || [string match *u_root_gate* [$inst getName]])} {
+      continue
+    }
+    lappend kept_cells [$inst getName]
+    set next [output_net $inst]
+    if {$next ne "NULL"} {
+      lappend waiting $next
+    }
+  }
+}
+set_dont_touch [concat [get_cells $kept_cells] [get_nets $kept_nets]]
+puts "count_offset: [llength $kept_cells] cells and [llength $kept_nets] nets of the clk_core tree kept"
+estimate_parasitics -placement
+set others [other_arrivals]
+puts [format "count_offset: other clk_core sinks now %.3f to %.3f ns (%s)" [lindex $others 0 0] [lindex $others end 0] [lindex $others end 1]]
 foreach macro_index {0 1 2 3} {
   set macro_arrival [late_arrival u_engine.u_count_$macro_index.u_sram/A_CLK]
   set capture_arrivals [lsort -real [lmap pin [get_pins "u_engine.u_count_bank.g_stage\\\[$macro_index\\\].u_stage.capture*/CLK"] {

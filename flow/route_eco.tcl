@@ -12,6 +12,11 @@ write_spef $results/route_eco_before.spef
 read_spef $results/route_eco_before.spef
 report_corners route_eco_before
 
+# the count offsets of a grade, evened out on the routed wires
+if {[info exists ::env(COUNT_READ_OFFSET)] && $::env(COUNT_READ_OFFSET) eq "1"} {
+  source flow/count_offset_eco.tcl
+}
+
 # last setup and hold misses, repaired on the routed wires and routed again
 hook route_eco
 

@@ -72,3 +72,34 @@ grade140-function: $(GRADE_DIR)/design.json
 grade140-ci-flow: $(GRADE_DIR)/design.json
 	$(GRADE_FLOW) global_place
 	signoff run signoff/badile_mtc_140.toml --early $(GRADE_DIR)/global_place.def --out build/signoff-grade140-early -j 4
+
+# Release 1.2: the grade's layout to its filled GDS, sign-off's parasitics, the hand-off views, the own
+# checks beside sign-off's recorded run, and the view checks after it. Release 1.1's final layout is the
+# frozen start of sign-off's check.
+GRADE_SIGNOFF := build/signoff-grade140
+.PHONY: grade140-signoff grade140-release grade140-extra-drc
+
+grade140-signoff: $(ECO_DIR)/final.odb $(GRADE_DIR)/design.json
+	$(MAKE) --no-print-directory grade140-metal-fill
+	signoff run signoff/badile_mtc_140.toml --only parasitics --out $(GRADE_PARASITICS) -j $(THREADS)
+	$(MAKE) --no-print-directory grade140-views
+	@status=0; rm -rf $(GRADE_OWN_CHECKS_DIR); mkdir -p $(GRADE_OWN_CHECKS_DIR); \
+	$(MAKE) --no-print-directory grade140-own-checks > $(GRADE_OWN_CHECKS_DIR)/all.log 2>&1 & \
+	signoff run signoff/badile_mtc_140.toml --out $(GRADE_SIGNOFF) -j $(SIGNOFF_THREADS) --record || status=1; \
+	wait $$!; cat $(GRADE_OWN_CHECKS_DIR)/all.log; \
+	grep -q "^own checks: 0 failed" $(GRADE_OWN_CHECKS_DIR)/all.log || status=1; \
+	$(MAKE) --no-print-directory grade140-check-views grade140-test-check-views grade140-lef-match grade140-test-lef-match \
+	  || status=1; \
+	exit $$status
+
+# the grade from a clean checkout, release 1.1 first, signed off and then held to the release bars, timed
+grade140-release:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory grade140-signoff \
+	  && signoff run signoff/badile_mtc_140.toml --release --out build/signoff-grade140-release -j $(SIGNOFF_THREADS); \
+	status=$$?; echo "grade140-release: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# the kit's extra DRC rules on the grade's filled GDS, in a run of their own
+grade140-extra-drc: $(GRADE_DIR)/design.json
+	@test -f $(GRADE_DIR)/filled.gds || { echo "grade140-extra-drc: $(GRADE_DIR)/filled.gds is missing"; exit 1; }
+	signoff run signoff/badile_mtc_140_extra_drc.toml --only drc --out build/signoff-grade140-extra-drc
