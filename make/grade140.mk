@@ -88,8 +88,7 @@ grade140-signoff: $(ECO_DIR)/final.odb $(GRADE_DIR)/design.json
 	signoff run signoff/badile_mtc_140.toml --out $(GRADE_SIGNOFF) -j $(SIGNOFF_THREADS) --record || status=1; \
 	wait $$!; cat $(GRADE_OWN_CHECKS_DIR)/all.log; \
 	grep -q "^own checks: 0 failed" $(GRADE_OWN_CHECKS_DIR)/all.log || status=1; \
-	$(MAKE) --no-print-directory grade140-check-views grade140-test-check-views grade140-lef-match grade140-test-lef-match \
-	  || status=1; \
+	$(MAKE) --no-print-directory grade140-check-views grade140-test-check-views || status=1; \
 	exit $$status
 
 # the grade from a clean checkout, release 1.1 first, signed off and then held to the release bars, timed

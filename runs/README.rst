@@ -108,10 +108,30 @@ runs time ideal clocks. Area is that of the standard cells and macros.
      - 0
      - 0
      - 2.479
+   * - grade140 run 3
+     - 140 MHz grade, routed
+     - 8
+     - 0.19 / 2.81 / 5.76
+     - 0
+     - 0.11
+     - 6
+     - 0
+     - 2.493
+   * - grade140 run 8
+     - 140 MHz grade, filled GDS
+     - 8
+     - 0.17 / 2.75 / 6.01
+     - 0
+     - 0.12
+     - 6
+     - 0
+     - 2.493
 
 From cts-2 on, timing is the layout tool's with sign-off's factors on
 (``set_signoff_aim``), which reads setup about 1.1 ns worse than sign-off
-itself, and hold is the worst of the slow and fast corners. The routed rows
+itself, and hold is the worst of the slow and fast corners. The grade140
+rows are sign-off's figures on its parasitics (``make timing-report``), setup
+at the slow corner with ``clk_core`` at 7.142 ns and hold at the fast one. The routed rows
 time extracted wires. Overflow counts tracks beyond the real capacity, and DRC
 counts the router's markers and the kit's deck in sign-off.
 
@@ -146,6 +166,17 @@ The records:
 - ``core-period.rst``: the testbenches at a 7.142 ns core period, the
   core-reset case that failed there, its cause in the testbench and the fix,
   and why the throughput figure falls at shorter periods.
+- ``grade140-synthesis.rst``: the first synthesis of the 140 MHz grade
+  (release 1.2) and the FIFO read's multicycle path in synthesis.
+- ``grade140-placement.rst``: the floorplan taken from release 1.1, the first
+  placement, and the router's timer against sign-off at placement and at the
+  first route, which set its aim.
+- ``grade140-clock-tree.rst``: the count read offsets, the runs that led to
+  the tree that closed, and each macro's credit and offset.
+- ``grade140-route.rst``: routing of the grade and its timing on sign-off's
+  parasitics.
+- ``grade140-closure.rst``: the grade's sign-off, own checks, views, extra
+  DRC rules and size by unit.
 
 ``layout.png`` is the routed layout of release 1.1 (eco1), made by ``make
 eco1-layout-image`` (``flow/picture.tcl``). ``signoff.csv`` holds the figures that the sign-off
@@ -167,6 +198,9 @@ seven flops to the two FIFO sides and touches no other module.
 
 Release 1.1 changes the RTL again, by ``eco/rtl.patch`` on a copy, with the
 reason from a report: the timing report listed ten reset pins of the fabric
-link senders with no removal check in ``shift`` (``eco1.rst``). The
+link senders with no removal check in ``shift`` (``eco1.rst``). Release 1.2,
+the 140 MHz grade, adds ``grade140/rtl.patch`` on top of release 1.1's copy:
+the FIFO read becomes a two-cycle path, as its plan asks. No other RTL change
+was made for the grade. The
 release-1.0 sources in ``rtl/`` stay as they are, so that they rebuild the
 release-1.0 layout on which the ECO is made.
