@@ -36,11 +36,11 @@ KLayout rules), ``lvs``, ``ir``, ``goals`` (8, the die fixed to release
    * - Throughput at 140 MHz (ktags/s)
      -
      - 2,155
-   * - Synthesized cells
-     - 62,580
+   * - Synthesized cells (sign-off's count)
+     - 62,572
      - 62,741
    * - Power (mW)
-     - as recorded for badile_mtc_eco1
+     - 87.8
      - 97.6
 
 The kit's extra DRC rules ran once on the same filled GDS in a drc run of
