@@ -36,8 +36,8 @@ $(GRADE_DIR)/design.json: $(ECO_DIR)/design.json $(GRADE_PATCHES) grade140/desig
 # sign-off with a factor of 1.01 on late data (PNR_AIM_SHARE): with the factor it picks itself once the
 # clocks are propagated (1.15), it read the count and window reads about 1.06 ns worse than sign-off on the
 # first route, and without an aim within 0.03 ns of it (runs/grade140-route.rst).
-GRADE_FLOW := FLOORPLAN_OUTLINE=$(GRADE_OUTLINE) CTS_TREE_SKEW=0.2 CTS_USEFUL_SKEW=0 CTS_BUFFERS=builder \
-  CTS_RESIZE="sg13g2_buf_4 sg13g2_buf_8" COUNT_READ_OFFSET=1 RESET_TREES=1 PNR_AIM_SHARE=1.01 \
+GRADE_FLOW = FLOORPLAN_OUTLINE=$(GRADE_OUTLINE) CTS_TREE_SKEW=0.2 CTS_USEFUL_SKEW=0 CTS_BUFFERS=builder \
+  CTS_RESIZE="sg13g2_buf_4 sg13g2_buf_8" COUNT_READ_OFFSET=1 RESET_TREES=1 SCAN_ENABLE_TREE=1 PNR_AIM_SHARE=1.01 \
   $(MAKE) --no-print-directory FLOW_DIR=$(GRADE_DIR) FUNC_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) SYNTH_RTL="$(GRADE_RTL_FILES)"
 
 grade140-synth: $(GRADE_DIR)/design.json
