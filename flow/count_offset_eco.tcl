@@ -1,8 +1,11 @@
 # Count offsets on the routed wires. Placement estimates do not tell the four macros' branches apart
 # within 0.05 ns, so the spread from the earliest macro clock pin to the latest capture flop is evened
 # out here: a macro branch that arrives early gets a smaller tap buffer, which delays its macro and
-# capture flops alike, as long as the spread of the domain does not grow. The changed taps' nets are
-# routed again.
+# capture flops alike, where that narrows the spread of the domain by 1 ps or more. A change that leaves
+# the spread as it is, as it does for a branch that is not the earliest, is not made: sign-off's timer
+# orders the four branches differently by up to about 0.02 ns, and a branch delayed up to the latest one
+# here became sign-off's latest and widened its spread (runs/grade140-closure.rst). The changed taps'
+# nets are routed again.
 set tap_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set block [ord::get_db_block]
 
@@ -40,7 +43,7 @@ foreach step {1 2} {
     foreach cell [lrange $tap_cells [expr {[lsearch $tap_cells $current] + 1}] end] {
       replace_cell [get_cells $tap] $cell
       set trial [domain_spread]
-      if {$trial <= $spread + 0.001} {
+      if {$trial <= $spread - 0.001} {
         set spread $trial
         set current $cell
         if {$tap ni $changed} {

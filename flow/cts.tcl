@@ -45,6 +45,11 @@ if {[info exists ::env(CTS_RESIZE)] && $::env(CTS_RESIZE) ne ""} {
 if {[info exists ::env(COUNT_READ_OFFSET)] && $::env(COUNT_READ_OFFSET) eq "1"} {
   source flow/count_offset.tcl
 }
+# The scan enable tree is built by hand after the clock trees, so that the trees see the placement of the
+# stage before; the legalization after the repairs below places its cells.
+if {[info exists ::env(SCAN_ENABLE_TREE)] && $::env(SCAN_ENABLE_TREE) eq "1"} {
+  source flow/scan_enable_tree.tcl
+}
 set_propagated_clock [all_clocks]
 
 # port budgets now follow the tree, so the constraints are read again

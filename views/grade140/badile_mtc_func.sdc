@@ -34,9 +34,9 @@ set_timing_derate -late -net_delay 1.05
 if {![info exists ::badile_mtc_corner]} {
   set ::badile_mtc_corner slow
 }
-set clk_core_insertion [dict get {slow 1.7292 typ 1.1217 fast 0.7745} $::badile_mtc_corner]
-set clk_fab_insertion [dict get {slow 1.3301 typ 0.8669 fast 0.6004} $::badile_mtc_corner]
-set clk_tdc_insertion [dict get {slow 1.5688 typ 1.0232 fast 0.7086} $::badile_mtc_corner]
+set clk_core_insertion [dict get {slow 1.7450 typ 1.1305 fast 0.7789} $::badile_mtc_corner]
+set clk_fab_insertion [dict get {slow 1.3349 typ 0.8702 fast 0.6028} $::badile_mtc_corner]
+set clk_tdc_insertion [dict get {slow 1.5620 typ 1.0160 fast 0.7025} $::badile_mtc_corner]
 set_propagated_clock [all_clocks]
 
 # tag bus
