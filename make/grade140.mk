@@ -79,7 +79,13 @@ grade140-ci-flow: $(GRADE_DIR)/design.json
 GRADE_SIGNOFF := build/signoff-grade140
 .PHONY: grade140-signoff grade140-release grade140-extra-drc
 
+# The bad-input cases of two own checks time releases 1.0 and 1.1 on their sign-off parasitics, which
+# make signoff extracts before it comes here; from a clean checkout they are extracted here.
 grade140-signoff: $(ECO_DIR)/final.odb $(GRADE_DIR)/design.json
+	test -f $(SIGNOFF_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+	  || signoff run signoff/badile_mtc.toml --only parasitics --out $(SIGNOFF_PARASITICS) -j $(THREADS)
+	test -f $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+	  || signoff run signoff/badile_mtc_eco1.toml --only parasitics --out $(ECO_PARASITICS) -j $(THREADS)
 	$(MAKE) --no-print-directory grade140-metal-fill
 	signoff run signoff/badile_mtc_140.toml --only parasitics --out $(GRADE_PARASITICS) -j $(THREADS)
 	$(MAKE) --no-print-directory grade140-views
