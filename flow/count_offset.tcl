@@ -160,8 +160,11 @@ puts [format "count_offset: other clk_core sinks %.3f to %.3f ns, capture flops 
 
 # Each branch buffer is then fed, through a tap buffer beside the driver of the net it taps so that the
 # net's other loads keep their timing, from the clock net nearby that brings the capture flops nearest the
-# aim without passing it. Nets of every level within reach are tried, the likeliest first.
-set tap_reach 500.0
+# aim without passing it. Nets of every level within reach are tried, the likeliest first. At a reach of
+# 500 um, u_count_1 could only tap a net driven by a sg13g2_inv_4, and its branch arrived about 0.07 ns
+# after the other three at sign-off, which set the domain's spread; the sg13g2_inv_16 net that feeds
+# u_count_3 lies 509 um from it (runs/grade140-clock-tree.rst, run 10).
+set tap_reach 600.0
 set tap_tries 12
 
 # how far an arrival of the capture flops lies outside the window aimed at

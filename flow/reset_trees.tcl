@@ -1,7 +1,8 @@
 # Core reset release trees. Each release flop reaches the reset pins of its band through its scan-mode
 # selection and a tree built here: leaves of sg13g2_buf_8 for up to eight pins near each other, then
 # sg13g2_buf_16 levels of up to eight, and one sg13g2_buf_16 beside the selection. The repairs otherwise
-# grow chains of sg13g2_buf_1 on these nets, up to 13 deep.
+# grow chains of sg13g2_buf_1 on these nets, up to 13 deep. The tree's cells and nets are kept from later
+# repairs.
 set reset_leaf_cell sg13g2_buf_8
 set reset_tree_cell sg13g2_buf_16
 set reset_fanout 8
@@ -78,3 +79,6 @@ foreach band {fifo engine count} {
   puts "reset_trees: u_release_$band: [llength $sinks] reset pins, [llength $buffers] buffers removed, $level levels built"
 }
 set_dont_touch $reset_cells
+# Their nets too: the repairs at global route otherwise split the trees' nets behind further buffers,
+# down to sg13g2_buf_1, in front of nearly every reset pin.
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $reset_cells] -filter "direction == output"]]

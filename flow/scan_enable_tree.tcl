@@ -1,11 +1,12 @@
 # Scan enable tree. The placement repair grows the scan_en net, which case analysis holds constant in
 # both modes and no timing repair sees, into chains of sg13g2_buf_1 up to 59 deep on the grade (37 on
 # release 1.0). This script takes out every buffer and inverter behind the port, the port buffer among
-# them, and builds a tree of its own: leaves of sg13g2_buf_4 for up to 16 scan enable pins near each
-# other, sg13g2_buf_8 levels of up to eight above them, sg13g2_buf_16 levels above those, and a
-# sg13g2_buf_16 at the port as its port buffer. Its cells and nets are then kept from later repairs.
+# them, and builds a tree of its own: leaves of sg13g2_buf_4 for up to eight scan enable pins near each
+# other (the repairs' fanout limit), sg13g2_buf_8 levels of up to eight above them, sg13g2_buf_16 levels
+# above those, and a sg13g2_buf_16 at the port as its port buffer. Its cells and nets are then kept from
+# later repairs.
 set scan_leaf_cell sg13g2_buf_4
-set scan_leaf_fanout 16
+set scan_leaf_fanout 8
 set scan_mid_cell sg13g2_buf_8
 set scan_top_cell sg13g2_buf_16
 set scan_fanout 8

@@ -34,9 +34,9 @@ set_timing_derate -late -net_delay 1.05
 if {![info exists ::badile_mtc_corner]} {
   set ::badile_mtc_corner slow
 }
-set clk_core_insertion [dict get {slow 1.7450 typ 1.1305 fast 0.7789} $::badile_mtc_corner]
-set clk_fab_insertion [dict get {slow 1.3349 typ 0.8702 fast 0.6028} $::badile_mtc_corner]
-set clk_tdc_insertion [dict get {slow 1.5620 typ 1.0160 fast 0.7025} $::badile_mtc_corner]
+set clk_core_insertion [dict get {slow 1.7534 typ 1.1389 fast 0.7865} $::badile_mtc_corner]
+set clk_fab_insertion [dict get {slow 1.3305 typ 0.8664 fast 0.5996} $::badile_mtc_corner]
+set clk_tdc_insertion [dict get {slow 1.5603 typ 1.0148 fast 0.7015} $::badile_mtc_corner]
 set_propagated_clock [all_clocks]
 
 # tag bus
