@@ -108,3 +108,11 @@ grade140-release:
 grade140-extra-drc: $(GRADE_DIR)/design.json
 	@test -f $(GRADE_DIR)/filled.gds || { echo "grade140-extra-drc: $(GRADE_DIR)/filled.gds is missing"; exit 1; }
 	signoff run signoff/badile_mtc_140_extra_drc.toml --only drc --out build/signoff-grade140-extra-drc
+
+# the picture of the grade's routed layout in the run records
+.PHONY: grade140-layout-image
+grade140-layout-image:
+	@test -f $(GRADE_DIR)/final.def || { echo "grade140-layout-image: $(GRADE_DIR)/final.def is missing"; exit 1; }
+	QT_QPA_PLATFORM=offscreen DEF=$(GRADE_DIR)/final.def IMAGE=$(GRADE_DIR)/layout.png IMAGE_RESOLUTION=4 IMAGE_ROUTING=1 \
+	  openroad -exit -no_init flow/picture.tcl > $(GRADE_DIR)/logs/image_final.log 2>&1
+	convert $(GRADE_DIR)/layout.png -colors 32 PNG8:runs/grade140-layout.png
