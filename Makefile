@@ -250,8 +250,12 @@ signoff-function:
 	signoff run signoff/badile_mtc.toml --only lock,design,bench --out build/signoff-function -j 4
 
 # each target logs to its own file; a failing one prints its tail, and the last line counts them
+# The patched copies of the sources, which lanes share, are made first: two lanes making them at once
+# raced on the same folder.
 test:
 	@rm -rf $(TEST_DIR) && mkdir -p $(TEST_DIR)
+	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DIR)/design.json > $(TEST_DIR)/sources.log 2>&1 \
+	  || { echo "test: the patched sources were not made"; tail -15 $(TEST_DIR)/sources.log; exit 1; }
 	@for lane in "$(TEST_LANE_FUNCTION)" "$(TEST_LANE_FLOW)" "$(TEST_LANE_ECO)" "$(TEST_LANE_GRADE)"; do \
 	  ( for target in $$lane; do \
 	      start=$$(date +%s); \
