@@ -126,9 +126,18 @@ runs time ideal clocks. Area is that of the standard cells and macros.
      - 6
      - 0
      - 2.493
+   * - grade140 run 10
+     - 140 MHz grade, scan enable and reset trees kept, filled GDS
+     - 8
+     - 0.20 / 3.07 / 6.13
+     - 0
+     - 0.13
+     - 4
+     - 0
+     - 2.506
 
 From cts-2 on, timing is the layout tool's with sign-off's factors on
-(``set_signoff_aim``), which reads setup about 1.1 ns worse than sign-off
+(its sign-off aim, ``tools/README.rst``), which reads setup about 1.1 ns worse than sign-off
 itself, and hold is the worst of the slow and fast corners. The grade140
 rows are sign-off's figures on its parasitics (``make timing-report``), setup
 at the slow corner with ``clk_core`` at 7.142 ns and hold at the fast one. The routed rows

@@ -26,8 +26,9 @@ The structure that closed (``flow/count_offset.tcl`` and
   spread over the domain, counting what its load adds to the net's other
   sinks. The whole ``clk_core`` tree is then kept from the repairs.
 * On the routed wires, the tap buffers of early branches are made smaller
-  (``sg13g2_buf_8`` or ``sg13g2_buf_4``) while the spread does not grow, and
-  their nets are routed again.
+  (``sg13g2_buf_8``, ``sg13g2_buf_4`` or ``sg13g2_buf_2``) where the
+  router's timer sees the spread narrow by 1 ps or more, and their nets are
+  routed again (since run 9; up to run 8 also where it stayed the same).
 
 .. list-table:: Runs, slow corner, sign-off's parasitics
    :header-rows: 1
@@ -76,6 +77,42 @@ The structure that closed (``flow/count_offset.tcl`` and
      - 0.461
      - 2.201
      - 3.311
+   * - 9a
+     - run 8 with the scan enable tree built at placement
+     - not measured
+     - 0.778 (fails)
+     - 2.716 (fails)
+     - not run
+   * - 9b
+     - the scan enable tree built after the clock trees
+     - not measured
+     - 0.471 (fails)
+     - 2.225
+     - 3.296
+   * - 9
+     - taps made smaller only where the spread narrows
+     - 0.364 to 0.368
+     - 0.469
+     - 2.213
+     - 3.334
+   * - 10a
+     - run 9 with the reset tree nets kept and scan enable leaves of eight
+     - 0.363 to 0.372
+     - 0.477 (fails)
+     - 2.228
+     - not run
+   * - 10b
+     - run 10a with ``sg13g2_buf_16`` capture leaves
+     - 0.385 to 0.388
+     - 0.492 (fails)
+     - 2.243
+     - not run
+   * - 10
+     - run 10a with taps reached up to 600 µm from the macro
+     - 0.364 to 0.373
+     - 0.447
+     - 2.199
+     - 3.334
 
 Run 1 lost the pulse on ``sg13g2_buf_4`` stages, each of which took up to
 0.056 ns off the high pulse at the slow corner (against about 0.02 ns for a
@@ -128,3 +165,116 @@ In run 8, 269 of the 10,461 other sinks arrive before the earliest macro clock
 pin (the earliest at 1.635 ns, 0.016 ns before ``u_count_3``), so the macros
 are not strictly the earliest sinks. The bounds hold: derated skew 0.484 ns
 within 0.6 ns at the slow corner, 0.308 ns at typical, 0.222 ns at fast.
+
+Run 9
+-----
+
+Run 9 changes two things after run 8. The scan enable tree is built by hand
+(``flow/scan_enable_tree.tcl``), after the clock trees: built at placement
+(run 9a) it moved the flops so little that placement timing did not change,
+but the tree builder then gave a ``clk_core`` tree about 0.15 ns later and
+0.1 ns wider (other sinks 1.917 to 2.146 ns against 1.794 to 1.924 ns on
+estimated wires), no uninverted tree net within reach brought the capture
+flops into their window, and the spread on sign-off's parasitics came to
+0.778 ns. Built after the trees (run 9b), it leaves the trees, the count
+offsets and every tap as in run 8. In run 9b the routed step made three
+taps smaller, each a change that the router's timer saw as leaving the
+spread as it was (0.524 ns on its own timer before and after), and sign-off
+read the delayed ``u_count_0`` branch as the latest: spread 0.471 ns
+against 0.47. The router's timer and sign-off order the four branches
+differently by up to about 0.02 ns, so a branch delayed up to the latest one
+on the router's timer may be the latest at sign-off. Since run 9 a tap is
+made smaller only where the router's timer sees the spread narrow by 1 ps or
+more; in run 9 no tap changed, since no macro was the earliest sink there.
+
+.. list-table:: Run 9, each count macro, slow corner, nominal
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - Macro
+     - Clock pin (ns)
+     - Capture flops (ns)
+     - Offset (ns)
+     - Credit, derated (ns)
+   * - ``u_count_0``
+     - 1.646
+     - 2.033 to 2.043
+     - 0.387 to 0.397
+     - 0.367
+   * - ``u_count_1``
+     - 1.705
+     - 2.093 to 2.108
+     - 0.388 to 0.403
+     - 0.368
+   * - ``u_count_2``
+     - 1.639
+     - 2.024 to 2.034
+     - 0.385 to 0.395
+     - 0.366
+   * - ``u_count_3``
+     - 1.648
+     - 2.031 to 2.041
+     - 0.383 to 0.393
+     - 0.364
+
+In run 9 none of the 10,461 other sinks arrives outside 1.639 to 2.108 ns,
+the earliest macro clock pin and the latest capture flop, so the macros are
+the earliest sinks and the capture flops the latest. The spread of 0.469 ns
+is 1 ps inside its bound; ``u_count_1``'s branch, fed from a later net than
+the other three, sets it. Derated skew 0.492 ns at the slow corner, 0.307 ns
+at typical, 0.210 ns at fast; latest insertion 2.213, 1.408 and 0.951 ns.
+
+Run 10
+------
+
+Run 10 keeps the nets of the core reset trees from the repairs as well as
+their cells (``flow/reset_trees.tcl``), and builds the scan enable leaves
+for eight pins, the repairs' fanout limit, in place of 16. With both (run
+10a) the trees and taps were those of run 9, and ``u_count_1``'s branch set
+the spread again: its macro clock pin arrived at 1.716 ns against 1.645 to
+1.656 ns for the other three, and the spread came to 0.477 ns. Its tap fed
+from a net driven by a ``sg13g2_inv_4``, the only uninverted net within
+500 µm that did not put its capture flops far past the window; the
+``sg13g2_inv_16`` net that feeds ``u_count_3`` lies 509 µm away. Larger
+capture leaves (run 10b) lengthened every offset by about 0.02 ns, the
+wrong way, and were dropped. With the reach at 600 µm (run 10),
+``u_count_1`` taps the ``sg13g2_inv_16`` net, and on sign-off's parasitics
+its macro arrives at 1.691 ns, 0.04 ns after the earliest.
+
+.. list-table:: Run 10, each count macro, slow corner, nominal
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - Macro
+     - Clock pin (ns)
+     - Capture flops (ns)
+     - Offset (ns)
+     - Credit, derated (ns)
+   * - ``u_count_0``
+     - 1.651
+     - 2.043 to 2.052
+     - 0.393 to 0.402
+     - 0.373
+   * - ``u_count_1``
+     - 1.691
+     - 2.081 to 2.095
+     - 0.390 to 0.404
+     - 0.371
+   * - ``u_count_2``
+     - 1.650
+     - 2.034 to 2.044
+     - 0.383 to 0.394
+     - 0.364
+   * - ``u_count_3``
+     - 1.678
+     - 2.064 to 2.074
+     - 0.386 to 0.396
+     - 0.367
+
+In run 10, 10 of the 10,461 other sinks arrive before the earliest macro
+clock pin, by up to 2 ps (the earliest at 1.648 ns); the latest capture flop
+is the latest sink. Nominal spread 0.447 ns, derated skew 0.469 ns and latest
+insertion 2.199 ns at the slow corner; at typical 0.271, 0.284 and 1.408 ns,
+at fast 0.190, 0.200 and 0.959 ns. ``clk_tdc`` skew 0.060, 0.035 and 0.041 ns,
+``clk_fab`` 0.009, 0.047 and 0.064 ns (slow, typical, fast), insertion at
+most 1.676 and 1.402 ns.

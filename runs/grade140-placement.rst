@@ -9,7 +9,7 @@ taken this way is byte-identical to one taken from release 1.1's final DEF,
 and its pins and macros equal release 1.1's. The first placement (run 3) met
 every path on ideal clocks except the count reads.
 
-The router's timer aims at sign-off (``set_signoff_aim``). Before the clock
+The router's timer aims at sign-off (its sign-off aim, ``tools/README.rst``). Before the clock
 tree is built it picks a factor of 1.04 on late data; once clocks are
 propagated through the root clock gates it picks 1.15. Sign-off's own
 extraction finds no routed net in a placed layout ("extraction found no

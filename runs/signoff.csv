@@ -15,22 +15,22 @@ badile_mtc,synth_cells,62525
 badile_mtc,timed_endpoints,54046
 badile_mtc,wire_length_um,4.41442e+06
 badile_mtc_140,bench_ktags_per_s,1770
-badile_mtc_140,cell_area_um2,1.40513e+06
+badile_mtc_140,cell_area_um2,1.41819e+06
 badile_mtc_140,core_area_um2,4.22613e+06
 badile_mtc_140,die_area_um2,4.31862e+06
 badile_mtc_140,die_aspect,1.19798
 badile_mtc_140,excepted_endpoints,1180
 badile_mtc_140,exceptions,36
-badile_mtc_140,hold_slack_ns,0.124029
+badile_mtc_140,hold_slack_ns,0.128186
 badile_mtc_140,ktags_per_s_at_140,2154.88
 badile_mtc_140,max_delays_ns,77.142
 badile_mtc_140,multicycles,3
 badile_mtc_140,period_ns,7.142
-badile_mtc_140,power_mw,97.5635
-badile_mtc_140,setup_slack_ns,0.173945
+badile_mtc_140,power_mw,97.6445
+badile_mtc_140,setup_slack_ns,0.197369
 badile_mtc_140,synth_cells,62741
 badile_mtc_140,timed_endpoints,54054
-badile_mtc_140,wire_length_um,4.5899e+06
+badile_mtc_140,wire_length_um,4.66339e+06
 badile_mtc_eco1,bench_ktags_per_s,1833
 badile_mtc_eco1,cell_area_um2,1.39058e+06
 badile_mtc_eco1,core_area_um2,4.22613e+06
