@@ -115,7 +115,10 @@ ran:
   its figures to ``runs/signoff.csv``: setup 0.197 ns, hold 0.128 ns, power
   97.6 mW, 62,741 synthesized cells, 2,154.9 thousand tags per second at
   140 MHz). Mutant survivors of sign-off's draw: 2 (``write_request_seen``
-  stuck at 0 in the read side's ``data_valid``), 15 and 106;
+  stuck at 0 in the read side's ``data_valid``), 15 and 106. Mutants 2 and
+  15 are proved equal at the FIFO ports on the grade's read side by ``make
+  grade140-formal-fifo-mutants`` (run after the release run on the same
+  sources: PASS in 187 s and 150 s); 106 is release 1.1's;
 * beside it the 19 own checks, 0 failed: clock report with the grade's
   bounds and its bad inputs, floorplan check and its bad layouts,
   equivalence of the final netlist with the grade's RTL (equivalent), the
