@@ -651,3 +651,32 @@ What the chip top provides
 * Supply to the 25 TopMetal2 pin shapes of each net within the chip's share
   of the static drop.
 * Firmware that follows `Firmware sequences <firmware.rst>`__.
+
+The 140 MHz grade (release 1.2)
+-------------------------------
+
+Release 1.2 is a second grade of the block with ``clk_core`` at 7.142 ns,
+laid out anew in the outline, pins and keep-out of release 1.1, so that the
+chip top can place either grade in the same place. Its views are in
+``views/grade140/`` (``make grade140-views``); its LEF matches release 1.1's
+in size, every pin and the obstructions (``make grade140-lef-match``, 11 of
+11). Every other clock, budget and protocol on this page holds for it as it
+stands. What differs for the chip top, from the grade's release run
+(``runs/grade140-closure.rst``):
+
+* ``clk_core`` at up to 140 MHz. The core clock insertion that the grade's
+  SDC views carry, the mean arrival at the registers that the chip top
+  balances to, is 1.753, 1.139 and 0.787 ns at the slow, typical and fast
+  corners (release 1.1: see its views); ``clk_tdc`` 1.560, 1.015 and
+  0.702 ns and ``clk_fab`` 1.331, 0.866 and 0.600 ns. The latest ``clk_core``
+  sink arrives at 2.199 ns at the slow corner, on derated arrivals.
+* The read of the tag FIFO takes two core cycles (`Specification
+  <specification.rst>`__, section "Tag FIFO"); throughput in the bench's
+  workload is 2,155 thousand tags per second of busy time at 140 MHz.
+* The scan enable port drives a ``sg13g2_buf_16`` and a buffer tree six
+  cells deep to its 12,516 scan flops. ``scan_en`` is held constant in both
+  timed modes, so its delay from the port is not timed, in this grade as in
+  release 1.1; at the 40 ns shift clock the chip top changes it well away
+  from the clock edges.
+* Power at the typical corner in the workload is 97.6 mW (release 1.1:
+  87.8 mW), from the same kind of estimate as above.
