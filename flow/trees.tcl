@@ -1,4 +1,4 @@
-# Helpers of the buffer trees built by hand (flow/reset_trees.tcl, flow/scan_enable_tree.tcl)
+# Procedures of the buffer trees built by hand (flow/reset_trees.tcl, flow/scan_enable_tree.tcl)
 
 proc pin_place {pin} {
   set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]

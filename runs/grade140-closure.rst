@@ -142,6 +142,12 @@ passed, but two bad-input cases of the own checks time releases 1.0 and 1.1
 on their sign-off parasitics, which only ``make signoff`` had extracted
 (fixed at 346d717).
 
+In the same clone, brought to 0afcf92 after the release run, ``make signoff``
+exited 0 after 4,595 s: release 1.1 and release 1.0 SIGNOFF PASS, release
+1.1's own checks 0 failed of 20, the grade's SIGNOFF PASS with its own checks
+0 failed of 19, and the view checks of both. The layouts were already built,
+so this run shows the target in one piece, not a clean-checkout build.
+
 The kit's extra DRC rules ran on the run-10 filled GDS of the working folder
 (``make grade140-extra-drc``, md5 5239ba01..., the same file as the
 clone's): PASS, 862 KLayout rules, no marker, 2,241 s. Run 8's GDS had also
