@@ -32,6 +32,13 @@ detailed_placement
 improve_placement
 detailed_placement
 
+# unit clock gates of the low-power part
+if {[info exists ::env(CLOCK_GATES)] && $::env(CLOCK_GATES) eq "1"} {
+  source flow/clock_gates.tcl
+  global_connect
+  detailed_placement
+}
+
 # the core reset release trees, built by hand for the grade
 if {[info exists ::env(RESET_TREES)] && $::env(RESET_TREES) eq "1"} {
   source flow/reset_trees.tcl
