@@ -66,7 +66,7 @@ $(FLOW_DIR)/$(1).odb: $(2) flow/$(1).tcl flow/settings.tcl $(FUNC_SDC) $(PNR_HOO
 	@! grep -E "$(LOG_FAULTS)" $(LOGS)/$(1).log || (echo "$(1): the log above names a fault"; exit 1)
 endef
 
-$(eval $(call stage,floorplan,$(NETLIST) $(FLOORPLAN_OUTLINE)))
+$(eval $(call stage,floorplan,$(NETLIST) $(FLOORPLAN_OUTLINE) $(FLOORPLAN_PIN_ORDER)))
 $(eval $(call stage,scan_swap,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call stage,power_grid,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call stage,global_place,$(FLOW_DIR)/power_grid.odb))

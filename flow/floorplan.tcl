@@ -263,10 +263,98 @@ if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
   puts "floorplan: $moved pins placed as in $::env(FLOORPLAN_OUTLINE)"
 }
 
+# A part in an outline of its own keeps an earlier release's pin order along each edge: the slots that
+# place_pins found on an edge are handed out in the order of that release's LEF.
+if {[info exists ::env(FLOORPLAN_PIN_ORDER)] && $::env(FLOORPLAN_PIN_ORDER) ne ""} {
+  set order_file [open $::env(FLOORPLAN_PIN_ORDER)]
+  set order_lef [read $order_file]
+  close $order_file
+  if {![regexp -line {^\s*SIZE ([0-9.]+) BY ([0-9.]+) ;} $order_lef -> order_width order_height]} {
+    error "floorplan: no size in $::env(FLOORPLAN_PIN_ORDER)"
+  }
+
+  proc pin_edge {x1 y1 x2 y2 width height} {
+    if {$y2 >= $height - 0.01} { return top }
+    if {$y1 <= 0.01} { return bottom }
+    if {$x2 >= $width - 0.01} { return right }
+    if {$x1 <= 0.01} { return left }
+    return none
+  }
+
+  set reference {}
+  foreach {- pin body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1(?=\n)} $order_lef] {
+    if {[regexp {USE (POWER|GROUND) ;} $body]} {
+      continue
+    }
+    if {![regexp {RECT\s+([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+) ;} $body -> x1 y1 x2 y2]} {
+      error "floorplan: pin $pin of $::env(FLOORPLAN_PIN_ORDER) has no shape"
+    }
+    set edge [pin_edge $x1 $y1 $x2 $y2 $order_width $order_height]
+    set along [expr {$edge in {top bottom} ? ($x1 + $x2) / 2.0 : ($y1 + $y2) / 2.0}]
+    dict lappend reference $edge [list $along $pin]
+  }
+
+  set slots {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {VDD VSS}} {
+      continue
+    }
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    lassign [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] x1 y1 x2 y2
+    set edge [pin_edge $x1 $y1 $x2 $y2 $die_width $die_height]
+    set along [expr {$edge in {top bottom} ? ($x1 + $x2) / 2.0 : ($y1 + $y2) / 2.0}]
+    dict lappend slots $edge [list $along $name [[$box getTechLayer] getName] \
+      [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  }
+
+  set moved 0
+  foreach edge [lsort -unique [concat [dict keys $reference] [dict keys $slots]]] {
+    set wanted [lmap entry [lsort -real -index 0 [dict get $reference $edge]] { lindex $entry 1 }]
+    set found [lsort -real -index 0 [dict get $slots $edge]]
+    if {[lsort $wanted] ne [lsort [lmap entry $found { lindex $entry 1 }]]} {
+      error "floorplan: the pins on the $edge edge differ from those of $::env(FLOORPLAN_PIN_ORDER)"
+    }
+    foreach pin $wanted slot $found {
+      lassign $slot - - layer x y width height
+      place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+      incr moved
+    }
+  }
+  puts "floorplan: $moved pins in the order of $::env(FLOORPLAN_PIN_ORDER)"
+
+  # the slots of a group may now hold pins of another: every group must still lie in its region
+  proc pin_centre {name} {
+    set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  foreach pin $tag_ports {
+    lassign [pin_centre $pin] x y
+    if {$x < $tag_from || $x > $tag_to} {
+      error "floorplan: $pin left the gap between the fifo macros"
+    }
+  }
+  foreach pin $root_ports {
+    lassign [pin_centre $pin] x y
+    if {$x < $west_x || $x > $east_x} {
+      error "floorplan: $pin left the foot of the spine"
+    }
+  }
+  foreach pin $ahb_ports {
+    lassign [pin_centre $pin] x y
+    if {$y > $keepout_ly - $macro_halo} {
+      error "floorplan: $pin reached the keep-out"
+    }
+  }
+}
+
 # root clock gates at the foot of the spine, each above its clock pin, so that every tree starts there
 set gate_row 1
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $root_gate_master} {
+  if {[[$inst getMaster] getName] ne $root_gate_master || ![string match *u_root_gate* [$inst getName]]} {
     continue
   }
   set ports [[[$inst findITerm CLK] getNet] getBTerms]
