@@ -148,11 +148,110 @@ def microns(rect, scale):
     return "(" + " ".join(f"{value / scale:g}" for value in rect) + ")"
 
 
+# the edge that a pin's shapes touch, and its place along that edge
+def pin_place(pin, size):
+    rects = [rect for port in pin["ports"] for rects in port.values() for rect in rects]
+    if not rects:
+        return None, None
+    x0 = min(rect[0] for rect in rects)
+    y0 = min(rect[1] for rect in rects)
+    x1 = max(rect[2] for rect in rects)
+    y1 = max(rect[3] for rect in rects)
+    width, height = size
+    if y1 >= height:
+        return "north", (x0 + x1) / 2
+    if y0 <= 0:
+        return "south", (x0 + x1) / 2
+    if x1 >= width:
+        return "east", (y0 + y1) / 2
+    if x0 <= 0:
+        return "west", (y0 + y1) / 2
+    return "inside", None
+
+
+# shapes of a pin as layer and size, wherever they lie
+def pin_shapes(pin):
+    return sorted((layer, rect[2] - rect[0], rect[3] - rect[1])
+                  for port in pin["ports"] for layer, rects in port.items() for rect in rects)
+
+
+def compare_order(reference, candidate, scale, args, result, counts):
+    old_width, old_height = reference["size"]
+    new_width, new_height = candidate["size"]
+    result(new_width <= old_width and new_height <= old_height,
+           "SIZE {:g} BY {:g} um, no larger than the reference's {:g} BY {:g} um".format(
+               new_width / scale, new_height / scale, old_width / scale, old_height / scale))
+
+    missing = sorted(set(reference["pins"]) - set(candidate["pins"]))
+    extra = sorted(set(candidate["pins"]) - set(reference["pins"]))
+    result(not missing and not extra,
+           f"{len(candidate['pins'])} pins, reference {len(reference['pins'])}; "
+           f"missing {' '.join(missing[:5]) or 'none'}, extra {' '.join(extra[:5]) or 'none'}")
+    compared = sorted(set(reference["pins"]) & set(candidate["pins"]))
+    matched = 0
+    edges = {}
+    for name in compared:
+        old = reference["pins"][name]
+        new = candidate["pins"][name]
+        faults = []
+        for item in ("DIRECTION", "USE"):
+            if old[item] != new[item]:
+                faults.append(f"{item} {new[item]}, reference {old[item]}")
+        if old["USE"] in ("POWER", "GROUND"):
+            if sorted(layer for port in old["ports"] for layer in port) != \
+                    sorted(layer for port in new["ports"] for layer in port):
+                faults.append("supply shapes on other layers")
+        else:
+            old_edge, old_along = pin_place(old, reference["size"])
+            new_edge, new_along = pin_place(new, candidate["size"])
+            if old_edge is None:
+                faults.append("no shape in the reference")
+            elif old_edge != new_edge:
+                faults.append(f"on the {new_edge} edge, reference {old_edge}")
+            else:
+                edges.setdefault(old_edge, []).append((name, old_along, new_along))
+            if pin_shapes(old) != pin_shapes(new):
+                faults.append("shapes differ in layer or size")
+        if faults:
+            result(False, f"pin {name}: {'; '.join(faults)}")
+        else:
+            matched += 1
+    result(matched == len(compared) and compared,
+           f"{matched} of {len(compared)} pins match in direction, use, edge, layers and shape sizes")
+    for edge in sorted(edges):
+        old_order = [name for name, old, new in sorted(edges[edge], key=lambda entry: entry[1])]
+        new_order = [name for name, old, new in sorted(edges[edge], key=lambda entry: entry[2])]
+        moved = [name for name, other in zip(new_order, old_order) if name != other]
+        result(not moved, f"{edge} edge: {len(new_order)} signal pins in the reference's order"
+               + (f"; first out of order {' '.join(moved[:5])}" if moved else ""))
+
+    # the keep-out: each keep-out layer obstructed over the whole outline but its north-east corner, which the
+    # chip top keeps for its own use
+    side = round(args.keepout * scale)
+    layers = args.keepout_layers.split()
+    for label, lef in (("reference", reference), ("candidate", candidate)):
+        width, height = lef["size"]
+        outside = [(0, 0, width, height - side), (0, height - side, width - side, height)]
+        faults = [layer for layer in layers
+                  if not lef["obstructions"].get(layer) or region_difference(outside, lef["obstructions"][layer])]
+        result(not faults, f"{label}: {' '.join(layers)} obstructed over the outline but the keep-out of "
+               f"{args.keepout:g} um in the north-east corner" + (f"; not so on {' '.join(faults)}" if faults else ""))
+
+    passes, failures = counts()
+    print(f"lef_match: {args.candidate} against {args.reference} (order): {passes} passed, {failures} failed")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", help="the abstract that the chip top holds")
     parser.add_argument("candidate", help="the abstract that must match it")
     parser.add_argument("--macro", default="badile_mtc")
+    parser.add_argument("--order", action="store_true",
+                        help="an abstract in an outline of its own: no larger, with the same pins in the same order "
+                        "along each edge and the same keep-out in its north-east corner")
+    parser.add_argument("--keepout", type=float, default=300.0, help="side of the keep-out, um")
+    parser.add_argument("--keepout-layers", default="Metal1 Metal2 Metal3 Metal4 Metal5")
     args = parser.parse_args()
 
     failures = 0
@@ -177,6 +276,9 @@ def main():
         print(f"FAIL: lef_match: database units {reference['scale']} and {candidate['scale']} per micron")
         return 1
     scale = reference["scale"]
+
+    if args.order:
+        return compare_order(reference, candidate, scale, args, result, lambda: (passes, failures))
 
     # outline
     result(reference["size"] == candidate["size"],
