@@ -31,5 +31,7 @@ and reset clock domains and eight SRAM macros.
      - Stop, reset and restart sequences
    * - `Design review <design_review.rst>`__
      - Review findings, their fixes and the runs that cover them
+   * - `Release notes <release-notes.rst>`__
+     - Each release, what it changed, and the runs that built and signed it off
 
 Measured results are kept in runs/.
