@@ -263,8 +263,10 @@ if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
   puts "floorplan: $moved pins placed as in $::env(FLOORPLAN_OUTLINE)"
 }
 
-# A part in an outline of its own keeps an earlier release's pin order along each edge: the slots that
-# place_pins found on an edge are handed out in the order of that release's LEF.
+# A part in an outline of its own keeps an earlier release's pins in the same order along each edge. Each
+# pin group that has a region (tag pins in the fifo gap, root pins at the foot of the spine, bus pins
+# below the keep-out) moves with its region and is squeezed only where the region got shorter; the other
+# pins of an edge follow by linear steps between the groups, and all land on the track grid.
 if {[info exists ::env(FLOORPLAN_PIN_ORDER)] && $::env(FLOORPLAN_PIN_ORDER) ne ""} {
   set order_file [open $::env(FLOORPLAN_PIN_ORDER)]
   set order_lef [read $order_file]
@@ -273,59 +275,100 @@ if {[info exists ::env(FLOORPLAN_PIN_ORDER)] && $::env(FLOORPLAN_PIN_ORDER) ne "
     error "floorplan: no size in $::env(FLOORPLAN_PIN_ORDER)"
   }
 
-  proc pin_edge {x1 y1 x2 y2 width height} {
-    if {$y2 >= $height - 0.01} { return top }
-    if {$y1 <= 0.01} { return bottom }
-    if {$x2 >= $width - 0.01} { return right }
-    if {$x1 <= 0.01} { return left }
-    return none
-  }
-
+  # edge, place along it, depth and shape of each signal pin of the earlier release
   set reference {}
   foreach {- pin body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1(?=\n)} $order_lef] {
     if {[regexp {USE (POWER|GROUND) ;} $body]} {
       continue
     }
-    if {![regexp {RECT\s+([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+) ;} $body -> x1 y1 x2 y2]} {
-      error "floorplan: pin $pin of $::env(FLOORPLAN_PIN_ORDER) has no shape"
+    if {[regexp -all {RECT } $body] != 1 ||
+        ![regexp {LAYER (\S+) ;\s+RECT\s+([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+) ;} $body -> layer x1 y1 x2 y2]} {
+      error "floorplan: pin $pin of $::env(FLOORPLAN_PIN_ORDER) has not exactly one shape"
     }
-    set edge [pin_edge $x1 $y1 $x2 $y2 $order_width $order_height]
-    set along [expr {$edge in {top bottom} ? ($x1 + $x2) / 2.0 : ($y1 + $y2) / 2.0}]
-    dict lappend reference $edge [list $along $pin]
+    if {[get_ports -quiet $pin] eq ""} {
+      error "floorplan: pin $pin of $::env(FLOORPLAN_PIN_ORDER) is no port of the design"
+    }
+    set size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    if {$y2 >= $order_height - 0.01} {
+      dict set reference $pin [list top [expr {($x1 + $x2) / 2.0}] [expr {$order_height - ($y1 + $y2) / 2.0}] $layer $size]
+    } elseif {$y1 <= 0.01} {
+      dict set reference $pin [list bottom [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] $layer $size]
+    } elseif {$x2 >= $order_width - 0.01} {
+      dict set reference $pin [list right [expr {($y1 + $y2) / 2.0}] [expr {$order_width - ($x1 + $x2) / 2.0}] $layer $size]
+    } else {
+      error "floorplan: pin $pin of $::env(FLOORPLAN_PIN_ORDER) is on no edge that this floorplan uses"
+    }
   }
 
-  set slots {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name in {VDD VSS}} {
-      continue
-    }
-    set bpin [lindex [$bterm getBPins] 0]
-    set box [lindex [$bpin getBoxes] 0]
-    lassign [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] x1 y1 x2 y2
-    set edge [pin_edge $x1 $y1 $x2 $y2 $die_width $die_height]
-    set along [expr {$edge in {top bottom} ? ($x1 + $x2) / 2.0 : ($y1 + $y2) / 2.0}]
-    dict lappend slots $edge [list $along $name [[$box getTechLayer] getName] \
-      [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  # each group's old extent moves into its new region
+  proc group_extent {reference pins} {
+    set places [lmap pin $pins { lindex [dict get $reference $pin] 1 }]
+    list [tcl::mathfunc::min {*}$places] [tcl::mathfunc::max {*}$places]
   }
+  set edge_length [dict create top [list $order_width $die_width] bottom [list $order_width $die_width] \
+    right [list $order_height $die_height]]
+  set regions [dict create top [list $tag_ports $tag_from $tag_to] bottom [list $root_ports $west_x $east_x] \
+    right [list $ahb_ports $core_ly [expr {$keepout_ly - $macro_halo}]]]
 
   set moved 0
-  foreach edge [lsort -unique [concat [dict keys $reference] [dict keys $slots]]] {
-    set wanted [lmap entry [lsort -real -index 0 [dict get $reference $edge]] { lindex $entry 1 }]
-    set found [lsort -real -index 0 [dict get $slots $edge]]
-    if {[lsort $wanted] ne [lsort [lmap entry $found { lindex $entry 1 }]]} {
-      error "floorplan: the pins on the $edge edge differ from those of $::env(FLOORPLAN_PIN_ORDER)"
+  dict for {edge region} $regions {
+    lassign $region group from to
+    lassign [group_extent $reference $group] old_low old_high
+    set span [expr {$old_high - $old_low}]
+    set room [expr {$to - $from - 2.0}]
+    if {$span <= $room} {
+      set new_low [expr {($from + $to - $span) / 2.0}]
+      set new_high [expr {$new_low + $span}]
+    } else {
+      set new_low [expr {$from + 1.0}]
+      set new_high [expr {$to - 1.0}]
     }
-    foreach pin $wanted slot $found {
-      lassign $slot - - layer x y width height
-      place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    lassign [dict get $edge_length $edge] old_length new_length
+    set anchors [list 0.0 0.0 $old_low $new_low $old_high $new_high $old_length $new_length]
+    set pitch [expr {$edge eq "right" ? $track_y_pitch : $track_x_pitch}]
+
+    # pins of the edge in their old order, mapped between the anchors and kept two tracks apart
+    set pins {}
+    dict for {pin entry} $reference {
+      if {[lindex $entry 0] eq $edge} {
+        lappend pins [list [lindex $entry 1] $pin]
+      }
+    }
+    set last -1e9
+    foreach entry [lsort -real -index 0 $pins] {
+      lassign $entry old pin
+      for {set k 0} {$k < 3} {incr k} {
+        lassign [lrange $anchors [expr {2 * $k}] [expr {2 * $k + 3}]] x0 y0 x1 y1
+        if {$old <= $x1} {
+          break
+        }
+      }
+      set along [expr {$x1 > $x0 ? $y0 + ($old - $x0) * ($y1 - $y0) / ($x1 - $x0) : $y0}]
+      set along [expr {$pitch * round($along / $pitch)}]
+      if {$along < $last + 2 * $pitch} {
+        set along [expr {$last + 2 * $pitch}]
+      }
+      if {$along > $new_length - 1.0} {
+        error "floorplan: $pin runs off the $edge edge"
+      }
+      set last $along
+      lassign [dict get $reference $pin] - - depth layer size
+      switch $edge {
+        top { set location [list $along [expr {$die_height - $depth}]] }
+        bottom { set location [list $along $depth] }
+        right { set location [list [expr {$die_width - $depth}] $along] }
+      }
+      place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -placed_status
       incr moved
     }
   }
+  set signal_ports [llength [lsearch -all -inline -not -regexp [lmap port [get_ports *] { get_name $port }] {^(VDD|VSS)$}]]
+  if {$moved != $signal_ports} {
+    error "floorplan: $moved of $signal_ports pins placed in the order of $::env(FLOORPLAN_PIN_ORDER)"
+  }
   puts "floorplan: $moved pins in the order of $::env(FLOORPLAN_PIN_ORDER)"
 
-  # the slots of a group may now hold pins of another: every group must still lie in its region
+  # every group in its region
   proc pin_centre {name} {
     set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

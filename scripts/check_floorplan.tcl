@@ -44,9 +44,10 @@ proc overlap {a b} {
         max(0.0, min([lindex $a 3], [lindex $b 3]) - max([lindex $a 1], [lindex $b 1]))}
 }
 
+# within a nanometre, since the keep-out's corner is taken from the die's size in microns
 proc inside {a b} {
-  expr {[lindex $a 0] >= [lindex $b 0] && [lindex $a 1] >= [lindex $b 1] && \
-        [lindex $a 2] <= [lindex $b 2] && [lindex $a 3] <= [lindex $b 3]}
+  expr {[lindex $a 0] >= [lindex $b 0] - 1e-3 && [lindex $a 1] >= [lindex $b 1] - 1e-3 && \
+        [lindex $a 2] <= [lindex $b 2] + 1e-3 && [lindex $a 3] <= [lindex $b 3] + 1e-3}
 }
 
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
