@@ -69,7 +69,7 @@ endef
 $(eval $(call stage,floorplan,$(NETLIST) $(FLOORPLAN_OUTLINE) $(FLOORPLAN_PIN_ORDER)))
 $(eval $(call stage,scan_swap,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call stage,power_grid,$(FLOW_DIR)/scan_swap.odb))
-$(eval $(call stage,global_place,$(FLOW_DIR)/power_grid.odb))
+$(eval $(call stage,global_place,$(FLOW_DIR)/power_grid.odb flow/gate_groups.tcl))
 $(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place.odb))
 $(eval $(call stage,place,$(FLOW_DIR)/scan_stitch.odb flow/reset_trees.tcl flow/trees.tcl flow/clock_gates.tcl))
 
