@@ -35,7 +35,8 @@ foreach gate $gates {
   set x [expr {$sum_x / $sinks / $dbu}]
   set y [expr {$sum_y / $sinks / $dbu}]
   place_inst -name [$gate getName] -location [list $x $y] -status PLACED
-  set name [string map {.u_cell {}} [$gate getName]]
+  # brackets of the hierarchy are left out of the new names, which parasitics files would not read back
+  set name [string map {.u_cell {} \\ {} [ _ ] _} [$gate getName]]
   insert_buffer -buffer_cell $gate_buffer -net [$net getName] -location [list [expr {$x + 4.0}] $y] \
     -buffer_name ${name}_drive -net_name ${name}_drive
   incr moved
