@@ -1,6 +1,8 @@
 # enable proofs of the low-power part: every clock-gated register group of the table keeps its value in
 # release 1.1's RTL at every edge after which its gate's enable was low
 
+include tools/lowpower_equivalence.mk
+
 LP_FORMAL_DIR := build/lp-formal
 LP_FORMAL_TABLE := tests/formal/clock_gate_enables/groups.txt
 LP_FORMAL_FAULTS := tests/formal/clock_gate_enables/faults.txt
