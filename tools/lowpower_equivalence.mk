@@ -7,7 +7,7 @@
 LP_EQUIVALENCE_DIR = $(realpath $(dir $(LP_DIR)))/lp-equivalence
 LP_EQUIVALENCE_THREADS := 4
 
-.PHONY: lowpower-equivalence-synth lowpower-equivalence lowpower-equivalence-fault
+.PHONY: lowpower-equivalence-synth lowpower-equivalence-release lowpower-equivalence-release-fault
 
 lowpower-equivalence-synth: $(LP_DIR)/design.json
 	@mkdir -p $(LP_EQUIVALENCE_DIR)/logs
@@ -37,10 +37,10 @@ define lowpower_equivalence
 endef
 
 # the gated netlist against the part's RTL, then against release 1.1's RTL
-lowpower-equivalence: lowpower-equivalence-synth $(ECO_DIR)/design.json
+lowpower-equivalence-release: lowpower-equivalence-synth $(ECO_DIR)/design.json
 	$(call lowpower_equivalence,$(LP_EQUIVALENCE_DIR)/gated,$(LP_RTL_FILES),tools/equivalence.yaml,0)
 	$(call lowpower_equivalence,$(LP_EQUIVALENCE_DIR)/release,$(ECO_RTL_FILES),tools/lowpower_equivalence.yaml,0)
 
 # a copy of the netlist whose gate behind ahb_hresp has another function must end not equivalent to release 1.1
-lowpower-equivalence-fault: lowpower-equivalence-synth $(ECO_DIR)/design.json
+lowpower-equivalence-release-fault: lowpower-equivalence-synth $(ECO_DIR)/design.json
 	$(call lowpower_equivalence,$(LP_EQUIVALENCE_DIR)/release-fault,$(ECO_RTL_FILES),tools/lowpower_equivalence.yaml,1,fault)
