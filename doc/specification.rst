@@ -574,3 +574,218 @@ the north edge, about 2.0 mm away, and the far corners of band A, about
 wire, at about 0.25 ns/mm, because buffers at the stock spacing would exceed
 the 2.7 ns insertion limit. Skew is balanced over every sink, macro clock
 pins included, with the macro clock pins early by up to 0.3 ns for hold.
+
+Unit clock gates (release 1.3)
+------------------------------
+
+Release 1.3 is the low-power part. It has the function, ports, registers and
+cycle counts of release 1.1, and adds clock gates to the register groups that
+load rarely. Most of the block's flop power is clock-pin power, which a closed
+gate removes, and a gated register no longer needs the hold path that
+synthesis builds for an enable (an ``sg13g2_a22oi_1`` and an inverter), since
+the kit has no enable flop.
+
+Each unit gate is an instance of ``mtc_clock_gate`` named ``u_gate_<group>``
+with its output net named ``<group>_clock``. Its clock is the gated clock of
+its own domain, after the root gate, and its enable comes from the same
+domain, so no gate adds a clock crossing. Its test enable is ``scan_en``,
+which holds every unit gate open while the chains shift. A group is a set of
+at least eight registers that load on exactly the same condition. That
+condition, written in the RTL's own terms, is the gate's enable, and the
+registers behind the gate load at every edge that it passes. A closed gate
+therefore hides no load of release 1.1, and no cycle count changes. A register
+that loads on several conditions stays on the domain clock unless the gate's
+enable is its whole load condition.
+
+Where the registers of a group have an asynchronous reset, the enable also
+holds the gate open while the domain's reset is asserted. Such a register then
+takes its reset value at a clock edge as well, as the ungated register did,
+which a simulation needs when the reset is held from time zero and never falls.
+In operation the reset is released by the domain's synchronizer just after an
+edge, and recovery and removal are timed at every one of these flops.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+   :widths: 24 28 9 8 31
+
+   * - Group (gates)
+     - Registers
+     - Clock
+     - Flops
+     - Enable
+   * - ``u_scheduler.g_level[k].g_visit[c].u_gate_visit`` (64)
+     - newest bin and pending weight of level k, channel c
+     - ``clk_core``
+     - 2,312
+     - ``visit_slot[k][c]``
+   * - ``u_scheduler.g_level[k].g_final.u_gate_final`` (31, k from 1)
+     - final bins and weights of level k, both channels
+     - ``clk_core``
+     - 2,232
+     - ``|visit_slot[k-1]``
+   * - ``u_scheduler.u_gate_input``, ``u_gate_accepted``
+     - input and accepted tag (channel, time)
+     - ``clk_core``
+     - 82
+     - ``tag_taken``, ``order_accept``
+   * - ``u_scheduler.u_gate_candidate``
+     - candidate level, one-hot level, channels, tag flag, order
+     - ``clk_core``
+     - 41
+     - ``visit_issued``
+   * - ``u_scheduler.u_gate_level_read``
+     - level state read for the visit (``level_q`` to ``pending_weight_other``)
+     - ``clk_core``
+     - 205
+     - ``step_1``
+   * - ``u_scheduler.u_gate_visit_command``
+     - visit command and ``release_order``
+     - ``clk_core``
+     - 45
+     - ``step_2``
+   * - ``u_window_stage.u_gate_access``
+     - access fields
+     - ``clk_core``
+     - 44
+     - ``visit_valid``
+   * - ``u_window_stage.u_gate_held``
+     - held fields and ``rotate_amount``
+     - ``clk_core``
+     - 40
+     - ``access_active && access_word == 2'd2``
+   * - ``u_window_stage.u_gate_word_0``, ``u_gate_word_1``
+     - first two words of the other channel's window
+     - ``clk_core``
+     - 128
+     - ``read_delay_valid[1]`` with the word of the read
+   * - ``u_window_stage.u_gate_lane``
+     - lag window and lane fields
+     - ``clk_core``
+     - 216
+     - ``window_complete``
+   * - ``u_window_stage.u_gate_select``
+     - select fields, weights, bins and enables of every lane
+     - ``clk_core``
+     - 208
+     - ``lane_active``
+   * - ``u_window_stage.u_gate_product_fields``
+     - product fields
+     - ``clk_core``
+     - 8
+     - ``select_active``
+   * - ``u_window_stage.g_product[n].u_gate_product`` (2)
+     - products of the lags of lane cycle n
+     - ``clk_core``
+     - 384
+     - ``product_active && product_cycle == n``
+   * - ``u_count_bank.g_stage[m].u_stage.g_entry[e].u_gate_queue_entry`` (16)
+     - level, sign, half and products of queue entry e
+     - ``clk_core``
+     - 1,648
+     - ``push && write_pointer == e``
+   * - ``u_stage.u_gate_read_pending`` (4)
+     - host read address
+     - ``clk_core``
+     - 36
+     - ``read_start``
+   * - ``u_stage.u_gate_first_address`` (4)
+     - first address of a frame
+     - ``clk_core``
+     - 36
+     - ``start_read || start_update``
+   * - ``u_stage.u_gate_update`` (4)
+     - second address and both products of an update frame
+     - ``clk_core``
+     - 228
+     - ``start_update``
+   * - ``u_stage.u_gate_read_data`` (4)
+     - host read data of a stage
+     - ``clk_core``
+     - 256
+     - host frame, cycle 2
+   * - ``u_stage.u_gate_sum`` (4)
+     - sum address, product, write-back and forward flags
+     - ``clk_core``
+     - 168
+     - ``fetched_first || fetched_second``
+   * - ``u_stage.u_gate_back``, ``u_gate_first_sum`` (4 each)
+     - write-back address and sum, first sum
+     - ``clk_core``
+     - 548
+     - ``back_load``, ``sum_valid && !sum_back``
+   * - ``u_count_bank.u_gate_read_data``
+     - count read data
+     - ``clk_core``
+     - 64
+     - ``|stage_read_valid``
+   * - ``u_ingress.u_queue_q.g_entry[e].u_gate_queue_entry`` (16)
+     - time of ingress queue entry e
+     - ``clk_tdc``
+     - 640
+     - ``push && write_pointer == e``
+   * - ``u_ingress.u_merge.u_gate_bound``
+     - merge bounds of both channels
+     - ``clk_tdc``
+     - 80
+     - ``seen_valid``
+   * - ``u_ingress.u_registers.g_counter[i].u_gate_counter`` (6)
+     - event counter i
+     - ``clk_tdc``
+     - 192
+     - ``!rst_n || event_pulse[i]``
+   * - ``u_ingress.u_registers.u_gate_settings``
+     - applied offsets and microtime gates
+     - ``clk_tdc``
+     - 80
+     - ``!rst_n || apply_command``
+   * - ``u_ingress.u_registers.u_gate_read_data``
+     - read data of the TDC link
+     - ``clk_tdc``
+     - 32
+     - ``read_command``
+   * - ``u_ahb_slave.u_gate_link_address``
+     - link address
+     - ``clk_fab``
+     - 12
+     - ``(phase_end && transfer) || state == COMMAND || (state == LINK && link_done)``
+   * - ``u_ahb_slave.u_gate_field``
+     - link operation, address and data fields
+     - ``clk_fab``
+     - 95
+     - ``link_accept && !link_in_reset``
+   * - ``u_ahb_slave.u_gate_read_word``
+     - read word of a link transfer
+     - ``clk_fab``
+     - 32
+     - ``state == LINK && link_done``
+   * - ``u_ahb_slave.u_gate_count_high``
+     - upper word of a count read
+     - ``clk_fab``
+     - 32
+     - ``!rst_n`` or a count read that ends without error
+   * - ``u_ahb_slave.u_gate_offset_0``, ``u_gate_offset_1``, ``u_gate_microtime_0``, ``u_gate_microtime_1``
+     - ``OFFSET_0``, ``OFFSET_1``, ``GATE_0``, ``GATE_1``
+     - ``clk_fab``
+     - 80
+     - ``!rst_n || write_select ==`` the register's select
+
+``u_stage`` stands for ``u_engine.u_count_bank.g_stage[m].u_stage``, one for
+each of the four count macros. The scheduler and stage paths lie below
+``u_engine``. In all, 187 unit gates carry 10,204 of the 12,557 registers of
+the netlist that ``make lowpower-equivalence-synth`` synthesizes from the gated sources.
+
+Registers that stay on their domain clock:
+
+- Tag capture and the offset stage, which load at every ``clk_tdc`` edge.
+- The queue heads of ingress, whose load condition (a pop or an empty queue)
+  is true most of the time, and the merge output word.
+- The valid fields of the count-stage queue, which a push and a partial
+  dequeue both rewrite, and the window flags of the level state, which a
+  visit, a restart and a stale pending entry of the other channel all change.
+- The pending, final and window flags, the control state, the pipelines that
+  load at every edge (SRAM capture flops, lane partial products) and the link
+  receivers, which run on the ungated port clocks.
+
+Each group's enable is proved to cover every load of its registers in release
+1.1's RTL, so a load that no simulation reaches, such as one at the 40-bit
+time wrap, cannot be hidden by a closed gate.
