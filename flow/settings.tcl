@@ -72,6 +72,9 @@ if {[info exists ::env(CTS_BUFFERS)] && $::env(CTS_BUFFERS) ne ""} {
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set hold_margin 0.1
+if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(HOLD_MARGIN)
+}
 
 # stage databases
 proc load_stage {stage} {

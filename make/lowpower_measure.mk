@@ -1,15 +1,17 @@
 # release 1.1 readings for the low-power part: power by register group, repair cells, crosstalk flags
 
-LP_MEASURE_DIR := build/lp-measure
-LP_SIGNOFF ?= build/signoff-eco1
+LP_MEASURE_DIR ?= build/lp-measure
+LP_READING_SIGNOFF ?= build/signoff-eco1
 LP_GRADE_DIR ?= build/grade140
 LP_VIEWS := --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(MACROS),--liberty $(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib --lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
-LP_POWER_RUN = $(PYTHON) scripts/power_by_group.py --report $(LP_SIGNOFF)/report.json \
-  --activity $(LP_SIGNOFF)/activity/activity.tcl --netlist $(LP_SIGNOFF)/layout/final.v $(LP_VIEWS)
-LP_REPAIR_RUN = $(PYTHON) scripts/repair_cells.py --netlist $(LP_SIGNOFF)/layout/final.v $(LP_VIEWS)
-LP_REPAIR_LOGS := $(foreach step,global_place place cts global_route route_eco,--log $(FLOW_DIR)/logs/$(step).log)
+LP_POWER_RUN = $(PYTHON) scripts/power_by_group.py --report $(LP_READING_SIGNOFF)/report.json \
+  --activity $(LP_READING_SIGNOFF)/activity/activity.tcl --netlist $(LP_READING_SIGNOFF)/layout/final.v $(LP_VIEWS)
+LP_REPAIR_RUN = $(PYTHON) scripts/repair_cells.py --netlist $(LP_READING_SIGNOFF)/layout/final.v $(LP_VIEWS)
+LP_READING_DEF ?= $(ECO_DIR)/final.def
+LP_READING_LOGS ?= $(FLOW_DIR)/logs
+LP_REPAIR_LOGS = $(foreach step,global_place place cts global_route route_eco,--log $(LP_READING_LOGS)/$(step).log)
 LP_CROSSTALK_NAMED := _009710_ net37409
 
 .PHONY: lowpower-power-reading lowpower-repair-reading lowpower-crosstalk-reading test-lowpower-measure
@@ -17,12 +19,12 @@ LP_CROSSTALK_NAMED := _009710_ net37409
 # sign-off's power run of release 1.1 is read as it stands, never rebuilt from here
 lowpower-power-reading:
 	@mkdir -p $(LP_MEASURE_DIR)
-	$(LP_POWER_RUN) --instances $(LP_SIGNOFF)/power/instances.tsv \
+	$(LP_POWER_RUN) --instances $(LP_READING_SIGNOFF)/power/instances.tsv \
 	  --out $(LP_MEASURE_DIR)/power.txt --flops $(LP_MEASURE_DIR)/flops.tsv
 
 lowpower-repair-reading:
 	@mkdir -p $(LP_MEASURE_DIR)
-	$(LP_REPAIR_RUN) --def $(ECO_DIR)/final.def $(LP_REPAIR_LOGS) --out $(LP_MEASURE_DIR)/repair.txt
+	$(LP_REPAIR_RUN) --def $(LP_READING_DEF) $(LP_REPAIR_LOGS) --out $(LP_MEASURE_DIR)/repair.txt
 
 # the nets named here are those that the grade's logs name (cts and route_eco)
 lowpower-crosstalk-reading:
@@ -36,9 +38,9 @@ lowpower-crosstalk-reading:
 LP_CASES := $(LP_MEASURE_DIR)/cases
 test-lowpower-measure:
 	@rm -rf $(LP_CASES) && mkdir -p $(LP_CASES)
-	head -c 7000000 $(LP_SIGNOFF)/power/instances.tsv > $(LP_CASES)/cut.tsv
-	head -n 100000 $(LP_SIGNOFF)/power/instances.tsv > $(LP_CASES)/short.tsv
-	sed '5s/\t[^\t]*$$/\tnan/' $(LP_SIGNOFF)/power/instances.tsv > $(LP_CASES)/nan.tsv
+	head -c 7000000 $(LP_READING_SIGNOFF)/power/instances.tsv > $(LP_CASES)/cut.tsv
+	head -n 100000 $(LP_READING_SIGNOFF)/power/instances.tsv > $(LP_CASES)/short.tsv
+	sed '5s/\t[^\t]*$$/\tnan/' $(LP_READING_SIGNOFF)/power/instances.tsv > $(LP_CASES)/nan.tsv
 	head -n 1000000 $(LP_GRADE_DIR)/final.spef > $(LP_CASES)/cut.spef
 	awk '/^COMPONENTS/ { start = NR } start && NR > start + 1000 { exit } { print }' $(ECO_DIR)/final.def > $(LP_CASES)/cut.def
 	@set -e; \
