@@ -257,6 +257,10 @@ module mtc_gate_monitor (
     previous_out = clock_out;
   end
 
+  final
+    if (unit && domain >= 0 && !pulsed)
+      $display("gate monitor: %s never pulsed after start-up", name);
+
 endmodule
 
 // A run with no unit gate, a domain without exactly one root gate or a gate without a domain stops at
