@@ -16,6 +16,15 @@ DEPENDENCIES = {
     "mtc_ahb_slave": ["mtc_sync", "mtc_reset_sync", "mtc_reset_select", "mtc_link_sender"],
     "mtc_count_bank": ["mtc_count_stage"],
     "mtc_window_stage": ["mtc_lane"],
+    "mtc_engine": ["mtc_scheduler", "mtc_window_stage", "mtc_count_bank", "mtc_sram_1p_256x64", "mtc_sram_1p_512x64"],
+}
+
+# submodules read with their ports alone: the proof leaves their outputs free, which covers every behaviour
+# they could have, and keeps the engine's proof small
+PORTS_ONLY = {"mtc_scheduler", "mtc_window_stage", "mtc_count_bank", "mtc_sram_1p_256x64", "mtc_sram_1p_512x64"}
+
+RESETS = {
+    "mtc_engine": "rst_count_n",
 }
 
 CHECK = """
@@ -24,7 +33,7 @@ CHECK = """
 
   always_ff @(posedge clk) begin
     check_started <= 1'b1;
-    if (check_started && !$past({enable}) && rst_n) begin
+    if (check_started && !$past({enable}) && {reset}) begin
       enable_covers_load: assert ({{{registers}}} == $past({{{registers}}}));
     end
   end
@@ -40,7 +49,7 @@ smtbmc yices
 
 [script]
 read_slang {sources} --top {module}{overrides}
-prep -top {module}
+{free}prep -top {module}
 
 [files]
 {files}
@@ -117,6 +126,9 @@ def main():
     listed = set()
     names = []
     for number, (group, module, parameters, clock, ranges, enable, registers) in rows(table):
+        # an enable that names a generate block's own signal is given for the proof as seen from the module
+        enable, _, proof_enable = enable.partition(" => ")
+        proof_enable = proof_enable or enable
         if gated:
             key = (module, group)
             if key not in enables:
@@ -137,18 +149,23 @@ def main():
             name = "_".join([module.removeprefix("mtc_"), group] + [str(value) for value in values.values()])
             folder = output / name
             folder.mkdir(exist_ok=True)
-            check = CHECK.format(enable=substitute(enable, values),
+            check = CHECK.format(enable=substitute(proof_enable, values), reset=RESETS.get(module, "rst_n"),
                                  registers=", ".join(substitute(register, values) for register in registers.split()))
             (folder / "harness.sv").write_text(source[:end] + check + source[end:])
             sources = ["mtc_pkg.sv"]
             (folder / "mtc_pkg.sv").write_text((rtl / "mtc_pkg.sv").read_text())
             for dependency in DEPENDENCIES.get(module, []):
-                (folder / f"{dependency}.sv").write_text(without_assertions((rtl / f"{dependency}.sv").read_text()))
+                text = without_assertions((rtl / f"{dependency}.sv").read_text())
+                if dependency in PORTS_ONLY:
+                    text = text[:text.index(");\n") + 3] + "\nendmodule\n"
+                (folder / f"{dependency}.sv").write_text(text)
                 sources.append(f"{dependency}.sv")
             sources.append("harness.sv")
             (folder / "check.sby").write_text(SBY.format(
                 sources=" ".join(sources), module=module,
                 overrides="".join(f" -G {override}" for override in parameters.split() if parameters != "-"),
+                free=(f"hierarchy -top {module}\nsetundef -undriven -anyseq\n"
+                      if PORTS_ONLY & set(DEPENDENCIES.get(module, [])) else ""),
                 files="\n".join(str((folder / file).resolve()) for file in sources)))
             names.append(f"{name} {clock}")
 
