@@ -214,7 +214,7 @@ lowpower-test-reset-pins:
 lowpower-test-timing-report: TIMING_CASES = $(LP_CHECKS_DIR)/timing-cases
 lowpower-test-timing-report:
 	@rm -rf $(TIMING_CASES)/cut_period* $(TIMING_CASES)/no_spef* && mkdir -p $(TIMING_CASES)
-	sed 's/^set core_period 8.695$$/set core_period 6.0/' $(LP_SDC) > $(TIMING_CASES)/cut_period.sdc
+	sed 's/-name clk_core -period 8.695/-name clk_core -period 6.0/' $(LP_SDC) > $(TIMING_CASES)/cut_period.sdc
 	! cmp -s $(LP_SDC) $(TIMING_CASES)/cut_period.sdc
 	$(call timing_case,cut_period,TIMING_RUNS=func_slow $(LP_TIMING_INPUTS) TIMING_SDC=$(TIMING_CASES)/cut_period.sdc,FAIL: setup clk_core)
 	$(call timing_case,no_spef,TIMING_RUNS=func_slow $(LP_TIMING_DESIGN) TIMING_SPEF_DIR=$(TIMING_CASES)/no_spef,FAIL: timing_report: SPEF $(TIMING_CASES)/no_spef/slow_1p08V_125C.spef is missing)
@@ -223,7 +223,7 @@ lowpower-test-timing-report:
 lowpower-test-pulse-width: TIMING_CASES = $(LP_CHECKS_DIR)/timing-cases
 lowpower-test-pulse-width:
 	@rm -rf $(TIMING_CASES)/pulse_* && mkdir -p $(TIMING_CASES)
-	sed 's/-name clk_core -period \$$core_period/& -waveform {0 3.0}/' $(LP_SDC) > $(TIMING_CASES)/pulse_duty.sdc
+	sed 's/-name clk_core -period 8.695/& -waveform {0 3.0}/' $(LP_SDC) > $(TIMING_CASES)/pulse_duty.sdc
 	! cmp -s $(LP_SDC) $(TIMING_CASES)/pulse_duty.sdc
 	$(call timing_case,pulse_bound,TIMING_RUNS=func_typ TIMING_SECTIONS=pulse TIMING_FIGURES=pulse_low PULSE_MIN_PCT=55 $(LP_TIMING_INPUTS),FAIL: pulse_low clk_core)
 	$(call timing_case,pulse_duty,TIMING_RUNS=func_typ TIMING_SECTIONS=pulse TIMING_FIGURES=pulse_high TIMING_SDC=$(TIMING_CASES)/pulse_duty.sdc $(LP_TIMING_INPUTS),FAIL: pulse_high clk_core)
