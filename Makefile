@@ -116,7 +116,8 @@ test-clock-report: $(FLOW_DIR)/final.odb
 # Release 1.0 is rebuilt to its filled GDS and the release-1.1 ECO is applied to its routed database. The
 # hand-off views and the project's own checks follow the ECO, whose sign-off runs beside those checks and
 # records its figures; release 1.0 is then signed off again, the views are checked against the ECO's
-# sign-off, and last the 140 MHz grade (release 1.2) is built and signed off the same way.
+# sign-off, then the 140 MHz grade (release 1.2) is built and signed off the same way, and last the
+# low-power part (release 1.3).
 SIGNOFF_THREADS := 8
 SIGNOFF_PARASITICS := build/signoff-parasitics
 OWN_CHECKS_DIR := build/own-checks
@@ -138,6 +139,7 @@ signoff: $(FLOW_DIR)/filled.gds $(ECO_DIR)/filled.gds $(ECO_DIR)/synth/$(TOP).v
 	signoff run signoff/badile_mtc.toml --out build/signoff-full -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco1-check-views || status=1; \
 	$(MAKE) --no-print-directory grade140-signoff || status=1; \
+	$(MAKE) --no-print-directory lowpower-signoff || status=1; \
 	exit $$status
 
 # each own check logs to its own file; the last line counts the failures
@@ -236,14 +238,17 @@ include tools/checks.mk
 include $(wildcard make/*.mk)
 
 # continuous integration: every target runs, and the last line counts them
-# Four lanes side by side: the function checks of release 1.0 (up to 4 threads), the flow with its checks
-# (8 threads), the checks of the release-1.1 sources (up to 4 threads) and those of the 140 MHz grade (up to
-# 4 threads). The frozen releases' coverage and mutants run in make signoff, within their whole sign-off.
+# Five lanes side by side: the function checks of release 1.0 (up to 4 threads), the flows with their checks
+# (8 threads), the checks of the release-1.1 sources (up to 4 threads), those of the 140 MHz grade (up to 4
+# threads) and those of the low-power part (up to 4 threads). The frozen releases' coverage and mutants run in make signoff, within their whole sign-off.
 TEST_LANE_FUNCTION := signoff-function unit unit-fault reset-x reset-x-fault stop-restart stop-restart-fault core-period \
   bench-period-fault
-TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift grade140-ci-flow
+TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift grade140-ci-flow lowpower-ci-flow \
+  readme-table-check test-readme-table
 TEST_LANE_ECO := eco1-function eco-formal-sender test-eco-formal-sender eco-formal-mutant32 test-eco-formal-mutant32
 TEST_LANE_GRADE := grade140-function grade140-unit-fifo grade140-unit-fifo-fault grade140-bench-fault
+TEST_LANE_LOWPOWER := lowpower-function lowpower-formal-enables test-lowpower-formal-enables lowpower-reset-x-rtl \
+  lowpower-reset-x-rtl-fault lowpower-stop-restart lowpower-stop-restart-fault
 TEST_DIR := build/test
 
 signoff-function:
@@ -254,9 +259,9 @@ signoff-function:
 # raced on the same folder.
 test:
 	@rm -rf $(TEST_DIR) && mkdir -p $(TEST_DIR)
-	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DIR)/design.json > $(TEST_DIR)/sources.log 2>&1 \
+	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DIR)/design.json $(LP_DIR)/design.json > $(TEST_DIR)/sources.log 2>&1 \
 	  || { echo "test: the patched sources were not made"; tail -15 $(TEST_DIR)/sources.log; exit 1; }
-	@for lane in "$(TEST_LANE_FUNCTION)" "$(TEST_LANE_FLOW)" "$(TEST_LANE_ECO)" "$(TEST_LANE_GRADE)"; do \
+	@for lane in "$(TEST_LANE_FUNCTION)" "$(TEST_LANE_FLOW)" "$(TEST_LANE_ECO)" "$(TEST_LANE_GRADE)" "$(TEST_LANE_LOWPOWER)"; do \
 	  ( for target in $$lane; do \
 	      start=$$(date +%s); \
 	      if $(MAKE) --no-print-directory $$target > $(TEST_DIR)/$$target.log 2>&1; then \
@@ -266,7 +271,7 @@ test:
 	    done ) & \
 	done; wait
 	@passed=0; failed=0; \
-	for target in $(TEST_LANE_FUNCTION) $(TEST_LANE_FLOW) $(TEST_LANE_ECO) $(TEST_LANE_GRADE); do \
+	for target in $(TEST_LANE_FUNCTION) $(TEST_LANE_FLOW) $(TEST_LANE_ECO) $(TEST_LANE_GRADE) $(TEST_LANE_LOWPOWER); do \
 	  if [ "$$(cat $(TEST_DIR)/$$target.status 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "test $$target: FAILED or not run"; fi; \
 	done; \

@@ -58,7 +58,7 @@ lowpower-ci-flow: $(LP_DIR)/design.json
 	signoff run signoff/badile_mtc_lp.toml --early $(LP_DIR)/global_place.def --out build/signoff-lowpower-early -j 4
 	$(MAKE) --no-print-directory lowpower-check-floorplan LP_PLACED_DEF=$(LP_DIR)/global_place.def \
 	  LP_CHECKS_DIR=build/lowpower-ci-checks
-	$(MAKE) --no-print-directory lowpower-gate-trace GATE_TRACE_NETLIST=$(LP_DIR)/synth/$(TOP).v
+	$(MAKE) --no-print-directory lowpower-gate-trace test-lowpower-gate-trace GATE_TRACE_NETLIST=$(LP_DIR)/synth/$(TOP).v
 
 # Release 1.3: the part's layout to its filled GDS, sign-off's parasitics, the hand-off views, the own
 # checks beside sign-off's recorded run, and the view checks after it
