@@ -718,6 +718,21 @@ edge, and recovery and removal are timed at every one of these flops.
      - ``clk_core``
      - 64
      - ``|stage_read_valid``
+   * - ``u_engine.u_gate_command``
+     - command operation and address
+     - ``clk_core``
+     - 15
+     - ``command_valid``
+   * - ``u_engine.g_counter[i].g_gated.u_gate_counter_low`` (2)
+     - lower half and carry flag of the tag and order-drop counts
+     - ``clk_core``
+     - 34
+     - ``!rst_count_n || count_event[i]``
+   * - ``u_engine.g_counter[i].g_gated.u_gate_counter_high`` (2)
+     - upper half of the tag and order-drop counts
+     - ``clk_core``
+     - 32
+     - ``!rst_count_n || (count_event[i] && low_full)``
    * - ``u_ingress.u_queue_q.g_entry[e].u_gate_queue_entry`` (16)
      - time of ingress queue entry e
      - ``clk_tdc``
@@ -771,7 +786,7 @@ edge, and recovery and removal are timed at every one of these flops.
 
 ``u_stage`` stands for ``u_engine.u_count_bank.g_stage[m].u_stage``, one for
 each of the four count macros. The scheduler and stage paths lie below
-``u_engine``. In all, 187 unit gates carry 10,204 of the 12,557 registers of
+``u_engine``. In all, 192 unit gates carry 10,285 of the 12,557 registers of
 the netlist that ``make lowpower-equivalence-synth`` synthesizes from the gated sources.
 
 Registers that stay on their domain clock:
@@ -782,9 +797,10 @@ Registers that stay on their domain clock:
 - The valid fields of the count-stage queue, which a push and a partial
   dequeue both rewrite, and the window flags of the level state, which a
   visit, a restart and a stale pending entry of the other channel all change.
-- The pending, final and window flags, the control state, the pipelines that
-  load at every edge (SRAM capture flops, lane partial products) and the link
-  receivers, which run on the ungated port clocks.
+- The pending, final and window flags, the control state, the busy-cycle
+  count, which counts in most cycles, the pipelines that load at every edge
+  (SRAM capture flops, lane partial products) and the link receivers, which
+  run on the ungated port clocks.
 
 Each group's enable is proved to cover every load of its registers in release
 1.1's RTL, so a load that no simulation reaches, such as one at the 40-bit
