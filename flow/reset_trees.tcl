@@ -6,6 +6,7 @@
 set reset_leaf_cell sg13g2_buf_8
 set reset_tree_cell sg13g2_buf_16
 set reset_fanout 8
+set reset_repeater_pitch 400.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -74,11 +75,45 @@ foreach band {fifo engine count} {
     }
   }
   lassign [pin_place $root_pin] x y
-  lappend reset_cells [insert_buffer -buffer_cell $reset_tree_cell -net $root \
+  set root_buffer [insert_buffer -buffer_cell $reset_tree_cell -net $root \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${band}_reset_root -net_name ${band}_reset_root]
+  lappend reset_cells $root_buffer
+
+  # Repeaters on the long way from the root to the band's top buffer, so that no stretch of it is longer
+  # than a repeater pitch: switching neighbours could flip the FIFO band's single 1.8 mm wire.
+  if {[info exists ::env(RESET_TREE_REPEATERS)] && $::env(RESET_TREE_REPEATERS) eq "1"} {
+    set top_pin [lindex $loads 0 0]
+    lassign [lrange [lindex $loads 0] 1 2] top_x top_y
+    set length [expr {(abs($top_x - $x) + abs($top_y - $y)) / double($dbu)}]
+    set repeaters [expr {int(ceil($length / $reset_repeater_pitch)) - 1}]
+    for {set step $repeaters} {$step >= 1} {incr step -1} {
+      set share [expr {double($step) / ($repeaters + 1)}]
+      set repeater [insert_buffer -buffer_cell $reset_tree_cell -load_pins [get_pins $top_pin] \
+        -location [list [expr {($x + ($top_x - $x) * $share) / $dbu}] [expr {($y + ($top_y - $y) * $share) / $dbu}]] \
+        -buffer_name ${band}_reset_repeater -net_name ${band}_reset_repeater]
+      lappend reset_cells $repeater
+      set top_pin [get_full_name [get_pins [get_full_name $repeater]/A]]
+    }
+    puts [format "reset_trees: u_release_$band: %.0f um from the root to the top buffer, %d repeaters" $length $repeaters]
+  }
   puts "reset_trees: u_release_$band: [llength $sinks] reset pins, [llength $buffers] buffers removed, $level levels built"
 }
 set_dont_touch $reset_cells
 # Their nets too: the repairs at global route otherwise split the trees' nets behind further buffers,
 # down to sg13g2_buf_1, in front of nearly every reset pin.
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $reset_cells] -filter "direction == output"]]
+
+# The upper nets run far across the die beside other wires, and the kept nets get no repair: the part
+# routes them at double spacing too.
+if {[info exists ::env(RESET_TREE_REPEATERS)] && $::env(RESET_TREE_REPEATERS) eq "1"} {
+  create_ndr -name reset_tree_spacing -spacing *2
+  set spaced 0
+  foreach cell [get_cells $reset_cells] {
+    if {[get_property $cell ref_name] ne $reset_tree_cell} {
+      continue
+    }
+    assign_ndr -ndr reset_tree_spacing -net [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    incr spaced
+  }
+  puts "reset_trees: $spaced upper nets at double spacing"
+}

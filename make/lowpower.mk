@@ -28,7 +28,8 @@ $(LP_DIR)/design.json: $(ECO_DIR)/design.json $(LP_PATCHES) lowpower/design_json
 # (flow/clock_gates.tcl). The tree comes from the cells that the builder picks itself, whose inverter pairs
 # keep the high pulse that the gates narrow.
 LP_FLOW = CTS_TREE_SKEW=0.3 CTS_USEFUL_SKEW=0 CTS_BUFFERS=builder CTS_RESIZE="sg13g2_buf_4 sg13g2_buf_8" \
-  RESET_TREES=1 SCAN_ENABLE_TREE=1 CLOCK_GATES=1 PNR_AIM_SHARE=1.01 FLOORPLAN_PIN_ORDER=views/badile_mtc.lef \
+  RESET_TREES=1 RESET_TREE_REPEATERS=1 SCAN_ENABLE_TREE=1 CLOCK_GATES=1 PNR_AIM_SHARE=1.01 \
+  FLOORPLAN_PIN_ORDER=views/badile_mtc.lef \
   $(MAKE) --no-print-directory FLOW_DIR=$(LP_DIR) FUNC_SDC=$(LP_SDC) SHIFT_SDC=$(LP_SHIFT_SDC) SYNTH_RTL="$(LP_RTL_FILES)"
 
 .PHONY: lowpower-synth
