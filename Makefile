@@ -279,6 +279,7 @@ test:
 	[ $$failed -eq 0 ]
 
 include tools/scan.mk
+include tools/crosstalk_flags.mk
 
 # small picture of the routed layout for the run records
 layout-image: runs/layout.png

@@ -142,3 +142,28 @@ extra_rules = false
 [frozen]
 start = "build/eco/final.def"
 keep = ["ports", "pin_order"]
+
+# the part's hand-off views committed under views/lowpower/, held to the ones that make lowpower-views builds
+[[rebuilt]]
+committed = "views/lowpower/badile_mtc.lef"
+built = "build/lowpower/views/badile_mtc.lef"
+
+[[rebuilt]]
+committed = "views/lowpower/badile_mtc_slow.lib"
+built = "build/lowpower/views/badile_mtc_slow.lib"
+
+[[rebuilt]]
+committed = "views/lowpower/badile_mtc_typ.lib"
+built = "build/lowpower/views/badile_mtc_typ.lib"
+
+[[rebuilt]]
+committed = "views/lowpower/badile_mtc_fast.lib"
+built = "build/lowpower/views/badile_mtc_fast.lib"
+
+[[rebuilt]]
+committed = "views/lowpower/badile_mtc_func.sdc"
+built = "build/lowpower/views/badile_mtc_func.sdc"
+
+[[rebuilt]]
+committed = "views/lowpower/badile_mtc_shift.sdc"
+built = "build/lowpower/views/badile_mtc_shift.sdc"
