@@ -103,9 +103,9 @@ set_dont_touch $reset_cells
 # down to sg13g2_buf_1, in front of nearly every reset pin.
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $reset_cells] -filter "direction == output"]]
 
-# The upper nets run far across the die beside other wires, and the kept nets get no repair: the part
-# routes them at double spacing too.
-if {[info exists ::env(RESET_TREE_REPEATERS)] && $::env(RESET_TREE_REPEATERS) eq "1"} {
+# The upper nets run far across the die beside other wires, and the kept nets get no repair: they may be
+# routed at double spacing.
+if {[info exists ::env(RESET_TREE_SPACING)] && $::env(RESET_TREE_SPACING) eq "1"} {
   create_ndr -name reset_tree_spacing -spacing *2
   set spaced 0
   foreach cell [get_cells $reset_cells] {

@@ -24,10 +24,11 @@ $(LP_DIR)/design.json: $(ECO_DIR)/design.json $(LP_PATCHES) lowpower/design_json
 	mv $@.tmp $@
 
 # The flow of the grade on the part's sources, constraints and folder, in an outline of the part's own
-# (no FLOORPLAN_OUTLINE). The unit clock gates are placed at their groups' centres with a buffer each
-# (flow/clock_gates.tcl). The tree comes from the cells that the builder picks itself, whose inverter pairs
-# keep the high pulse that the gates narrow.
-LP_FLOW = CTS_TREE_SKEW=0.3 CTS_USEFUL_SKEW=0 CTS_BUFFERS=builder CTS_RESIZE="sg13g2_buf_4 sg13g2_buf_8" \
+# (no FLOORPLAN_OUTLINE) with release 1.1's pin order. The unit clock gates are placed at their groups'
+# centres with a buffer each (flow/clock_gates.tcl). The tree is built of sg13g2_buf_8 and sg13g2_buf_16:
+# from the builder's own cells, mostly inverters, the gated branches took clk_core's insertion to about
+# 2.8 ns at the slow corner (runs/lowpower-flow.rst). The reset trees' long root wires get repeaters.
+LP_FLOW = CTS_TREE_SKEW=0.3 CTS_USEFUL_SKEW=0 CTS_BUFFERS="sg13g2_buf_8 sg13g2_buf_16" \
   RESET_TREES=1 RESET_TREE_REPEATERS=1 SCAN_ENABLE_TREE=1 CLOCK_GATES=1 PNR_AIM_SHARE=1.01 \
   FLOORPLAN_PIN_ORDER=views/badile_mtc.lef \
   $(MAKE) --no-print-directory FLOW_DIR=$(LP_DIR) FUNC_SDC=$(LP_SDC) SHIFT_SDC=$(LP_SHIFT_SDC) SYNTH_RTL="$(LP_RTL_FILES)"
