@@ -5,7 +5,8 @@ The findings R1 to R13 of the architecture's review each come with a
 failing case. A second review of the plan gave the cases S1 to S6, whose
 rules were in the design before its RTL was written. The review of the
 release 1.1 change gave E1 to E4, and the review of the 140 MHz grade
-(release 1.2) gave G1 to G5.
+(release 1.2) gave G1 to G5, and the review of the low-power part (release 1.3)
+gave L1 to L5.
 
 The last column names the testbench run (``+test=NAME``) or flow step that is
 meant to show each fix. Whether it passes is recorded in runs/, not here.
@@ -354,3 +355,85 @@ scaling held. The five findings below changed the plan.
        against the release-1.1 final DEF.
      - Sign-off's ``goals`` and ``frozen`` checks of
        ``signoff/badile_mtc_140.toml``, and ``make grade140-lef-match``
+
+Low-power part
+--------------
+
+The plan of the low-power part (release 1.3) was read against the
+requirements, release 1.1's RTL, records and check scripts, and the kit's
+Liberty views, for faults in normal operation, at mode changes and against
+the budgets. The power derivation, the gate latch at stop, restart and
+power-up, scan shift with ``scan_en`` high, hold at the gate enables and
+insertion within 2.7 ns held. The five findings below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Enables built from a list of events miss loads. The scheduler clears
+       the other channel's window flag of a level one cycle after a stale
+       pending entry, when no visit, promotion or restart is active, and a
+       count stage rewrites a queue entry's valid field at a partial
+       dequeue; gated per visit or per enqueue, the flag stays set and the
+       valid field keeps its old value.
+     - Serious
+     - Each gate's enable is the exact load condition of its registers, in
+       the RTL's own terms, and they load at every gated edge. Registers
+       loaded on several conditions (the flags, the queue valid fields) stay
+       ungated. Each group's enable is proved to cover its registers' load
+       on release 1.1's RTL.
+     - ``make lowpower-formal-enables`` and ``make
+       test-lowpower-formal-enables``, the locked testbench on the gated
+       sources (``make lowpower-function``), sign-off's mutants and the
+       equivalence with release 1.1's RTL (``runs/lowpower-gating.rst``)
+   * - L2
+     - The planned area goal did not close: gating removes the
+       ``sg13g2_a22oi_1`` and inverter hold pair of each gated register,
+       which saves at most about 100,000 um2, and a gate that opens more
+       often than its registers load keeps the pair.
+     - Serious
+     - The standard-cell area goal is no growth over release 1.1
+       (1,390,600 um2). Groups are formed by exact load condition, and the
+       repair cells are read by cause.
+     - Sign-off's ``goals`` on ``cell_area_um2``, ``make
+       lowpower-size-by-unit`` and ``runs/lowpower-flow.rst`` (repair
+       cells)
+   * - L3
+     - Release 1.1's outline with the smaller gated netlist starts near 47%
+       utilization, outside the floorplan check's one point.
+     - Medium
+     - The outline is derived at 52% from the part's own synthesized area,
+       1.2 to 1, keep-out in the north-east corner, with release 1.1's pin
+       edges and pin order.
+     - ``make lowpower-check-floorplan`` in CI (``lowpower-ci-flow``) and on
+       the final layout, sign-off's ``goals`` and ``frozen`` (ports and pin
+       order), ``make lowpower-lef-match``
+   * - L4
+     - A gate driving a few flops breaks sign-off's clock-pin slew of 150 ps
+       at the typical corner: its output rises in 171 ps at 0.04 pF.
+     - Medium
+     - Each gate drives one ``sg13g2_buf_8`` beside it, which carries the
+       tree below, so the gate's output holds one pin and a short wire. The
+       pair's cost in pulse width and insertion is measured.
+     - Sign-off's ``electrical`` and ``clocks`` checks, ``make
+       lowpower-clock-report`` and ``make lowpower-pulse-width`` at every
+       mode and corner
+   * - L5
+     - The stop-and-restart bench watched only the three root gates, so a
+       unit gate wired to the port clock kept pulsing while its domain was
+       stopped and nothing failed.
+     - Medium
+     - The bench binds a monitor to every clock gate cell, root and unit
+       gates alike, with each gate's domain from a table of instance names,
+       for the 45% rule and for no edge while its domain is stopped; a
+       netlist check traces each unit gate's clock to its own domain's root
+       gate.
+     - ``make lowpower-stop-restart``, ``lowpower-stop-restart-netlist`` and
+       ``lowpower-stop-restart-fault``; ``make lowpower-gate-trace`` and
+       ``test-lowpower-gate-trace`` in CI (``runs/lowpower-stop-restart.rst``)
