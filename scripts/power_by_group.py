@@ -253,6 +253,9 @@ def trace_clocks(design):
                     domain[(index, pin)] = match.group(1)
                     break
                 single = design.single_input(driver)
+                if single is None and "slgcp" in design.masters[driver].name:
+                    # a unit clock gate passes its clock on to the group behind it
+                    single = "CLK"
                 if single is None:
                     break
                 path.append(driver)
@@ -361,10 +364,16 @@ def analyse(args):
         if q is None or d is None or clock is None:
             continue
         cycles_per_s = clock[0] / 2
-        if cycles_per_s <= 0:
+        gated = any("slgcp" in design.masters[cell].name for cell in above.get((index, "CLK"), []))
+        if cycles_per_s <= 0 and not gated:
             raise PowerError(f"{name}: the clock pin never toggles in the workload")
         structure = hold_structure(design, index)
-        if structure:
+        if gated:
+            # behind a unit clock gate the register loads at every edge that the gate passes
+            domain_cycles = 1e9 / period[clock_domain]
+            duty, method, net, load = cycles_per_s / domain_cycles, "clock gate", None, None
+            cycles_per_s = domain_cycles
+        elif structure:
             gate, hold_pin, load_pin = structure
             hold = activity.pin(names[gate], hold_pin)
             load = activity.pin(names[gate], load_pin)
