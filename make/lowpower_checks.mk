@@ -210,10 +210,14 @@ lowpower-test-reset-pins:
 	@$(MAKE) --no-print-directory test-reset-pins TIMING_CASES=$(LP_CHECKS_DIR)/reset-pins-cases \
 	  TIMING_SDC_DIR=$(LP_SOURCE)/constraints TIMING_RESET_LIST=$(LP_SOURCE)/constraints/unchecked_reset_pins.txt
 
-# a clk_core period cut to 6 ns, and a folder without parasitics
+# a clk_core period cut to 6 ns, a folder without parasitics, and the level visit gates' enables left
+# untimed by a false path
 lowpower-test-timing-report: TIMING_CASES = $(LP_CHECKS_DIR)/timing-cases
 lowpower-test-timing-report:
-	@rm -rf $(TIMING_CASES)/cut_period* $(TIMING_CASES)/no_spef* && mkdir -p $(TIMING_CASES)
+	@rm -rf $(TIMING_CASES)/cut_period* $(TIMING_CASES)/no_spef* $(TIMING_CASES)/gate_untimed* && mkdir -p $(TIMING_CASES)
+	{ cat $(LP_SDC); echo 'set_false_path -to [get_pins u_engine.u_scheduler.g_level*.g_visit*.u_gate_visit.u_cell/GATE]'; } \
+	  > $(TIMING_CASES)/gate_untimed.sdc
+	$(call timing_case,gate_untimed,TIMING_RUNS=func_slow TIMING_SECTIONS=gating TIMING_FIGURES="gating_setup gating_hold" $(LP_TIMING_INPUTS) TIMING_SDC=$(TIMING_CASES)/gate_untimed.sdc,FAIL: gating_setup unit_gates_clk_core: no figure)
 	sed 's/-name clk_core -period 8.695/-name clk_core -period 6.0/' $(LP_SDC) > $(TIMING_CASES)/cut_period.sdc
 	! cmp -s $(LP_SDC) $(TIMING_CASES)/cut_period.sdc
 	$(call timing_case,cut_period,TIMING_RUNS=func_slow $(LP_TIMING_INPUTS) TIMING_SDC=$(TIMING_CASES)/cut_period.sdc,FAIL: setup clk_core)

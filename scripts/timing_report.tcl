@@ -223,6 +223,23 @@ if {"gating" in $sections} {
       figure $section $clock {*}[linsert [worst [search $side -to $enable]] 1 0]
     }
   }
+
+  # unit clock gates of the low-power part, worst over each domain's gates; every enable must be timed
+  set by_clock {}
+  foreach gate [get_cells -quiet *u_gate_*.u_cell] {
+    set clock [get_name [lindex [get_property [get_pins [get_full_name $gate]/CLK] clocks] 0]]
+    dict lappend by_clock $clock [get_pins [get_full_name $gate]/GATE]
+  }
+  dict for {clock enables} $by_clock {
+    foreach {section side} {gating_setup max gating_hold min} {
+      set ends [search $side -to $enables]
+      if {[llength $ends] != [llength $enables]} {
+        figure $section unit_gates_$clock missing 0 "[llength $ends] of [llength $enables] unit gate enables timed"
+      } else {
+        figure $section unit_gates_$clock {*}[linsert [worst $ends] 1 0]
+      }
+    }
+  }
 }
 
 # port budgets by interface
