@@ -113,7 +113,7 @@ lowpower-clock-report:
 # the report's own cases on the part's layout: a count macro clocked from the port, and no parasitics
 lowpower-test-clock-report:
 	$(call lp_inputs,$(LP_LAYOUT) $(LP_SPEF_FILES))
-	$(MAKE) --no-print-directory test-clock-report -o $(LP_RESULTS)/final.odb FLOW_DIR=$(LP_CHECKS_DIR) \
+	$(MAKE) --no-print-directory test-clock-report -o $(LP_CHECKS_DIR)/final.odb FLOW_DIR=$(LP_CHECKS_DIR) \
 	  CLOCK_LAYOUT=$(LP_LAYOUT) CLOCK_SPEF_DIR=$(LP_SPEF_DIR) FUNC_SDC=$(LP_SDC) THREADS=1
 
 # floorplan and scan targets on the part's floorplan and placed layouts
