@@ -232,11 +232,11 @@ if {"gating" in $sections} {
   }
   dict for {clock enables} $by_clock {
     foreach {section side} {gating_setup max gating_hold min} {
-      set ends [search $side -to $enables]
-      if {[llength $ends] != [llength $enables]} {
-        figure $section unit_gates_$clock missing 0 "[llength $ends] of [llength $enables] unit gate enables timed"
+      set gated [search $side -to $enables]
+      if {[llength $gated] != [llength $enables]} {
+        figure $section unit_gates_$clock missing 0 "[llength $gated] of [llength $enables] unit gate enables timed"
       } else {
-        figure $section unit_gates_$clock {*}[linsert [worst $ends] 1 0]
+        figure $section unit_gates_$clock {*}[linsert [worst $gated] 1 0]
       }
     }
   }
