@@ -46,3 +46,18 @@ badile_mtc_eco1,setup_slack_ns,1.41422
 badile_mtc_eco1,synth_cells,62572
 badile_mtc_eco1,timed_endpoints,54043
 badile_mtc_eco1,wire_length_um,4.41563e+06
+badile_mtc_lp,bench_ktags_per_s,1833
+badile_mtc_lp,cell_area_um2,1.28734e+06
+badile_mtc_lp,core_area_um2,3.84307e+06
+badile_mtc_lp,die_area_um2,3.93129e+06
+badile_mtc_lp,die_aspect,1.19771
+badile_mtc_lp,excepted_endpoints,1098
+badile_mtc_lp,exceptions,34
+badile_mtc_lp,hold_slack_ns,0.112837
+badile_mtc_lp,max_delays_ns,78.695
+badile_mtc_lp,period_ns,8.695
+badile_mtc_lp,power_mw,34.577
+badile_mtc_lp,setup_slack_ns,1.25845
+badile_mtc_lp,synth_cells,39281
+badile_mtc_lp,timed_endpoints,54416
+badile_mtc_lp,wire_length_um,4.51764e+06
