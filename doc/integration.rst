@@ -680,3 +680,37 @@ stands. What differs for the chip top, from the grade's release run
   from the clock edges.
 * Power at the typical corner in the workload is 97.6 mW (release 1.1:
   87.8 mW), from the same kind of estimate as above.
+
+The low-power part (release 1.3)
+--------------------------------
+
+Release 1.3 is the 115 MHz design of release 1.1 with 192 unit clock gates on
+the register groups that load on one exact condition, laid out anew in an
+outline of its own. Function, ports, registers, cycle counts, clocks, budgets
+and protocols on this page hold for it as they stand. Its views are in
+``views/lowpower/`` (``make lowpower-views``). What differs for the chip
+top, from its release run (``runs/lowpower-closure.rst``):
+
+* Outline. The die is 2,169.92 x 1,811.72 µm (3.931 mm², release 1.1:
+  4.319 mm²), derived at 52% starting utilization of the part's own
+  synthesized area, 1.2 to 1, with the 300 x 300 µm keep-out in its
+  north-east corner. The 180 signal pins keep release 1.1's edges and their
+  order along each edge, at new positions; the LEF comparison by pin order
+  (``make lowpower-lef-match``) holds the pin names, directions, layers,
+  shape sizes, edges and order and the keep-out, and reports the size. The
+  chip top's routes to the block keep their order but not their positions.
+* Clock insertion. The mean arrival at the registers that the SDC views
+  carry is 2.190, 1.426 and 0.986 ns for ``clk_core`` at the slow, typical
+  and fast corners, 1.814, 1.180 and 0.814 ns for ``clk_tdc`` and 1.589,
+  1.037 and 0.712 ns for ``clk_fab``. The latest ``clk_core`` sink arrives at
+  2.396 ns at the slow corner, behind a unit gate or not.
+* Clock gates. Each unit gate takes its domain's clock after the root gate,
+  its enable from its own domain, and ``scan_en`` on its test enable, so
+  every chain shifts while ``scan_en`` is high. In the scan capture mode
+  (``scan_mode`` high, ``scan_en`` low) a unit gate follows its enable, as in
+  function; the specification's table of gated groups lists them. Nothing
+  changes at the block's ports.
+* Power at the typical corner in the workload is 34.6 mW (release 1.1:
+  87.9 mW), from the same kind of estimate as above: clock 14.9, sequential
+  14.0, combinational 1.8 and macros 3.9 mW. The static drop is 0.077% on
+  ``VDD`` and 0.068% on ``VSS``.

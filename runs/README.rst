@@ -135,6 +135,25 @@ runs time ideal clocks. Area is that of the standard cells and macros.
      - 4
      - 0
      - 2.506
+   * - lowpower run 4
+     - low-power part, 187 unit gates, builder's tree cells, routed
+     - 8
+     - 1.19 / 3.10 / 5.42
+     - 0
+     - 0.12
+     - not read
+     - 0
+     - 2.36
+   * - lowpower run 7
+     - low-power part, 192 unit gates, ``buf_8``/``buf_16`` trees, reset
+       tree repeaters, filled GDS
+     - 8
+     - 1.26 / 2.55 / 5.05
+     - 0
+     - 0.11
+     - 1
+     - 0
+     - 2.375
 
 From cts-2 on, timing is the layout tool's with sign-off's factors on
 (its sign-off aim, ``tools/README.rst``), which reads setup about 1.1 ns worse than sign-off
@@ -186,9 +205,25 @@ The records:
   parasitics.
 - ``grade140-closure.rst``: the grade's sign-off, own checks, views, extra
   DRC rules and size by unit.
+- ``lowpower-measure.rst``: release 1.1's power by unit, cell class and
+  register group with each group's load duty, and its repair cells by cause,
+  which the low-power part's plan took as its figures.
+- ``grade140-crosstalk.rst``: the router's crosstalk flags on the grade's
+  kept reset and scan enable nets.
+- ``lowpower-gating.rst``: the unit clock gates of release 1.3, their
+  enable proofs, the testbench, equivalence, coverage and mutants.
+- ``lowpower-stop-restart.rst``: the stop-and-restart bench over every
+  clock gate and the trace of the unit gates' clocks.
+- ``lowpower-flow.rst``: the part's synthesis, outline, placement with the
+  gated clock nets weighted, clock tree trials, the router's aim, repair
+  cells by cause and the crosstalk flags.
+- ``lowpower-closure.rst``: release 1.3's sign-off, release run, own checks,
+  power against release 1.1 by category and register group, area, extra DRC
+  rules.
 
 ``layout.png`` is the routed layout of release 1.1 (eco1), made by ``make
-eco1-layout-image`` (``flow/picture.tcl``). ``signoff.csv`` holds the figures that the sign-off
+eco1-layout-image`` (``flow/picture.tcl``), and ``lowpower-layout.png`` that
+of release 1.3 (``make lowpower-layout-image``). ``signoff.csv`` holds the figures that the sign-off
 runs recorded.
 
 RTL freeze
@@ -210,6 +245,8 @@ reason from a report: the timing report listed ten reset pins of the fabric
 link senders with no removal check in ``shift`` (``eco1.rst``). Release 1.2,
 the 140 MHz grade, adds ``grade140/rtl.patch`` on top of release 1.1's copy:
 the FIFO read becomes a two-cycle path, as its plan asks. No other RTL change
-was made for the grade. The
+was made for the grade. Release 1.3, the low-power part, adds
+``lowpower/rtl.patch`` on top of release 1.1's copy: unit clock gates on the
+register groups that load on one exact condition, as its plan asks. The
 release-1.0 sources in ``rtl/`` stay as they are, so that they rebuild the
 release-1.0 layout on which the ECO is made.
