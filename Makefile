@@ -245,10 +245,11 @@ TEST_LANE_FUNCTION := signoff-function unit unit-fault reset-x reset-x-fault sto
   bench-period-fault
 TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift grade140-ci-flow lowpower-ci-flow \
   readme-table-check test-readme-table
-TEST_LANE_ECO := eco1-function eco-formal-sender test-eco-formal-sender eco-formal-mutant32 test-eco-formal-mutant32
+TEST_LANE_ECO := eco1-function eco-formal-sender test-eco-formal-sender eco-formal-mutant32 test-eco-formal-mutant32 \
+  lowpower-stop-restart lowpower-stop-restart-fault
 TEST_LANE_GRADE := grade140-function grade140-unit-fifo grade140-unit-fifo-fault grade140-bench-fault
 TEST_LANE_LOWPOWER := lowpower-function lowpower-formal-enables test-lowpower-formal-enables lowpower-reset-x-rtl \
-  lowpower-reset-x-rtl-fault lowpower-stop-restart lowpower-stop-restart-fault
+  lowpower-reset-x-rtl-fault
 TEST_DIR := build/test
 
 signoff-function:
