@@ -5,6 +5,31 @@ Each release of ``badile_mtc`` is listed here with the runs that built and
 signed it off, newest first. The README holds the targets table of every
 release.
 
+Release 1.3: the low-power part
+-------------------------------
+
+Release 1.3 is the 115 MHz design of release 1.1 with clock gates on the
+register groups that load rarely, laid out anew in an outline of its own at
+52% starting utilization. Its sources are release 1.1's patched copy with
+``lowpower/rtl.patch`` on top (``make lowpower-source``): 192 instances of
+``mtc_clock_gate``, one per group of at least eight registers that load on
+one exact condition, with that condition as the enable and ``scan_en`` as
+the test enable (``runs/lowpower-gating.rst``, and the table of gated groups
+in the specification). Its sign-off configuration is
+``signoff/badile_mtc_lp.toml``, whose ``[frozen]`` table starts from release
+1.1's final DEF and keeps its ports and pin order.
+
+The runs, in order: release 1.1's power and repair cells read by cause
+(``runs/lowpower-measure.rst``); the gating patch in five steps, each with the
+locked testbench, and the enable proofs (``runs/lowpower-gating.rst``); the
+part's flow, where the gated clock nets are weighted in placement, the
+trees are built of ``sg13g2_buf_8`` and ``sg13g2_buf_16`` after the
+builder's own cells missed the insertion bound, and repeaters on the reset
+trees' long root wires clear the router's crosstalk flags
+(``runs/lowpower-flow.rst``); and the release run of the layout of run 7
+(``runs/lowpower-closure.rst``), SIGNOFF PASS with 32 checks. Power in the workload
+fell from 87.9 to 34.6 mW and the die from 4.319 to 3.931 mm².
+
 Release 1.2: the 140 MHz grade
 ------------------------------
 

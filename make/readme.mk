@@ -10,7 +10,8 @@ readme-table:
 readme-table-check:
 	$(PYTHON) scripts/targets_table.py --check
 
-# an edited figure, a release-1.1 figure left out and a release-1.3 figure without its commit must each fail
+# an edited figure, a release-1.1 figure left out and figures of a configuration that is no release must
+# each fail
 test-readme-table:
 	@rm -rf $(README_TABLE_CASES) && mkdir -p $(README_TABLE_CASES)
 	@sed '/^\.\. targets table:/,/^\.\. end of the targets table/ s/^     - 1\.414$$/     - 1.415/' README.rst \
@@ -29,10 +30,10 @@ test-readme-table:
 	    || { echo "missing: the expected failure is missing"; tail -5 $(README_TABLE_CASES)/missing.log; exit 1; }; \
 	  cmp -s README.rst $(README_TABLE_CASES)/missing.rst || { echo "missing: the copy was written"; exit 1; }; \
 	  echo "missing: failed as expected"
-	@{ cat runs/signoff.csv; echo "badile_mtc_lp,setup_slack_ns,0.5"; } > $(README_TABLE_CASES)/uncommitted.csv
-	@cp README.rst $(README_TABLE_CASES)/uncommitted.rst
-	@$(PYTHON) scripts/targets_table.py --figures $(README_TABLE_CASES)/uncommitted.csv --readme $(README_TABLE_CASES)/uncommitted.rst \
-	  > $(README_TABLE_CASES)/uncommitted.log 2>&1 && { echo "uncommitted: release 1.3 was written without a commit"; exit 1; }; \
-	  grep "^targets_table: FAIL: release 1.3 has figures .* but names no commit" $(README_TABLE_CASES)/uncommitted.log \
-	    || { echo "uncommitted: the expected failure is missing"; tail -5 $(README_TABLE_CASES)/uncommitted.log; exit 1; }; \
-	  echo "uncommitted: failed as expected"
+	@{ cat runs/signoff.csv; echo "badile_mtc_next,setup_slack_ns,0.5"; } > $(README_TABLE_CASES)/unknown.csv
+	@cp README.rst $(README_TABLE_CASES)/unknown.rst
+	@$(PYTHON) scripts/targets_table.py --figures $(README_TABLE_CASES)/unknown.csv --readme $(README_TABLE_CASES)/unknown.rst \
+	  > $(README_TABLE_CASES)/unknown.log 2>&1 && { echo "unknown: figures of no release were written"; exit 1; }; \
+	  grep "^targets_table: FAIL: .* holds badile_mtc_next, which is no release of the table" $(README_TABLE_CASES)/unknown.log \
+	    || { echo "unknown: the expected failure is missing"; tail -5 $(README_TABLE_CASES)/unknown.log; exit 1; }; \
+	  echo "unknown: failed as expected"

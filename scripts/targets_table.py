@@ -154,6 +154,7 @@ NOTES = "doc/release-notes.rst"
 OLD_TABLE = "Targets against measured results, run release-1.1"
 RESET_TIMING = ("Figure", "Release 1.0", "Release 1.1 (ECO)")
 RUN_10 = "Run 10 on sign-off's parasitics"
+CLOSURE_13 = "runs/lowpower-closure.rst"
 CLOCKS = ("clk_core", "clk_tdc", "clk_fab")
 CLOCKS_AFTER = "Earliest to latest insertion / skew (ns), release-1.0 layout"
 
@@ -239,7 +240,23 @@ RELEASES = [
                               r"the same file as the clone's\): PASS, ([0-9]+) KLayout rules, (no) marker"),
         },
     },
-    {"name": "1.3", "configuration": "badile_mtc_lp", "commit": None, "sources": {}},
+    {
+        "name": "1.3", "configuration": "badile_mtc_lp", "commit": "f8004c7",
+        "sources": {
+            "signoff": Text(CLOSURE_13, r"run \(``build/signoff-lowpower-release``\): SIGNOFF PASS, ([0-9]+) checks passed"),
+            "recovery": Text(CLOSURE_13, r"The worst recovery slack is ([0-9.]+) ns"),
+            "removal": Text(CLOSURE_13, r"worst removal slack ([0-9.]+) ns over both modes"),
+            "pulse": Text(CLOSURE_13, r"The narrowest ``clk_core`` pulse in ``func`` is ([0-9.]+) ns"),
+            "skew": Text(CLOSURE_13, r"slow corner the skew is ([0-9.]+) / ([0-9.]+) / ([0-9.]+) ns"),
+            "insertion": Text(CLOSURE_13, r"latest insertion ([0-9.]+) / ([0-9.]+) / ([0-9.]+) ns \(core / tdc / fab\)"),
+            "drop": Text(CLOSURE_13, r"Static drop, VDD / VSS: ([0-9.]+)% / ([0-9.]+)%"),
+            "utilization": Text(CLOSURE_13, r"The outline starts at ([0-9.]+)% utilization"),
+            "die": Text(CLOSURE_13, r"The die is ([0-9.,]+) x ([0-9.,]+) µm \(3"),
+            "stop_restart": Text(CLOSURE_13, r"stop and restart on the final netlist \(192 unit gates, 178 pulsed, narrowest "
+                                 r"gated pulse (0\.[0-9]+) of the period at logic level\)"),
+            "extra_drc": Text(CLOSURE_13, r"PASS, ([0-9]+) KLayout rules, (no) marker"),
+        },
+    },
 ]
 
 
@@ -371,7 +388,10 @@ def pulse_bench(values):
 
 
 def die(values):
-    return values if isinstance(values, str) else f"{values[0]:,.2f} x {values[1]:,.2f}"
+    if isinstance(values, str):
+        return values
+    width, height = (float(str(value).replace(",", "")) for value in values)
+    return f"{width:,.2f} x {height:,.2f}"
 
 
 def die_goal(limits):
