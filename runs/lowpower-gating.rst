@@ -109,12 +109,15 @@ level state's window, pending and final flags (several conditions each), the
 busy-cycle count, the lane partial products and SRAM capture flops (every
 edge), and the link receivers, which run on the ungated port clocks.
 
-The power goal was not measured here. Sign-off's power figure needs the part's
-layout. As an estimate only, release 1.1's power table by register group
-("Release 1.1: power by register group and repair cells", section "Power") puts 20.3 mW of flop power and
-5.9 mW of leaf buffer power in the level state, which loads in under 1% of
-cycles, and 9.9 mW in the count-stage queue entries, which load in about 1%.
-Those two groups alone exceed the 17.9 mW that the 70 mW goal needs.
+The power goal is judged by sign-off on the part's layout, which this record
+did not run. Sign-off's power figure on the final layout of the committed
+patch is 34.6 mW against the goal of 70 mW, as recorded in "Low-power part:
+synthesis, outline, placement, clock trees and route". Before the layout, the
+estimate from release 1.1's power table by register group ("Release 1.1:
+power by register group and repair cells", section "Power") was that the
+level state (20.3 mW of flop power and 5.9 mW of leaf buffer power, loaded in
+under 1% of cycles) and the count-stage queue entries (9.9 mW, about 1%)
+would alone give more than the 17.9 mW cut that the goal needs.
 
 Reset registers
 ---------------
