@@ -181,36 +181,34 @@ free inputs (``setundef -undriven -anyseq``), and the bad enable fails.
 Equivalence
 -----------
 
-The equivalence tool does not read the gated RTL itself as a candidate (a
-word-level print has parameters on its instances, ``candidate-unparsable``),
-so the gated sources are synthesized and the netlist is compared twice
+The equivalence checker does not take the gated RTL itself as the design under
+test, so the gated sources are synthesized and the netlist is compared twice
 (``make lowpower-equivalence-release``). Against the part's own RTL, with the
-gates as cells, the netlist of the final patch is equivalent (exit 0, 8 s).
+unit gates as cells, the netlist of the final patch is equivalent (8 s).
 
-Against release 1.1's RTL every library clock gate is read as the enable of
-its flops (``clock_gates: as_enables``). The first run ended not equivalent
-at ``ahb_hrdata[16]``. A reset released exactly at a clock edge loads a gated
+Against release 1.1's RTL the checker reads each library clock gate as the
+load enable of its flops. The first run found a difference at
+``ahb_hrdata[16]``: a reset released exactly at a clock edge loads a gated
 reset register whose gate opened during the reset, and does not load release
-1.1's register. With ``race: hold``, which takes the clear to win at the edge
-as sign-off's removal checks show, the patch of 47f08ad (all groups but the
-engine's) was equivalent (exit 0, 21 s). The same job on a netlist whose gate
-behind ``ahb_hresp`` has another function ends not equivalent (exit 1, 25 s,
-``make lowpower-equivalence-release-fault``).
+1.1's register. With the clear taken to win at the edge, which sign-off's
+removal checks show at every asynchronously reset flop, the patch of 47f08ad
+(all groups but the engine's) was equivalent (21 s). The same job on a netlist
+whose gate behind ``ahb_hresp`` has another function ends not equivalent
+(25 s, ``make lowpower-equivalence-release-fault``).
 
 The final patch is not decided against release 1.1. It adds the engine's
 command and counter gates (38c6879) and declares the arrays that several
-gated clocks write as packed (c664e87), and the job ends undecided (exit 2)
-at its 900 s budget. A run with 2,700 s was stopped at 1,155 s, and one with
-``unset_registers: chosen_after_reset`` also ran out at 900 s. The tool's
-last message is that no relation between the registers was found, and that
-the reset leaves registers unset. A copy of the final patch without the
-engine's gates ends the same way (exit 2 after 703 s), so the packed
-declarations, not the engine's gates, take the search out of reach. A likely
-cause, not confirmed, is that the packed arrays name their register bits
-unlike release 1.1's unpacked ones, so the search finds no pairs to start
-from. The equivalence of the final patch with release 1.1 therefore rests on
-the enable proofs, the check of the netlist against the part's RTL and the
-locked testbench.
+gated clocks write as packed (c664e87), and the check runs out of its 900 s
+budget without an answer. A run with a 2,700 s budget was stopped at 1,155 s,
+and one that lets unreset registers be chosen after the reset also ran out at
+900 s. A copy of the final patch without the engine's gates ends the same way
+(703 s), so the packed declarations, not the engine's gates, take the check
+out of reach. A likely cause, not confirmed, is that the packed arrays name
+their register bits unlike release 1.1's unpacked ones, so the checker finds
+no registers to pair. The equivalence of the final patch with release 1.1
+therefore rests on the enable proofs, the check of the netlist against the
+part's RTL and the locked testbench. The jobs and the checker's lines are
+kept with the tools' notes ("Low-power part: equivalence with release 1.1").
 
 Function checks
 ---------------
