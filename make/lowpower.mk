@@ -58,7 +58,7 @@ lowpower-parasitics: $(LP_DIR)/design.json
 lowpower-ci-flow: $(LP_DIR)/design.json
 	$(LP_FLOW) global_place
 	signoff run signoff/badile_mtc_lp.toml --early $(LP_DIR)/global_place.def --out build/signoff-lowpower-early -j 4
-	$(MAKE) --no-print-directory lowpower-check-floorplan LP_PLACED_DEF=$(LP_DIR)/global_place.def \
+	$(MAKE) --no-print-directory lowpower-check-floorplan-outline test-lowpower-check-floorplan-outline \
 	  LP_CHECKS_DIR=build/lowpower-ci-checks
 	$(MAKE) --no-print-directory lowpower-gate-trace test-lowpower-gate-trace GATE_TRACE_NETLIST=$(LP_DIR)/synth/$(TOP).v
 

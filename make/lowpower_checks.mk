@@ -84,7 +84,7 @@ LP_OWN_CHECKS := lowpower-clock-report lowpower-test-clock-report lowpower-check
   lowpower-test-size-by-unit lowpower-bench-long lowpower-crosstalk-flags test-lowpower-crosstalk-flags
 LP_OWN_CHECKS_DIR ?= $(LP_CHECKS_DIR)/own-checks
 
-.PHONY: lowpower-own-checks $(LP_OWN_CHECKS)
+.PHONY: lowpower-own-checks lowpower-check-floorplan-outline test-lowpower-check-floorplan-outline $(LP_OWN_CHECKS)
 
 lowpower-own-checks:
 	@mkdir -p $(LP_OWN_CHECKS_DIR)
@@ -120,12 +120,29 @@ lowpower-test-clock-report:
 LP_FLOORPLAN_DIR = $(LP_CHECKS_DIR)/floorplan
 LP_FLOORPLAN_RUN := THREADS=1 openroad -exit -no_init
 
-lowpower-check-floorplan:
-	$(call lp_inputs,$(LP_FLOORPLAN_DEF) $(LP_PLACED_DEF))
+# the floorplan alone (52% starting utilization, outline, keep-out, macros, pins), as in CI before the
+# placement is legal and the chains are stitched
+lowpower-check-floorplan-outline:
+	$(call lp_inputs,$(LP_FLOORPLAN_DEF))
 	@mkdir -p $(LP_FLOORPLAN_DIR)
 	@CHECK_STAGE=floorplan CHECK_DEF=$(LP_FLOORPLAN_DEF) $(LP_FLOORPLAN_RUN) scripts/check_floorplan.tcl \
 	  > $(LP_FLOORPLAN_DIR)/floorplan.log 2>&1; status=$$?; \
 	  grep -E "^(FAIL|info|check_floorplan)|Error" $(LP_FLOORPLAN_DIR)/floorplan.log; exit $$status
+
+# the part's netlist in release 1.1's outline starts near 47% and must fail the check
+LP_OUTLINE_CASE = $(LP_CHECKS_DIR)/cases/release_1_1_outline
+test-lowpower-check-floorplan-outline:
+	$(call lp_inputs,$(LP_SYNTH_NETLIST) $(LP_SDC))
+	@rm -rf $(LP_OUTLINE_CASE) && mkdir -p $(LP_OUTLINE_CASE)/reports
+	@FLOW_DIR=$(LP_OUTLINE_CASE) THREADS=4 NETLIST=$(LP_SYNTH_NETLIST) FUNC_SDC=$(LP_SDC) FLOORPLAN_OUTLINE=views/badile_mtc.lef \
+	  $(PNR) flow/floorplan.tcl > $(LP_OUTLINE_CASE)/floorplan.log 2>&1 || { echo "$@: the floorplan was not made"; exit 1; }
+	@CHECK_STAGE=floorplan CHECK_DEF=$(LP_OUTLINE_CASE)/floorplan.def $(LP_FLOORPLAN_RUN) scripts/check_floorplan.tcl \
+	  > $(LP_OUTLINE_CASE)/check.log 2>&1 && { echo "$@: check_floorplan passed the part in release 1.1's outline"; exit 1; }; \
+	  grep -E "^FAIL: utilization" $(LP_OUTLINE_CASE)/check.log || { echo "$@: the expected failure is missing"; exit 1; }; \
+	  echo "release_1_1_outline: failed as expected"
+
+lowpower-check-floorplan: lowpower-check-floorplan-outline
+	$(call lp_inputs,$(LP_PLACED_DEF))
 	@CHECK_STAGE=placed CHECK_DEF=$(LP_PLACED_DEF) $(LP_FLOORPLAN_RUN) scripts/check_floorplan.tcl \
 	  > $(LP_FLOORPLAN_DIR)/placed.log 2>&1; status=$$?; \
 	  grep -E "^(FAIL|check_floorplan)|Error" $(LP_FLOORPLAN_DIR)/placed.log; exit $$status
