@@ -337,7 +337,8 @@ lowpower-size-by-unit``):
    * - Design units (12,557 registers)
      - 38,308
      - 892,627
-   * - Scan (flops' scan area over plain flops, and scan enable tree)
+   * - Scan (flops' scan area over plain flops, scan enable tree, buffers on
+       scan nets)
      - 3,180
      - 226,795
    * - Clock tree buffers
@@ -399,9 +400,10 @@ Function and other checks
 Open points
 -----------
 
-* Hold buffers: 2,203 in the final layout against release 1.1's 1,584, most
-  on shift and reset paths between registers whose gated and ungated
-  branches arrive apart; a smaller margin removed few (``runs/lowpower-flow.rst``).
+* Hold buffers: 2,922 in the final layout (719 of them on scan nets) against
+  release 1.1's 1,584 (125), most on shift and reset paths between registers
+  whose gated and ungated branches arrive apart; a smaller margin removed few
+  (``runs/lowpower-flow.rst``).
 * Fourteen unit gates never opened in the stop-and-restart bench (the visit
   gates of levels 27 to 31 and the final-entry gates of levels 28 to 31), so
   their pulses are untested there; the static pulse check covers them.

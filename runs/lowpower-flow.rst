@@ -209,23 +209,31 @@ release 1.1. On run 4's layout:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 20 20 20
 
    * - Class
      - Release 1.1
      - Release 1.3, run 4
+     - Release 1.3, run 7 (released)
    * - Repair buffers, timing (placement's ``rebuffer`` cells)
      - 10,966
      - 7,364
-   * - Repair buffers, hold
-     - 1,584
-     - 3,639
+     - 7,449
+   * - Repair buffers, hold (of them on scan nets)
+     - 1,584 (125)
+     - 3,639 (850)
+     - 2,922 (719)
    * - Tie buffers
      - 2,045
      - 1,915
+     - 2,006
    * - Tie cells
      - 1,650
      - 1,654
+     - 1,653
+
+Run 7's counts are those of ``make lowpower-size-by-unit``, which classes
+the cells as the repair reading does.
 
 * The timing repair buffers come from timing-driven global placement, for
   the slew, load and fanout limits (the kit's fanout limit is 8) on select
@@ -242,7 +250,8 @@ release 1.1. On run 4's layout:
   Shift paths from flop to flop have no logic between them, and a gated
   branch that arrives later than its neighbour's asks for a buffer on each
   such path. With the ``buf_8``/``buf_16`` tree the count fell to 2,922
-  (trial fA). These were not removed further.
+  (trial fA, and run 7 alike; 719 of them on scan nets). These were not
+  removed further.
 
 Crosstalk on kept nets
 ----------------------
