@@ -78,7 +78,7 @@ lowpower-test-lef-match:
 
 # own checks
 LP_OWN_CHECKS := lowpower-clock-report lowpower-test-clock-report lowpower-check-floorplan \
-  lowpower-test-check-floorplan lowpower-equivalence lowpower-stop-restart-netlist lowpower-gate-trace test-lowpower-gate-trace lowpower-scan-shift lowpower-reset-x \
+  lowpower-test-check-floorplan test-lowpower-check-floorplan-outline lowpower-equivalence lowpower-stop-restart-netlist lowpower-gate-trace test-lowpower-gate-trace lowpower-scan-shift lowpower-reset-x \
   lowpower-scan-reset lowpower-test-scan-reset lowpower-reset-pins lowpower-test-reset-pins lowpower-timing-report \
   lowpower-test-timing-report lowpower-pulse-width lowpower-test-pulse-width lowpower-size-by-unit \
   lowpower-test-size-by-unit lowpower-bench-long lowpower-crosstalk-flags test-lowpower-crosstalk-flags
