@@ -8,7 +8,7 @@ LP_VIEWS := --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   $(foreach macro,$(MACROS),--liberty $(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib --lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
 LP_POWER_RUN = $(PYTHON) scripts/power_by_group.py --report $(LP_READING_SIGNOFF)/report.json \
   --activity $(LP_READING_SIGNOFF)/activity/activity.tcl --netlist $(LP_READING_SIGNOFF)/layout/final.v $(LP_VIEWS)
-LP_REPAIR_RUN = $(PYTHON) scripts/repair_cells.py --netlist $(LP_READING_SIGNOFF)/layout/final.v $(LP_VIEWS)
+LP_REPAIR_RUN = $(PYTHON) tools/repair_cells.py --netlist $(LP_READING_SIGNOFF)/layout/final.v $(LP_VIEWS)
 LP_READING_DEF ?= $(ECO_DIR)/final.def
 LP_READING_LOGS ?= $(FLOW_DIR)/logs
 LP_REPAIR_LOGS = $(foreach step,global_place place cts global_route route_eco,--log $(LP_READING_LOGS)/$(step).log)

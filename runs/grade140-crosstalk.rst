@@ -15,16 +15,22 @@ Sign-off has no crosstalk check.
 Flags in the logs
 -----------------
 
-===============  ========  ===============================================================
-Step             Message   Text
-===============  ========  ===============================================================
-place            RSZ-9970  32 nets ahead of set or reset pins or into blocks could flip
-clock tree       RSZ-9971  1 net ahead of reset pins could flip: ``_009710_``, may move
-                           by 0.73 of the supply
-global route     RSZ-9970  7 nets ahead of set or reset pins or into blocks could flip
-route_eco (end)  RCX-0949  6 nets could be thrown further than sign-off lets pass, such as
-                           ``net37409``
-===============  ========  ===============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Flag
+   * - place
+     - 32 nets ahead of set or reset pins or into blocks
+   * - clock tree
+     - 1 net ahead of reset pins that the step could not cure, ``_009710_``,
+       estimated to move by 0.73 of the supply
+   * - global route
+     - 7 nets ahead of set or reset pins or into blocks
+   * - route_eco (end)
+     - 6 nets whose coupling could move their timing further than sign-off
+       lets pass, such as ``net37409``
 
 Release 1.0's flow found 42 such nets at placement and 21 at global route,
 and the grade's run 8 found 19 at global route.
@@ -33,8 +39,9 @@ The 7 nets of the global route are only counted, and neither the log nor the
 database names them. The comparison of the databases before and after that
 step shows 306 new buffers (257 ``fanout``, 48 ``load_slew``, 1 ``max_cap``)
 and no cell with a name of its own for a noise cure, so the 7 cannot be told
-apart from the design-rule repair. No RSZ-9971 warning follows at that step,
-whereas the clock tree step names the one net that it could not cure. This
+apart from the design-rule repair. No warning of an uncured net follows at
+that step, whereas the clock tree step names the one net that it could not
+cure. This
 suggests that the 7 were buffered and that no kept net was among them, but
 it was not shown.
 

@@ -203,7 +203,7 @@ sign-off's worst setup slack of 1.19 ns:
 Repair cells
 ------------
 
-``make lowpower-repair-reading`` (``scripts/repair_cells.py``) counts the
+``make lowpower-repair-reading`` (``tools/repair_cells.py``) counts the
 layout's added cells by class, as ``runs/lowpower-measure.rst`` does for
 release 1.1. On run 4's layout:
 
@@ -259,8 +259,9 @@ Crosstalk on kept nets
 The reset trees and the scan enable tree are kept from the repairs, so the
 router cannot mend them. In runs 4 to 6 the router flagged the FIFO band's
 reset root net (``_22771_``, one ``sg13g2_buf_16`` driving a single load
-about 1.1 mm away): switching neighbours "may move" it by 0.76 of the supply
-at the clock tree step and 0.71 at global route. Double spacing on the trees'
+about 1.1 mm away): by the router's estimate, switching neighbours could
+move it by 0.76 of the supply at the clock tree step and 0.71 at global
+route. Double spacing on the trees'
 upper nets alone (trial ``ndr``) left it flagged after the last repair (0.63).
 Repeaters every 400 µm between each root and its band's top buffer
 (``RESET_TREE_REPEATERS``; two each for the FIFO and engine bands) left no
