@@ -34,6 +34,71 @@ all 192 unit gates:
      - met
      - met by 0.001
 
+.. list-table:: Synthesis by unit (``make eco1-size-by-unit`` and ``make lowpower-size-by-unit``)
+   :header-rows: 1
+   :widths: 34 14 16 16 16
+
+   * - Unit
+     - Registers
+     - Cells, 1.1
+     - Cells, 1.3
+     - Area, 1.3 (µm²)
+   * - ingress
+     - 1,015
+     - 4,721
+     - 3,007
+     - 69,661
+   * - FIFO write side
+     - 60
+     - 137
+     - 135
+     - 3,757
+   * - FIFO read side
+     - 188
+     - 540
+     - 539
+     - 12,407
+   * - scheduler and level state
+     - 5,219
+     - 24,511
+     - 12,228
+     - 326,606
+   * - window stage
+     - 1,198
+     - 6,536
+     - 4,591
+     - 89,850
+   * - lanes
+     - 392
+     - 5,195
+     - 5,132
+     - 64,070
+   * - count stages
+     - 3,395
+     - 16,255
+     - 9,810
+     - 227,187
+   * - engine control
+     - 225
+     - 1,148
+     - 961
+     - 17,968
+   * - host side
+     - 854
+     - 3,486
+     - 2,835
+     - 60,307
+   * - clocking and resets
+     - 11
+     - 33
+     - 33
+     - 901
+   * - design units
+     - 12,557
+     - 62,562
+     - 39,271
+     - 872,717
+
 A register behind a gate whose enable is its own load condition loses its
 ``sg13g2_a22oi_1`` and inverter hold pair, which the smaller area shows.
 Synthesis reports 125 nets that drive up to 65 data pins (a level's new bin
