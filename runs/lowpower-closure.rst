@@ -28,6 +28,22 @@ The timing report was extended after this run with the unit gates' gating
 checks and run again on the same layout and parasitics (``make
 lowpower-timing-report``, pass); its figures are those below.
 
+Repeat from a clean checkout
+----------------------------
+
+``make lowpower-release`` on a clean clone of ca93451, with an empty build
+folder and the locked files beside it, built releases 1.0 and 1.1 (whose
+final DEFs came out byte for byte as before, md5 b2ef7734 and 11729213), the
+part's sources, synthesis, layout and fill, and signed it off: the recorded
+run SIGNOFF PASS with 31 checks, own checks 0 failed of 24 (the floorplan
+check's new bad case among them), the view checks and the LEF comparison by
+pin order 8 of 8, and the ``--release`` run ``SIGNOFF PASS badile_mtc_lp: 32
+passed; not applicable: levels, faults``. It ended with exit 0 after 2,859 s
+at 8 threads. Its final DEF and filled GDS equal the released ones (md5
+9dc39014 and b78c6e95), and the figures it recorded left ``runs/signoff.csv``
+unchanged. The 140 MHz grade rebuilt in another clean clone gave its
+released final DEF (md5 97dda447).
+
 Timing
 ------
 
