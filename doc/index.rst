@@ -33,5 +33,11 @@ and reset clock domains and eight SRAM macros.
      - Review findings, their fixes and the runs that cover them
    * - `Release notes <release-notes.rst>`__
      - Each release, what it changed, and the runs that built and signed it off
+   * - `Building, testing and signing off <build.rst>`__
+     - Releases and their make targets, tools, continuous integration, the
+       whole sign-off, the README's targets table and the layout of the
+       repository
+   * - `Open points <open-points.rst>`__
+     - What stays open in each release, with the records that hold it
 
 Measured results are kept in runs/.

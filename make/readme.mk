@@ -10,12 +10,12 @@ readme-table:
 readme-table-check:
 	$(PYTHON) scripts/targets_table.py --check
 
-# an edited figure, a release-1.1 figure left out and figures of a configuration that is no release must
-# each fail
+# an edited figure, a release-1.1 figure left out, figures of a configuration that is no release and a table
+# of runs without release 1.1's run must each fail
 test-readme-table:
 	@rm -rf $(README_TABLE_CASES) && mkdir -p $(README_TABLE_CASES)
-	@sed '/^\.\. targets table:/,/^\.\. end of the targets table/ s/^     - 1\.414$$/     - 1.415/' README.rst \
-	  > $(README_TABLE_CASES)/edited.rst
+	@sed '/^\.\. targets table:/,/^\.\. end of the targets table/ s/^\(   "Setup slack[^"]*", "[^"]*", \)"1\.414"/\1"1.415"/' \
+	  README.rst > $(README_TABLE_CASES)/edited.rst
 	@! cmp -s README.rst $(README_TABLE_CASES)/edited.rst || { echo "test-readme-table: no figure was edited"; exit 1; }
 	@$(PYTHON) scripts/targets_table.py --check --readme $(README_TABLE_CASES)/edited.rst > $(README_TABLE_CASES)/edited.log 2>&1 \
 	  && { echo "edited: --check passed an edited table"; exit 1; }; \
@@ -37,3 +37,11 @@ test-readme-table:
 	  grep "^targets_table: FAIL: .* holds badile_mtc_next, which is no release of the table" $(README_TABLE_CASES)/unknown.log \
 	    || { echo "unknown: the expected failure is missing"; tail -5 $(README_TABLE_CASES)/unknown.log; exit 1; }; \
 	  echo "unknown: failed as expected"
+	@sed 's/^   \* - eco1$$/   * - eco1 renamed/' runs/README.rst > $(README_TABLE_CASES)/runs.rst
+	@! cmp -s runs/README.rst $(README_TABLE_CASES)/runs.rst || { echo "test-readme-table: no run was renamed"; exit 1; }
+	@cp README.rst $(README_TABLE_CASES)/runs-readme.rst
+	@$(PYTHON) scripts/targets_table.py --runs $(README_TABLE_CASES)/runs.rst --readme $(README_TABLE_CASES)/runs-readme.rst \
+	  > $(README_TABLE_CASES)/runs.log 2>&1 && { echo "runs: a release's run is not listed and the table was written"; exit 1; }; \
+	  grep "^targets_table: FAIL: .* lists no run 'eco1' of release 1.1" $(README_TABLE_CASES)/runs.log \
+	    || { echo "runs: the expected failure is missing"; tail -5 $(README_TABLE_CASES)/runs.log; exit 1; }; \
+	  echo "runs: failed as expected"

@@ -150,6 +150,7 @@ class Joined:
 
 
 FIGURES = "runs/signoff.csv"
+RUNS = "runs/README.rst"
 NOTES = "doc/release-notes.rst"
 OLD_TABLE = "Targets against measured results, run release-1.1"
 RESET_TIMING = ("Figure", "Release 1.0", "Release 1.1 (ECO)")
@@ -158,11 +159,13 @@ CLOSURE_13 = "runs/lowpower-closure.rst"
 CLOCKS = ("clk_core", "clk_tdc", "clk_fab")
 CLOCKS_AFTER = "Earliest to latest insertion / skew (ns), release-1.0 layout"
 
+# One entry per column of the table, in release order; a new release is appended here with its configuration.
 # A release whose configuration has no row in runs/signoff.csv has not run, and its column reads "not run".
-# Once it has rows, it needs a commit and a source for every figure below, or the script fails.
+# Once it has rows, it needs a commit, a run of the table of runs and a source for every figure below, or the
+# script fails.
 RELEASES = [
     {
-        "name": "1.0", "configuration": "badile_mtc", "commit": "19e28d1",
+        "name": "1.0", "configuration": "badile_mtc", "commit": "19e28d1", "run": "release-1.0",
         "sources": {
             "signoff": Text("runs/release-1.0.rst",
                             r"SIGNOFF PASS badile_mtc: ([0-9]+) passed; not applicable: lock, frozen, levels, faults$"),
@@ -186,7 +189,7 @@ RELEASES = [
         },
     },
     {
-        "name": "1.1", "configuration": "badile_mtc_eco1", "commit": "bc761f9",
+        "name": "1.1", "configuration": "badile_mtc_eco1", "commit": "bc761f9", "run": "eco1",
         "sources": {
             "signoff": Text("runs/eco1.rst",
                             r"SIGNOFF PASS badile_mtc_eco1: ([0-9]+) passed; not applicable: levels, faults$"),
@@ -209,7 +212,7 @@ RELEASES = [
         },
     },
     {
-        "name": "1.2", "configuration": "badile_mtc_140", "commit": "441f5ba",
+        "name": "1.2", "configuration": "badile_mtc_140", "commit": "441f5ba", "run": "grade140 run 10",
         "sources": {
             "signoff": Text("runs/grade140-closure.rst",
                             r"the ``--release`` run: SIGNOFF PASS, ([0-9]+) checks passed"),
@@ -241,7 +244,7 @@ RELEASES = [
         },
     },
     {
-        "name": "1.3", "configuration": "badile_mtc_lp", "commit": "f8004c7",
+        "name": "1.3", "configuration": "badile_mtc_lp", "commit": "f8004c7", "run": "lowpower run 7",
         "sources": {
             "signoff": Text(CLOSURE_13, r"run \(``build/signoff-lowpower-release``\): SIGNOFF PASS, ([0-9]+) checks passed"),
             "recovery": Text(CLOSURE_13, r"The worst recovery slack is ([0-9.]+) ns"),
@@ -282,6 +285,14 @@ def recorded(path):
     return figures
 
 
+# names in the first column of the table of runs
+def runs_listed():
+    chosen = [entry for entry in tables(RUNS) if entry["header"][:1] == ["Run"]]
+    if len(chosen) != 1:
+        fail(f"{RUNS}: {len(chosen)} tables start with a Run column, not one")
+    return [cells[0] for cells in chosen[0]["rows"]]
+
+
 def clock_period(limits):
     periods = [clock["period_ns"] for clock in limits["timing"]["clock"] if clock["name"] == "clk_core"]
     if len(periods) != 1:
@@ -315,14 +326,23 @@ def ns(value):
 
 
 class Release:
-    def __init__(self, entry, figures):
-        self.name, self.configuration, self.commit = entry["name"], entry["configuration"], entry["commit"]
-        self.sources = entry["sources"]
+    def __init__(self, entry, figures, runs):
+        self.name, self.configuration = entry["name"], entry["configuration"]
+        self.commit, self.run = entry.get("commit"), entry.get("run")
+        self.sources = entry.get("sources", {})
         self.limits = limits_of(self.configuration)
         self.figures = figures.get(self.configuration)
         self.unrecorded = []
         if self.figures is not None and self.commit is None:
             fail(f"release {self.name} has figures in {FIGURES} but names no commit")
+        if self.figures is not None and self.run is None:
+            fail(f"release {self.name} has figures in {FIGURES} but names no run")
+        if self.run is not None and self.run not in runs:
+            fail(f"{RUNS} lists no run {self.run!r} of release {self.name}")
+
+    def heading(self):
+        run = "run to come" if self.run is None else f"run ``{self.run}``"
+        return f"Release {self.name}, commit {self.commit or 'to come'}, {run}"
 
     def figure(self, name, required=True):
         if name not in self.figures:
@@ -459,17 +479,23 @@ def specification(releases, write):
     return "; ".join(f"{text} ({', '.join(names)})" for text, names in groups.items())
 
 
+# one table row per source line, so that a figure changes one line
+def csv_row(cells):
+    return "   " + ", ".join('"' + text.replace('"', '""') + '"' for text in cells)
+
+
 def block(releases):
+    widths = " ".join([str(52 // len(releases))] * len(releases))
     lines = [START, "",
-             ".. list-table:: Targets against measured results of each release, from runs/signoff.csv and the "
+             ".. csv-table:: Targets against measured results of each release, from runs/signoff.csv and the "
              "run records below",
-             "   :header-rows: 1", "   :widths: 30 18 13 13 13 13", "", "   * - Target", "     - Specification"]
-    for release in releases:
-        lines.append(f"     - Release {release.name}, commit {release.commit or 'to come'}")
+             "   :header-rows: 1", f"   :widths: 30 18 {widths}", "",
+             csv_row(["Target", "Specification"] + [release.heading() for release in releases])]
     for target, limit, value in ROWS:
-        lines += [f"   * - {target}", f"     - {specification(releases, limit)}"]
+        cells = [target, specification(releases, limit)]
         for release in releases:
-            lines.append(f"     - {'not run' if release.figures is None else value(release)}")
+            cells.append("not run" if release.figures is None else value(release))
+        lines.append(csv_row(cells))
     lines += ["", "Figures and records read, by release:", ""]
     for release in releases:
         if release.figures is None:
@@ -487,18 +513,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--readme", type=Path, default=ROOT / "README.rst")
     parser.add_argument("--figures", default="runs/signoff.csv")
+    parser.add_argument("--runs", default="runs/README.rst")
     parser.add_argument("--check", action="store_true", help="fail if the README's table differs, and write nothing")
     arguments = parser.parse_args()
     readme = Path(os.path.relpath(arguments.readme))
 
-    global FIGURES
-    FIGURES = arguments.figures
+    global FIGURES, RUNS
+    FIGURES, RUNS = arguments.figures, arguments.runs
     figures = recorded(FIGURES)
     known = {entry["configuration"] for entry in RELEASES}
     for name in figures:
         if name not in known:
             fail(f"{FIGURES} holds {name}, which is no release of the table")
-    releases = [Release(entry, figures) for entry in RELEASES]
+    runs = runs_listed()
+    releases = [Release(entry, figures, runs) for entry in RELEASES]
     written = block(releases)
 
     if not readme.is_file():

@@ -1,0 +1,258 @@
+Building, testing and signing off
+=================================
+
+Every release of ``badile_mtc`` implements the same specification and the
+same ports and registers, and every release builds from the same checkout.
+Releases 1.0, 1.1, 1.2 and 1.3 are signed off, each with SIGNOFF PASS in its
+``--release`` run. The histories of the releases and of their runs are in
+the release notes.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 12 34
+
+   * - Release
+     - Change
+     - Commit
+     - Sign-off configuration
+   * - 1.0
+     - First layout, ``clk_core`` at 115 MHz
+     - 19e28d1
+     - ``signoff/badile_mtc.toml``
+   * - 1.1
+     - ECO on the routed database of release 1.0: in scan mode every
+       asynchronously reset flop takes the reset port of its own domain
+     - bc761f9
+     - ``signoff/badile_mtc_eco1.toml``
+   * - 1.2
+     - ``clk_core`` at 140 MHz, laid out anew in the outline and pins of
+       release 1.1, with a two-cycle FIFO read
+     - 441f5ba
+     - ``signoff/badile_mtc_140.toml``
+   * - 1.3
+     - Low-power part at 115 MHz, with clock gates by register group, in an
+       outline of its own at 52%
+     - f8004c7
+     - ``signoff/badile_mtc_lp.toml``
+
+The sources of releases 1.1, 1.2 and 1.3 are those of release 1.0 with the
+patches in ``eco/``, then ``grade140/`` or ``lowpower/`` applied to a copy in
+the build folder, so that every earlier release still rebuilds from the same
+checkout.
+
+Tools
+-----
+
+The project needs the installed sign-off command ``signoff`` (the project's
+sign-off; only SIGNOFF PASS is signed off), the synthesis, place-and-route,
+simulation and equivalence tools named in ``tools/README.rst``, OpenROAD and
+KLayout, and the IHP SG13G2 PDK under ``$PDK_ROOT``.
+
+Continuous integration
+----------------------
+
+The test command, which continuous integration runs from ``.ci/run``::
+
+    make test
+
+It makes the patched source copies of releases 1.1, 1.2 and 1.3 first, then
+runs five lanes side by side and logs each target to ``build/test``. The
+first runs the sign-off checks of the release-1.0 RTL and testbench (lock,
+design, bench), the unit benches, the four-state reset check and the
+stop-and-restart testbench, and the top-level, stop-and-restart and FIFO
+benches at a 7.142 ns core period with the fault case of the bench's release
+check. The second runs the flow through placement with the equivalence
+check, the early sign-off of the constraints, the floorplan check and the
+scan shift simulation, the 140 MHz grade's flow through global placement
+with its early sign-off, the low-power part's flow through global placement
+with its early sign-off, the floorplan check at 52% and the trace of the unit
+gates' clocks with its bad netlists (``make lowpower-ci-flow``), and the check
+of the README's targets table with its bad inputs. The third runs the sign-off checks design and bench
+on the patched sources of release 1.1 and the formal checks of the patched
+link sender and of mutant 32, and the low-power part's stop-and-restart
+bench over every clock gate with its fault. The fourth runs the grade's sign-off checks
+(lock, design, bench, coverage, mutants), its FIFO unit bench with the
+two-cycle model of the macro and the three bad read sides that must fail it,
+and the top-level bench on a read side that reads on two cycles in a row,
+which the assertion must stop. The fifth runs the part's sign-off checks
+(lock, design, bench, coverage, mutants) on the gated sources, the proofs of
+its gate enables on release 1.1's RTL with their faults, the four-state reset
+check of the gated RTL with its fault. The frozen releases' coverage and mutants
+checks left CI to keep it within 20 minutes; they run in ``make signoff``,
+as part of each release's whole sign-off, and neither their sources nor the
+locked testbench can change. Each own check has a target that sees it fail
+on a bad input. On a clean clone of 8bc28a9 with an empty ``HOME``,
+``.ci/run`` passed 33 of 33 targets in 9 minutes 4 seconds.
+
+Whole sign-off
+--------------
+
+``make signoff`` builds releases 1.0, 1.1, 1.2 and 1.3 from a clean checkout
+and signs each off. It rebuilds release 1.0 to the filled GDS (``flow/metal_fill.py``),
+applies the ECO of release 1.1 to its routed database (``make eco1``) and
+fills the ECO's GDS. It extracts the parasitics of both layouts with a first
+sign-off run each and builds the hand-off views from the ECO's (``make
+eco1-views``). It then runs the whole sign-off of release 1.1 with its
+figures recorded in ``runs/signoff.csv`` and, beside it, the project's own
+checks on the ECO's layout and netlist and the patched sources (``make
+eco1-own-checks``): the clock report, the floorplan check, the equivalence
+check against the patched RTL, the stop-and-restart bench, the scan shift
+simulation, the four-state reset check and the scan-mode reset case of the
+ECO netlist, the formal checks of the patched sender and of mutant 32, the
+timing report with its reset-pin list and the pulse-width check at every mode
+and corner, the size by unit and the long testbench runs. The whole sign-off
+of release 1.0 and the checks on the views (``make eco1-check-views``)
+follow. Last it builds and signs off the 140 MHz grade (``make
+grade140-signoff``): its sources, synthesis at 7.142 ns and layout to the
+filled GDS, sign-off's parasitics, its views, its whole sign-off with
+``--record`` beside its own checks (``make grade140-own-checks``), and the
+view checks with the comparison of its LEF against release 1.1's. At 8
+threads the whole target took 4,595 s with every layout already built, before
+the low-power part was added. Last comes the low-power part (``make
+lowpower-signoff``) in the same way, with its LEF compared to release 1.1's by
+pin edge and order.
+
+Targets of each release
+-----------------------
+
+Each release is built, signed off and released with its own targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Release
+     - Build to the filled GDS
+     - Sign-off
+     - Release run
+   * - 1.0
+     - ``make final gds metal-fill``
+     - ``make signoff`` (whole sign-off of ``signoff/badile_mtc.toml``)
+     - ``signoff run signoff/badile_mtc.toml --release --out
+       build/signoff-release``
+   * - 1.1
+     - ``make eco1 eco1-fill``, after release 1.0
+     - ``make signoff``
+     - ``make release``
+   * - 1.2
+     - ``make grade140-metal-fill``
+     - ``make grade140-signoff``
+     - ``make grade140-release``
+   * - 1.3
+     - ``make lowpower-metal-fill``
+     - ``make lowpower-signoff``
+     - ``make lowpower-release``
+
+On a clean clone of ca93451, ``make lowpower-release`` rebuilt releases 1.0
+and 1.1 (their final DEFs byte for byte as before) and the part, signed the
+part off and ran its ``--release`` run, SIGNOFF PASS with 32 checks: exit 0
+after 2,859 s at 8 threads (``runs/lowpower-closure.rst``).
+
+The rules of release 1.3 are in ``make/lowpower.mk`` and
+``make/lowpower_checks.mk``; its floorplan takes release 1.1's pin order from
+``views/badile_mtc.lef``, and its sign-off compares its ports and pin order
+with release 1.1's final DEF, which ``make lowpower-signoff`` builds first.
+``make release`` runs ``make signoff`` and then the release-1.1
+sign-off with ``--release``. The 140 MHz grade needs neither of the other
+layouts to build, as its floorplan takes outline and pins from
+``views/badile_mtc.lef``. Its sign-off compares it with release 1.1's final
+DEF, which ``make grade140-signoff`` builds first, and ``make
+grade140-release`` does the same from a clean checkout and adds the grade's
+``--release`` run. The kit's extra DRC rules, which a release run of
+over 10,000 cells leaves out, run on their own with ``make eco1-extra-drc``,
+``make grade140-extra-drc`` and ``make lowpower-extra-drc``.
+
+The formal checks of the FIFO handshake and of its read-side mutants run
+with ``make formal-fifo`` (``tests/formal/fifo_reset``,
+``tests/formal/fifo_mutants``, ``runs/fifo-reset.rst``), and on the grade's
+read side with ``make grade140-formal-fifo-handshake``,
+``grade140-formal-fifo-safety`` and ``grade140-formal-fifo-mutants``.
+
+Targets table of the README
+---------------------------
+
+The README's table of targets against measured results is generated by
+``scripts/targets_table.py`` (``make readme-table``), with one column for
+each release, and is written as a CSV table with one row per source line.
+The head of each column names the release's commit and its run in the table
+of runs, and the script fails on a run that the table of runs does not list.
+The targets are the specification's limits as each release's sign-off
+configuration includes them (``signoff/*.limits.toml``), and the
+specification's rules for pulse width, skew, insertion and utilization,
+which those files do not hold. The figures are those that sign-off recorded
+in ``runs/signoff.csv`` for each configuration, and those of the run records
+listed under the table. The build reports of the release-1.1 run were not
+kept, so its clock, pulse, drop, utilization and die figures are read from
+the table of that run in the release notes. Timing figures are slack in ns
+on sign-off's parasitics with 5% OCV.
+
+The columns come from the script's list of releases, in order. A later
+release is added as one more entry of that list with its sign-off
+configuration, and its column reads "not run" while its configuration has no
+row in ``runs/signoff.csv``. Once it has rows, the script needs its commit,
+its run and a record for each remaining figure, and fails until all are
+named. A missing file, table, row or passage also fails it, as does a
+configuration in ``runs/signoff.csv`` that is no release of the table.
+
+``make readme-table`` writes the table into the README between its two
+markers, and ``make readme-table-check`` fails when the committed table
+differs from what the script writes. ``make test-readme-table`` sees the
+comparison fail on a copy with one figure changed, and the script fail on
+figures without release 1.1's setup slack, on figures of a configuration
+that is no release of the table, and on a table of runs without release
+1.1's run. A release with figures but no commit named also fails it; that
+case was seen to fail before release 1.3's commit was named, and has no bad
+input of its own now.
+
+Layout of the repository
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Folder
+     - Content
+   * - ``rtl/``
+     - SystemVerilog, one module per file, top ``badile_mtc``
+   * - ``tb/``
+     - Reference model and the self-checking testbench
+   * - ``tests/``
+     - Unit benches, the stop-and-restart, reset and scan checks, formal
+       harnesses, bad cases
+   * - ``constraints/``
+     - SDC for the modes ``func`` and ``shift``
+   * - ``flow/``
+     - One layout script per stage, and the ECO of release 1.1 (``eco1.tcl``)
+   * - ``eco/``
+     - Patches of release 1.1 to the RTL, tests and constraints, applied to a
+       copy by ``make eco-source``
+   * - ``grade140/``
+     - Patches of the 140 MHz grade (release 1.2) on top of release 1.1's,
+       applied to a copy by ``make grade140-source``
+   * - ``lowpower/``
+     - Patches of the low-power part (release 1.3) on top of release 1.1's,
+       applied to a copy by ``make lowpower-source``
+   * - ``scripts/``
+     - Own checks and reports on the layout: clock report, floorplan check,
+       timing report, pulse width, size by unit, tables
+   * - ``make/``
+     - Make includes of the fill stage, the views, the own checks, the formal
+       checks, the ECO, each later release and the README table
+   * - ``views/``
+     - Committed hand-off views (LEF, Liberty, SDC) of release 1.1, those of
+       the 140 MHz grade in ``views/grade140/`` and of the low-power part in
+       ``views/lowpower/``, and their scripts
+   * - ``tools/``
+     - Everything that names the tools: make include, synthesis script, hooks
+   * - ``signoff/``
+     - Sign-off configurations of releases 1.0 to 1.3, the locked limits and
+       the pending list
+   * - ``doc/``
+     - Specification, interface, sizes and margins, review table,
+       integration and firmware notes, release notes
+   * - ``runs/``
+     - Table of runs and a record of each run that decided something

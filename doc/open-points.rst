@@ -1,0 +1,158 @@
+Open points
+===========
+
+The points below stand open in the releases of ``badile_mtc``. Releases 1.0,
+1.1, 1.2 and 1.3 are each signed off with SIGNOFF PASS in their
+``--release`` runs. Where a run record holds the figures of a point, the
+point names it. The README lists every point in a line or two.
+
+Every release
+-------------
+
+- The requirements estimate about 31,000 cells. The design synthesizes to
+  62,533 cells with LANES = 8 (62,580 with the patched sources of release
+  1.1), and the planned size is now the measured one (``runs/size.rst``,
+  ``doc/derivations.rst``).
+- FIFO reset handshake (``runs/fifo-reset.rst``). The handshake is proved by
+  k-induction with 45 invariants of its four-phase states, with the pointers
+  cut to two bits and at their full ten bits. Of the word properties on the
+  cut harness, ``marked`` (no marked word taken after a reset, nor twice) is
+  proved, and ``count`` (no more words taken than written since a reset) was
+  undecided at the one-hour time-out, so ``make formal-fifo-safety`` fails.
+  The cut leaves out the FIFO's depth and the wrap of its ten-bit Gray code,
+  which only the bounded check to depth 53 covers. Liveness is not proved. A
+  trial of ``count`` found that the write side leaves its block with its copy
+  of the read pointer one write edge behind that pointer's synchronizer.
+  Both pointers are zero then and the copy catches up at the next write edge,
+  which is argued, not proved.
+- Sign-off's parasitics do not see the metal fill. With the fill extracted
+  as grounded metal the worst setup and hold slacks of the release-1.0 layout
+  in ``func`` moved by less than 0.01 ns, and no endpoint lost more than 0.60 ns of
+  setup or 0.034 ns of hold. The case of fill loading only a capture clock's
+  tree was not timed and could take up to about 0.1 ns of the 0.12 ns hold
+  margin (``runs/fill.rst``). On release 1.1 the bound gave the same worst
+  slacks within 0.02 ns (``make eco1-fill-timing-bound``).
+  The bound was not run on the layout of release 1.2.
+- The stop-and-restart bench's pulse width of 50% is a logic-level figure
+  from a netlist without delays. The static check of ``make pulse-width``
+  gives the timed one.
+- The static drop is taken with ideal supplies at the block's 25 TopMetal2
+  pins of each net. The power figure comes from 2.5 ms of photons and SRAM
+  models with a fixed energy per access.
+- No testbench places a tag in the two ``clk_tdc`` edges after a TDC reset
+  release, which the TDC domain's reset synchronizer ignores; the interface
+  allows such tags to be ignored or taken.
+- An access taken at the first edge after a TDC or core reset release may
+  end in ERROR or OKAY by the firmware notes, while the interface's release
+  window gives ERROR alone. The testbenches accept both, and every such
+  access they made ended in ERROR.
+
+Release 1.0
+-----------
+
+- The kit's extra DRC rules were not run on release 1.0. Its clock figures in
+  the targets table are those of the corrected clock report on its layout
+  with its sign-off parasitics (``runs/clock-arrival.rst``), not of its
+  release run, and its die size is release 1.1's, which the ECO's frozen
+  check found unchanged.
+
+Release 1.1
+-----------
+
+- Mutants. Sign-off's draw on the patched sources of release 1.1 leaves three
+  survivors, each covered by a formal check rather than a test. Mutant 15
+  (the read side's request synchronizer without reset of its second stage,
+  16 in the release-1.0 draw) is proved equal at the FIFO ports while resets
+  are released at clock edges, and differs when the read reset is released
+  between edges, as the port reset is in ``scan_mode``. Mutant 32 (the FLUSH
+  item of the slave's ``link_op`` decode) is proved equal at the slave's
+  ports, since every command write sets ``link_op`` in its address phase.
+  Mutant 106 (the core sender's request reset synchronizer without reset of
+  its first stage) is proved equal under the scan protocol of the integration
+  notes, and differs if functional use follows scan without the reset
+  sequence. The release-1.0 survivor ``write_request_seen`` (mutant 2) is
+  proved equal at the FIFO ports, and sign-off's own draw now finds it
+  equivalent.
+- The ECO left the two inverters of the TDC sender's old scan-mode reset
+  driving nothing (``runs/eco1.rst``).
+- The reports of the release-1.1 run were not kept. Its clock skew and
+  insertion, pulse width, static drop, utilization and die size in the
+  targets table are read from the table of that run in the release notes.
+
+Releases 1.1 and 1.2
+--------------------
+
+- Thirteen reset pins have no timed recovery or removal check in ``func``,
+  by design and listed with reasons (``constraints/unchecked_reset_pins.txt``):
+  the domain reset synchronizers, the core release flops and the link
+  senders' target reset synchronizers. In ``shift`` there are none.
+- The scan-mode reset case reads the synchronizers' first stages only after
+  one capture edge, and capture is not a timed mode. Clock skew and insertion
+  are reported for ``func`` only.
+
+Release 1.2
+-----------
+
+- Grade: the nominal ``clk_core`` spread is 0.447 ns against 0.47 ns, and
+  runs of the flow moved it by up to 0.03 ns for changes elsewhere in the
+  layout (0.469, 0.471 and 0.477 ns in runs 9, 9b and 10a,
+  ``runs/grade140-clock-tree.rst``): the placement estimates that choose
+  the count taps do not tell the four branches apart within about 0.05 ns,
+  and the router's timer orders them differently from sign-off by up to
+  about 0.02 ns. Ten of the 10,461 other ``clk_core`` sinks arrive up to
+  2 ps before the earliest count macro clock pin.
+- Grade: the nets of the core reset trees and of the scan enable tree are
+  kept from the repairs, so the router's crosstalk repair no longer
+  buffers them. At global route that repair flagged 19 nets ahead of reset
+  pins or into macros as open to crosstalk in run 8 and 7 in run 10; which
+  nets these were, and whether any kept net is among them, was not read.
+  Sign-off has no crosstalk check.
+- Grade: sign-off's mutant draw on the grade's sources leaves survivors 2,
+  15 and 106, each covered by a formal check rather than a test. Mutant 2
+  (``write_request_seen`` stuck at 0 where the grade's read side sets
+  ``data_valid``) and mutant 15 are proved equal at the FIFO ports on the
+  grade's read side (``make grade140-formal-fifo-mutants``, 187 s and 150 s
+  on the sources of 441f5ba, mutant 15 with resets released at clock edges, as
+  for release 1.1); mutant 106 is release 1.1's, unchanged by the grade.
+- Grade: the FIFO ``count`` proof was decided on the grade's read side (3,186
+  s of a 3,600 s budget), so it may end undecided on a busier machine.
+- No committed record gives the static drop or the utilization at the
+  floorplan of release 1.2, so the targets table reads "not recorded" for
+  them. Sign-off's ``ir`` check passed in its release run.
+
+Release 1.3
+-----------
+
+- Hold repair left 2,922 buffers (719 on scan nets), against 1,584 (125) in
+  release 1.1, mostly on shift and reset paths between registers whose gated and ungated clock
+  branches arrive apart. A smaller hold margin removed few of them
+  (``runs/lowpower-flow.rst``). The timing repair and tie buffers have their
+  cause in the electrical limits and stay.
+- Sign-off's mutant draw on the gated sources leaves survivors 16, 31 and
+  (control) 103, of the kinds that release 1.1's proofs cover. The gating
+  patch changes the bus slave, and 31's proof was not carried to the gated
+  slave: its harness does not read the gate cell, and that run ended in an
+  elaboration error (``runs/lowpower-closure.rst``).
+- Fourteen unit gates never opened in the stop-and-restart bench (level
+  visits 27 to 31 and final entries 28 to 31), so the bench does not see
+  their pulses; the static pulse check covers them
+  (``runs/lowpower-stop-restart.rst``, ``runs/lowpower-closure.rst``). A
+  ``clk_fab`` unit gate wired to its own port clock is not seen by the bench,
+  since the fabric clock never stops; the gate trace covers it.
+- The crosstalk flags on the kept reset nets are the router's own estimate;
+  sign-off has no crosstalk check. The last repair leaves no net flagged.
+- The equivalence of the gated RTL with release 1.1's RTL at the ports,
+  with the gates read as enables, was proved on an earlier patch (47f08ad)
+  and is undecided on the final one within its 900 s budget and longer
+  trials. There it rests on the enable proofs, the final netlist's
+  equivalence with the gated RTL and the locked testbench
+  (``runs/lowpower-gating.rst``).
+- The unit testbenches in ``tests/unit`` were not run on the gated sources.
+  Their instances of the engine, count stage, ingress and slave would leave
+  the new ``scan_en`` port open (``runs/lowpower-gating.rst``).
+- ``make signoff`` has not run in one piece since the part was added to it.
+  The part's ``make lowpower-release`` ran in one piece from a clean clone
+  (``runs/lowpower-closure.rst``),
+  and releases 1.0, 1.1 and 1.2 rebuilt from clean clones to their released
+  final DEFs; their sign-offs were not run again.
+
