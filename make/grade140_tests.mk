@@ -67,6 +67,24 @@ grade140-unit-fifo-fault: $(GRADE_DIR)/design.json
 	$(call grade_unit_fifo_expect_fail,$(GRADE_UNIT_FAULT_DIR)/first_edge,ERROR.*read_time unknown while read_valid,takes the word at the first edge)
 	$(call grade_unit_fifo_expect_fail,$(GRADE_UNIT_FAULT_DIR)/back_to_back,no_read_after_read,reads on two cycles in a row)
 
+# Unit benches whose file lists name an rtl file that the grade's patches change, on the grade's copy at
+# its period, with the bench's own model of the FIFO macro. A changed file that no list names fails.
+GRADE_UNIT_DIR := $(GRADE_TESTS_DIR)/unit
+GRADE_UNIT_CHANGED = $(shell for file in $(GRADE_SOURCE)/rtl/*.sv; do \
+  cmp -s $$file $(ECO_SOURCE)/rtl/$$(basename $$file) || echo rtl/$$(basename $$file); done)
+grade_unit_list = $(shell cat $(GRADE_SOURCE)/tests/unit/$(firstword $(subst :, ,$(1)))/*.f)
+GRADE_UNIT_SELECTED = $(foreach entry,$(UNIT_BENCHES),$(if $(filter $(GRADE_UNIT_CHANGED),$(call grade_unit_list,$(entry))),$(entry)))
+GRADE_UNIT_UNLISTED = $(filter-out $(foreach entry,$(UNIT_BENCHES),$(call grade_unit_list,$(entry))),$(GRADE_UNIT_CHANGED))
+
+.PHONY: grade140-unit-tests
+
+grade140-unit-tests: $(GRADE_DIR)/design.json
+	@test -n "$(GRADE_UNIT_CHANGED)" || { echo "$@: the grade's patches change no rtl file"; exit 1; }
+	@test -z "$(GRADE_UNIT_UNLISTED)" || { echo "$@: $(GRADE_UNIT_UNLISTED) in no unit bench's file list"; exit 1; }
+	@echo "$@: rtl changed by the grade: $(strip $(GRADE_UNIT_CHANGED)); benches: $(strip $(foreach entry,$(GRADE_UNIT_SELECTED),$(firstword $(subst :, ,$(entry)))))"
+	$(call unit_copy_benches,$(GRADE_SOURCE),$(GRADE_UNIT_DIR),$(GRADE_UNIT_SELECTED),$(GRADE_UNIT_RUN) $(GRADE_UNIT_MACRO),+period_ns=$(GRADE_PERIOD))
+	$(call unit_copy_verdict,$(GRADE_UNIT_DIR),$(GRADE_UNIT_SELECTED))
+
 # top-level testbench
 # every run of the grade's design description, at the grade's period, four at a time
 GRADE_BENCH_DIR := $(GRADE_TESTS_DIR)/bench

@@ -16,7 +16,7 @@ GATE_TRACE_RUN = GATE_TRACE_TABLE=$(LP_GATE_TABLE) \
   sta -no_init -no_splash -exit scripts/gate_trace.tcl
 
 .PHONY: lowpower-stop-restart lowpower-stop-restart-netlist lowpower-stop-restart-fault lowpower-gate-trace \
-  test-lowpower-gate-trace
+  test-lowpower-gate-trace lowpower-stop-restart-gates test-lowpower-stop-restart-gates
 
 # The monitor and the table go in through a file list of their own, added to the simulator's command, so
 # that the bench and its rules stay as releases 1.0 to 1.2 run them.
@@ -34,11 +34,52 @@ define lp_stop_census
 	@grep -qE "^gate monitor: clk_[a-z]+ unit gates narrowest" $(1) || { echo "$@: no unit gate pulsed"; exit 1; }
 endef
 
+# Cases of the bench on the RTL: the standard run, and each other case with the plusargs of
+# tests/cases/stop_restart_<case>.f, side by side. The standard run never reaches the scheduler's levels 27
+# to 31; time_jumps does, because its time stamps skip ahead. Every unit gate must pulse over the cases.
+LP_STOP_CASES ?= standard time_jumps
+LP_STOP_JOBS ?= 2
+LP_STOP_CASE_RUNS := $(addprefix lowpower-stop-case-,$(LP_STOP_CASES))
+lp_stop_case_args = $(if $(filter standard,$(1)),,-f tests/cases/stop_restart_$(1).f)
+
+.PHONY: $(LP_STOP_CASE_RUNS)
+
 lowpower-stop-restart: $(LP_DIR)/design.json
-	$(call lp_stop_monitor,$(LP_STOP_DIR)/rtl)
-	$(MAKE) --no-print-directory stop-restart STOP_DIR=$(LP_STOP_DIR)/rtl RTL_FILES="$(LP_STOP_RTL)" \
-	  STOP_RUN="$(STOP_RUN) -f $(LP_STOP_DIR)/rtl/monitor.f"
-	$(call lp_stop_census,$(LP_STOP_DIR)/rtl/rtl.log)
+	$(MAKE) --no-print-directory -j $(LP_STOP_JOBS) --output-sync=target $(LP_STOP_CASE_RUNS)
+	$(MAKE) --no-print-directory lowpower-stop-restart-gates
+
+$(LP_STOP_CASE_RUNS): lowpower-stop-case-%: $(LP_DIR)/design.json
+	$(call lp_stop_monitor,$(LP_STOP_DIR)/$*)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory stop-restart STOP_DIR=$(LP_STOP_DIR)/$* RTL_FILES="$(LP_STOP_RTL)" \
+	  STOP_RUN="$(STOP_RUN) -f $(LP_STOP_DIR)/$*/monitor.f $(call lp_stop_case_args,$*)"; \
+	status=$$?; echo "$@: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+	$(call lp_stop_census,$(LP_STOP_DIR)/$*/rtl.log)
+
+# every unit gate pulsed in some case, and one of a domain that stops on both sides of one of its stops
+LP_STOP_GATES_RUN = tclsh scripts/gate_pulses.tcl
+
+lowpower-stop-restart-gates:
+	$(LP_STOP_GATES_RUN) $(LP_STOP_DIR)/gate_pulses.txt $(foreach case,$(LP_STOP_CASES),$(case)=$(LP_STOP_DIR)/$(case)/rtl.log)
+
+# The same check over the logs that lowpower-stop-restart left, with time_jumps left out, must fail on the
+# gates of the scheduler's top levels.
+LP_STOP_GATES_BAD := $(LP_STOP_DIR)/gate_pulses_without_time_jumps
+LP_STOP_GATES_TOP := u_engine.u_scheduler.g_level[31].g_visit[0].u_gate_visit
+
+test-lowpower-stop-restart-gates:
+	@test -n "$(filter time_jumps,$(LP_STOP_CASES))" && test -n "$(filter-out time_jumps,$(LP_STOP_CASES))" \
+	  || { echo "$@: the cases $(LP_STOP_CASES) hold no time_jumps and other case"; exit 1; }
+	! $(LP_STOP_GATES_RUN) $(LP_STOP_GATES_BAD).txt \
+	  $(foreach case,$(filter-out time_jumps,$(LP_STOP_CASES)),$(case)=$(LP_STOP_DIR)/$(case)/rtl.log) \
+	  > $(LP_STOP_GATES_BAD).log 2>&1
+	@! grep -E "cannot|unparsed|did not end|no census|no line" $(LP_STOP_GATES_BAD).log \
+	  || { echo "$@: the check failed on its inputs, not on the gates"; exit 1; }
+	@grep -F "FAIL: $(LP_STOP_GATES_TOP) (clk_core) never pulsed" $(LP_STOP_GATES_BAD).log \
+	  || { echo "$@: $(LP_STOP_GATES_TOP) not reported, see $(LP_STOP_GATES_BAD).log"; exit 1; }
+	@never=$$(grep -c 'never pulsed over' $(LP_STOP_GATES_BAD).log); \
+	  unbridged=$$(grep -c 'on both sides of no stop' $(LP_STOP_GATES_BAD).log); \
+	  echo "$@: without time_jumps $$never gates never pulsed and $$unbridged bridged no stop, as expected"
 
 # STOP_NETLIST given on the command line replaces the final netlist
 lowpower-stop-restart-netlist: LP_STOP_NETLIST = $(if $(filter command line,$(origin STOP_NETLIST)),$(STOP_NETLIST),$(LP_STOP_DEFAULT_NETLIST))
@@ -64,12 +105,12 @@ lowpower-stop-restart-fault: $(LP_DIR)/design.json $(ECO_DIR)/design.json
 	  $(LP_STOP_FAULT_DIR)/rtl/*.sv
 	@changed=$$(for file in $(LP_STOP_RTL); do cmp -s $$file $(LP_STOP_FAULT_DIR)/rtl/$$(basename $$file) || echo $$file; done); \
 	test $$(echo $$changed | wc -w) -eq 1 || { echo "$@: $(LP_STOP_FAULT_GATE) rewired in '$$changed', expected one file"; exit 1; }
-	! $(MAKE) --no-print-directory lowpower-stop-restart LP_STOP_DIR=$(LP_STOP_FAULT_DIR)/port \
+	! $(MAKE) --no-print-directory lowpower-stop-restart LP_STOP_DIR=$(LP_STOP_FAULT_DIR)/port LP_STOP_CASES=standard \
 	  LP_STOP_RTL="$(addprefix $(LP_STOP_FAULT_DIR)/rtl/,$(notdir $(LP_STOP_RTL)))" > $(LP_STOP_FAULT_DIR)/port.log 2>&1
-	grep -m 3 -E "^BENCH FAIL: $(LP_STOP_PORT_MESSAGE)" $(LP_STOP_FAULT_DIR)/port/rtl/rtl.log
-	! $(MAKE) --no-print-directory lowpower-stop-restart LP_STOP_DIR=$(LP_STOP_FAULT_DIR)/release-1.1 \
+	grep -m 3 -E "^BENCH FAIL: $(LP_STOP_PORT_MESSAGE)" $(LP_STOP_FAULT_DIR)/port/standard/rtl.log
+	! $(MAKE) --no-print-directory lowpower-stop-restart LP_STOP_DIR=$(LP_STOP_FAULT_DIR)/release-1.1 LP_STOP_CASES=standard \
 	  LP_STOP_RTL="$(ECO_RTL_FILES)" > $(LP_STOP_FAULT_DIR)/release-1.1.log 2>&1
-	grep -E "^BENCH FAIL: gate monitor: no unit gate found" $(LP_STOP_FAULT_DIR)/release-1.1/rtl/rtl.log
+	grep -E "^BENCH FAIL: gate monitor: no unit gate found" $(LP_STOP_FAULT_DIR)/release-1.1/standard/rtl.log
 	@echo "lowpower-stop-restart-fault: the bench failed on the unit gate at the port clock and on release 1.1's rtl, as expected"
 
 # unit gates of a netlist traced to their own domain's root gate

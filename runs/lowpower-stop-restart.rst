@@ -132,11 +132,133 @@ Limits
 on another domain's clock fails only while its enable is open. The netlist
 trace is the check for these gates.
 
-Fourteen unit gates never pulsed after start-up: the visit gates of levels 27
-to 31 and the final-entry gates of levels 28 to 31, which no tag reaches in
-15 ms. The bench does not exercise their pulse rule.
+In the standard run fourteen unit gates never pulsed after start-up: the
+visit gates of levels 27 to 31 and the final-entry gates of levels 28 to 31,
+which no tag reaches in 15 ms. The ``time_jumps`` case below reaches them.
 
 Every new gate must be added to the table. While the patch was being written,
 the bench stopped at 1 ns on the gates that the table did not list yet, as
-intended. ``test-lowpower-gate-trace`` and ``lowpower-stop-restart-fault`` are
-not in the CI lanes.
+intended. ``test-lowpower-gate-trace`` runs in ``lowpower-ci-flow``.
+
+Cases and gate pulses
+---------------------
+
+The standard run never visits levels 27 to 31. A level-k bin spans 2^k units
+of 10 ps (1.3 ms at level 27), and a core reset clears the level state every
+0.75 ms on average, so no later bin pushes an entry above level 26. A second
+case, ``time_jumps`` (``tests/cases/stop_restart_time_jumps.f``), runs the
+same seed and schedule with the time stamps skipping 2^31 units (21.5 ms)
+every 2,000 TDC cycles (20 us). The photon times skip with them, so the tag
+rate is unchanged. Each jump stays far inside the 5.5 s span of the time
+comparisons (Badile-MTC architecture, "Ingress"). A jump gives every level a
+new bin. An entry above level 21, the span of 20 us, therefore moves up one
+level per jump, and the top levels are reached about ten jumps (0.2 ms) after
+a core reset. The run skips 751
+times, about 16 s of arrival time, and the 40-bit time wraps once. The jumps
+are off unless the plusargs are given, and they draw no random numbers, so the
+standard run's summary lines are the same as before the change, on release
+1.0's RTL and on the part's.
+
+``make lowpower-stop-restart`` now runs both cases side by side and then
+``scripts/gate_pulses.tcl`` over their logs. At the end of a run the monitor
+prints each unit gate's pulses after start-up and the number of stops of its
+domain that it bridged. A stop is bridged when the gate pulses both in the run
+period before it and in the one after it. The script fails when a gate never
+pulsed over the cases, or when a gate of a domain that stops bridged none of
+its stops. It also fails when a log lacks the census, the line of stops, a
+gate's line or ``BENCH PASS``, or holds a line that it cannot parse.
+``clk_fab`` never stops, so its eight gates are held to their pulses alone.
+
+Over both cases all 192 unit gates pulsed, and each of the 184 ``clk_tdc``
+and ``clk_core`` gates bridged at least one stop. The fewest were six, for the
+engine's two counter-high gates, and eight, for the count bank's read gates.
+Each case had 55 stops of ``clk_tdc`` and 55 of ``clk_core``. The scheduler's
+top gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Gate (``g_level[k]``)
+     - Pulses, standard
+     - Pulses, ``time_jumps``
+     - Stops bridged, ``time_jumps``
+   * - Level 26 visits, channels 0 and 1
+     - 3 and 3
+     - 290 and 288
+     - 41 and 41
+   * - Level 27 final entry
+     - 6
+     - 578
+     - 41
+   * - Level 27 visits
+     - 0 and 0
+     - 277 and 275
+     - 37 and 37
+   * - Level 28 final entry, visits
+     - 0, 0 and 0
+     - 552, 265 and 263
+     - 37, 35 and 34
+   * - Level 29 final entry, visits
+     - 0, 0 and 0
+     - 528, 254 and 252
+     - 35, 33 and 33
+   * - Level 30 final entry, visits
+     - 0, 0 and 0
+     - 506, 243 and 241
+     - 33, 33 and 33
+   * - Level 31 final entry, visits
+     - 0, 0 and 0
+     - 484, 233 and 231
+     - 33, 32 and 31
+
+The standard run's level 26 visit gates and level 27 final-entry gate pulsed,
+but in no two neighbouring run periods, so they bridged no stop there.
+
+``make test-lowpower-stop-restart-gates`` runs the same check over the logs
+that ``lowpower-stop-restart`` left, with ``time_jumps`` left out, and must
+fail on the level 31 visit gate of channel 0. It fails on 17 gates, the 14
+that never pulsed and the three above that bridged no stop:
+
+.. code-block:: text
+
+   gate_pulses: standard: 178 of 192 unit gates pulsed, stops clk_tdc 55, clk_core 55, clk_fab 0
+   gate_pulses: FAIL: u_engine.u_scheduler.g_level[26].g_visit[0].u_gate_visit (clk_core) pulsed on both sides of no stop of clk_core over the cases standard
+   gate_pulses: FAIL: u_engine.u_scheduler.g_level[31].g_visit[0].u_gate_visit (clk_core) never pulsed over the cases standard
+   gate_pulses: FAIL: 17 faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Target
+     - Run
+     - Result and time
+   * - ``lowpower-stop-restart``
+     - both cases side by side, then the check
+     - BENCH PASS in both, check PASS, 250 s (standard 247 s,
+       ``time_jumps`` 249 s)
+   * - ``test-lowpower-stop-restart-gates``
+     - the check over the standard log alone
+     - fails as expected, 0.3 s
+   * - ``lowpower-stop-restart-fault``
+     - the two bad RTL copies, standard case alone
+     - both fail as expected, 7.1 s
+   * - ``lowpower-stop-restart-netlist``
+     - final netlist, standard case
+     - BENCH PASS, 178 of 192 gates pulsed as on the RTL, 5 min 28 s
+   * - ``stop-restart`` on release 1.0's RTL
+     - standard, and ``time_jumps`` as a probe
+     - BENCH PASS, 12 s each
+
+These times were taken on a machine with about 13 of its 15 cores busy, with
+the simulator's build on one thread where the make rule gives it two.
+
+The netlist target still runs the standard case alone and makes no gate
+check, so ``time_jumps`` has not run on a netlist. Its log's gate lines parse,
+and the check over it alone fails on the same 17 gates as the RTL's.
+
+A bridged stop shows that a gate pulsed on both sides of the stop. The bench
+does not time a stop to fall while a given gate's enable is high, so a gate
+that is open at the very edge where its domain stops is exercised only where
+the schedule happens to meet it.

@@ -31,6 +31,9 @@ package mtc_gate_monitor_pkg;
   string narrowest_low_gate[DOMAINS] = '{"", "", ""};
   longint unsigned unit_rises[DOMAINS] = '{0, 0, 0};
 
+  // stops of each domain so far, one for every quiet period of the bench
+  int stops[DOMAINS] = '{0, 0, 0};
+
   // '*' stands for any run of characters, also across hierarchy levels
   function automatic bit pattern_matches(string pattern, string text);
     int p;
@@ -172,6 +175,9 @@ module mtc_gate_monitor (
   realtime rise_at = -1.0;
   realtime fall_at = -1.0;
   bit pulsed = 0;
+  longint unsigned pulses = 0;
+  int last_period = -1;
+  int bridged = 0;
 
   // kind and domain, before the census at 1 ns
   initial begin
@@ -234,6 +240,15 @@ module mtc_gate_monitor (
             pulsing_gates[domain]++;
           end
         end
+        // a stop is bridged when the gate pulses both in the run period before it and in the one after it
+        if (unit && mtc_stop_tb.started) begin
+          pulses++;
+          if (stops[domain] != last_period) begin
+            if (last_period >= 0 && stops[domain] == last_period + 1)
+              bridged++;
+            last_period = stops[domain];
+          end
+        end
       end else if (clock_out === 1'b0 && previous_out === 1'b1) begin
         if (rise_at >= 0.0) begin
           phase = ($realtime - rise_at) / period;
@@ -258,8 +273,11 @@ module mtc_gate_monitor (
   end
 
   final
-    if (unit && domain >= 0 && !pulsed)
-      $display("gate monitor: %s never pulsed after start-up", name);
+    if (unit && domain >= 0) begin
+      $display("gate pulses: %s clk_%s %0d pulses, %0d stops bridged", name, domain_name[domain], pulses, bridged);
+      if (!pulsed)
+        $display("gate monitor: %s never pulsed after start-up", name);
+    end
 
 endmodule
 
@@ -298,7 +316,13 @@ module mtc_gate_census;
       mtc_stop_tb.stop_run("gate monitor found no complete set of clock gates");
   end
 
+  for (genvar i = 0; i < DOMAINS; i++) begin : g_stops
+    always @(posedge mtc_stop_tb.quiet[i])
+      stops[i]++;
+  end
+
   final begin
+    $display("gate monitor: stops clk_tdc %0d, clk_core %0d, clk_fab %0d", stops[0], stops[1], stops[2]);
     for (int i = 0; i < DOMAINS; i++)
       if (unit_rises[i] != 0)
         $display("gate monitor: clk_%s unit gates narrowest high %0.3f (%s), low %0.3f (%s) of its period, %0d %s, %0d of %0d pulsed",

@@ -458,6 +458,13 @@ module mtc_stop_tb;
   longint unsigned ignored_count = 0;
   longint unsigned dark_count = 0;
 
+  // The time stamps skip time_jump_units every time_jump_cycles TDC cycles, which brings the top levels within
+  // milliseconds of simulated time. Photon times skip with them to avoid a burst of tags after each jump.
+  longint unsigned time_jump_units = 0;
+  longint unsigned time_jump_cycles = 0;
+  longint unsigned time_skipped = 0;
+  longint unsigned time_jumps = 0;
+
   initial begin
     tag_t tag;
     real mean;
@@ -472,11 +479,17 @@ module mtc_stop_tb;
       @(posedge clk_tdc);
       #1;
       tdc_cycle++;
+      if (time_jump_units != 0 && tdc_cycle % time_jump_cycles == 0) begin
+        time_skipped += time_jump_units;
+        next_photon[0] += time_jump_units;
+        next_photon[1] += time_jump_units;
+        time_jumps++;
+      end
       tag_valid = 0;
       tag_channel = noise.chance(50);
       tag_time = 40'(noise.next());
       tag_micro = 12'(noise.next());
-      now_units = time_base + tdc_cycle * UNITS_PER_TDC_CYCLE;
+      now_units = time_base + tdc_cycle * UNITS_PER_TDC_CYCLE + time_skipped;
       forever begin
         channel = next_photon[1] < next_photon[0] ? 1 : 0;
         if (next_photon[channel] > now_units)
@@ -1021,6 +1034,9 @@ module mtc_stop_tb;
     $display("summary: first access at a release, rst_tdc_n %0d ERROR and %0d OKAY, rst_core_n %0d ERROR and %0d OKAY",
              first_access_errors[TDC], first_access_okays[TDC], first_access_errors[CORE], first_access_okays[CORE]);
     $display("summary: longest transfer %0d clk_fab cycles, time-out %0d", longest_transfer, transfer_limit());
+    if (time_jump_units != 0)
+      $display("summary: time stamps skipped %0d units %0d times, every %0d TDC cycles", time_jump_units, time_jumps,
+               time_jump_cycles);
     for (int i = 0; i < 3; i++)
       $display("summary: gated %s narrowest high %0.3f, low %0.3f of its period, %0d rising edges", clock_name[i],
                narrowest_high[i], narrowest_low[i], rises[i]);
@@ -1043,6 +1059,10 @@ module mtc_stop_tb;
     limit_ms = 120;
     if ($value$plusargs("limit_ms=%d", limit_ms))
       ;
+    if ($value$plusargs("time_jump_units=%d", time_jump_units))
+      ;
+    if ($value$plusargs("time_jump_cycles=%d", time_jump_cycles))
+      ;
     run_seed = seed;
     random = new(seed);
     photons = new(seed + 1000);
@@ -1051,6 +1071,10 @@ module mtc_stop_tb;
     $timeformat(-9, 1, " ns", 0);
     if (!(inject inside {"", "glitch", "count", "tag"}))
       stop_run($sformatf("unknown injection %s", inject));
+    // a jump must stay below half the 40-bit range, the span of every time comparison
+    if (time_jump_units != 0 && (time_jump_cycles == 0 || time_jump_units >= TIME_RANGE / 2))
+      stop_run($sformatf("time jump of %0d units every %0d TDC cycles, without a pace or not under 2^39 units",
+                         time_jump_units, time_jump_cycles));
 
     failures = model_self_test();
     if (failures != 0)
