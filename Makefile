@@ -71,9 +71,11 @@ $(eval $(call stage,scan_swap,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call stage,power_grid,$(FLOW_DIR)/scan_swap.odb))
 $(eval $(call stage,global_place,$(FLOW_DIR)/power_grid.odb flow/gate_groups.tcl))
 $(eval $(call stage,scan_stitch,$(FLOW_DIR)/global_place.odb))
-$(eval $(call stage,place,$(FLOW_DIR)/scan_stitch.odb flow/reset_trees.tcl flow/trees.tcl flow/clock_gates.tcl))
+$(eval $(call stage,place,$(FLOW_DIR)/scan_stitch.odb flow/reset_trees.tcl flow/trees.tcl flow/clock_gates.tcl \
+  flow/spare_cells.tcl))
 
-$(eval $(call stage,cts,$(FLOW_DIR)/place.odb flow/corners.tcl flow/count_offset.tcl flow/scan_enable_tree.tcl flow/trees.tcl))
+$(eval $(call stage,cts,$(FLOW_DIR)/place.odb flow/corners.tcl flow/count_offset.tcl flow/scan_enable_tree.tcl flow/trees.tcl \
+  flow/reset_balance.tcl))
 $(eval $(call stage,global_route,$(FLOW_DIR)/cts.odb flow/corners.tcl))
 $(eval $(call stage,antenna,$(FLOW_DIR)/global_route.odb flow/corners.tcl))
 $(eval $(call stage,detailed_route,$(FLOW_DIR)/antenna.odb flow/corners.tcl))

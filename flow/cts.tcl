@@ -58,6 +58,12 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 global_connect
 
+# reset release flops clocked at their loads' mean arrival, in the part with spare cells
+if {[info exists ::env(RESET_RELEASE_BALANCE)] && $::env(RESET_RELEASE_BALANCE) eq "1"} {
+  source flow/reset_balance.tcl
+  global_connect
+}
+
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
 global_connect

@@ -22,6 +22,12 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 global_connect
 
+# spare islands of the part with spare cells, after the tie repair so that each island keeps its own ties
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "1"} {
+  source flow/spare_cells.tcl
+  global_connect
+}
+
 detailed_placement
 
 # setup repair on ideal clocks; hold waits for the clock tree

@@ -8,6 +8,13 @@
 set scan_leaf_cell sg13g2_buf_4
 set scan_leaf_fanout 8
 set scan_mid_cell sg13g2_buf_8
+
+# The part with spare cells drives the leaves with sg13g2_buf_2 and the level above with sg13g2_buf_4. The
+# net is constant in both modes, so only the slew and load limits bind, and the 2,304 smaller cells give
+# up about 13,000 um2 to the spare islands.
+if {[info exists ::env(SCAN_ENABLE_CELLS)] && $::env(SCAN_ENABLE_CELLS) ne ""} {
+  lassign $::env(SCAN_ENABLE_CELLS) scan_leaf_cell scan_mid_cell
+}
 set scan_top_cell sg13g2_buf_16
 set scan_fanout 8
 set block [ord::get_db_block]

@@ -63,6 +63,96 @@ proc snake {insts} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
+# The part with spare cells stitches each domain by clock gate group first, so that a shift path seldom
+# runs between two branches of the tree. Ungated flops spread over the die, so they are grouped by tile.
+# The chain walks from each flop to the nearest one left in its group, and from a finished group to the
+# nearest flop of another: the group's order by bands alone tripled the chains' wire.
+set scan_tile 200.0
+
+proc clock_group {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $::root_gate_master} {
+      return [expr {[string match *u_gate_* [$inst getName]] ? [$inst getName] : ""}]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc nearest {x y places} {
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach place $places {
+    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+proc walk_by_group {insts} {
+  set tile [expr {$::scan_tile * $::dbu}]
+  set members [dict create]
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set group [clock_group [$inst findITerm CLK]]
+    if {$group eq ""} {
+      set group "tile [expr {int($x / $tile)}] [expr {int($y / $tile)}]"
+    }
+    dict lappend members $group [list $x $y $inst]
+  }
+  set gates [llength [lsearch -all -not [dict keys $members] "tile *"]]
+
+  # start at the south-west corner
+  set x 0
+  set y 0
+  set ordered {}
+  while {[dict size $members] > 0} {
+    set best ""
+    set best_distance 0
+    dict for {group places} $members {
+      set place [lindex $places [nearest $x $y $places]]
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $group
+        set best_distance $distance
+      }
+    }
+    set places [dict get $members $best]
+    dict unset members $best
+    while {[llength $places] > 0} {
+      set index [nearest $x $y $places]
+      lassign [lindex $places $index] x y inst
+      lappend ordered $inst
+      set places [lreplace $places $index $index]
+    }
+  }
+  puts "scan_stitch: [llength $insts] flops, $gates unit gate groups and the rest in tiles of $::scan_tile um"
+  return $ordered
+}
+set by_group [expr {[info exists ::env(SCAN_STITCH_GROUPS)] && $::env(SCAN_STITCH_GROUPS) eq "1"}]
+
 set chains_of [dict create]
 foreach {chain clock} $scan_chains {
   dict lappend chains_of $clock $chain
@@ -73,7 +163,11 @@ dict for {clock chains} $chains_of {
   if {![dict exists $flops $clock]} {
     error "scan_stitch: no scan flop on $clock"
   }
-  set ordered [snake [dict get $flops $clock]]
+  if {$by_group} {
+    set ordered [walk_by_group [dict get $flops $clock]]
+  } else {
+    set ordered [snake [dict get $flops $clock]]
+  }
   set count [llength $chains]
   set total [llength $ordered]
   for {set index 0} {$index < $count} {incr index} {

@@ -109,6 +109,29 @@ proc unloaded_input {name} {
   expr {$net eq "NULL" || [llength [$net getITerms]] == 0}
 }
 
+# A spare flop (spare_*, the design's own scan flop) holds its clock pin on a tie-low net until a metal-only
+# change uses it, so the check lists it as unclocked. It is passed over by name, master and tie cell, and
+# every other unclocked flop fails the stage.
+proc tied_spare_clock {name} {
+  if {![regexp {^(spare_[0-9]+_\w+)/CLK$} $name -> inst_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo" && [[$iterm getMTerm] getName] eq "L_LO"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc check_constraints {stage} {
   set file $::results/reports/${stage}_check_setup.rpt
   check_setup -verbose > $file
@@ -120,7 +143,7 @@ proc check_constraints {stage} {
   set listed {}
   foreach line [concat $lines [list "Warning: end"]] {
     if {[string match "Warning:*" $line]} {
-      if {$header ne "" && ([llength $listed] > 0 || ![string match "*unconstrained endpoints*" $header])} {
+      if {$header ne "" && ([llength $listed] > 0 || ![regexp {unconstrained endpoints|unclocked register} $header])} {
         lappend findings $header {*}$listed
       }
       set header $line
@@ -128,6 +151,8 @@ proc check_constraints {stage} {
     } elseif {[string trim $line] eq ""} {
       continue
     } elseif {$header ne "" && [string match "*unconstrained endpoints*" $header] && [unloaded_input [string trim $line]]} {
+      continue
+    } elseif {$header ne "" && [string match "*unclocked register*" $header] && [tied_spare_clock [string trim $line]]} {
       continue
     } else {
       lappend listed $line

@@ -254,6 +254,7 @@ foreach clock {clk_core clk_tdc clk_fab} {
   result [expr {[llength $sinks] > 0 && $untimed == 0}] \
     "$clock $corner: [llength $sinks] sinks, $macro_sinks of them macro clock pins, $untimed without a clock arrival"
   dict set trees $clock $sinks
+  dict set tree_gates $clock $gates
   if {$earliest eq ""} {
     if {[dict exists $grade_bounds CLOCK_INSERTION_MAX_$clock]} {
       result 0 "$clock $corner: no latest insertion for the grade's bound"
@@ -274,6 +275,53 @@ foreach clock {clk_core clk_tdc clk_fab} {
     bounded [expr {[lindex $latest 0] <= $limit}] \
       [format "%s %s: latest insertion %.3f ns within the grade's %.2f ns" $clock $corner [lindex $latest 0] $limit]
   }
+}
+
+# Every register's clock pin is a sink of a tree, or the clock pin of a gate on it. A spare flop (spare_*,
+# the design's own scan flop) is the one exception: its clock pin is on a tie-low net until a metal-only
+# change uses it.
+proc spare_flop {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {![string match spare_* $name] || $inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo" && [[$iterm getMTerm] getName] eq "L_LO"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set reached [dict create]
+foreach clock {clk_core clk_tdc clk_fab} {
+  foreach pin [dict get $trees $clock] {
+    dict set reached [get_full_name $pin] 1
+  }
+  foreach gate [dict get $tree_gates $clock] {
+    dict set reached [get_full_name [get_pins -of_objects $gate -filter "lib_pin_name==CLK"]] 1
+  }
+}
+set off_tree {}
+set spare_flops 0
+foreach pin [all_registers -clock_pins] {
+  if {[dict exists $reached [get_full_name $pin]]} {
+    continue
+  }
+  if {[spare_flop [get_full_name [get_cells -of_objects $pin]]]} {
+    incr spare_flops
+    continue
+  }
+  lappend off_tree [get_full_name $pin]
+}
+result [expr {[llength $off_tree] == 0}] \
+  "$corner: every register clock pin is on a tree ([llength $off_tree] on none, $spare_flops spare flops tied low)"
+foreach pin [lrange $off_tree 0 9] {
+  puts "  $pin"
 }
 
 # Count reads at a speed grade. The credit of a read is what sign-off's setup check from the macro's A_CLK

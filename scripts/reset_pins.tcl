@@ -55,11 +55,39 @@ if {![llength $pins]} {
   exit 1
 }
 
+# A spare flop (spare_*, the design's own scan flop, its clock pin on a tie-low net) waits for a
+# metal-only change with its reset tied inactive. Its pin is counted apart, and must be tied high.
+proc spare_flop {cell} {
+  if {![string match spare_* [get_full_name $cell]] || [get_property $cell ref_name] ne "sg13g2_sdfrbpq_1"} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"]]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {[get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A pin held at a constant in this mode has no reset event, so it gets no check.
 set live {}
 set constants {0 0 1 0}
+set spare_resets 0
 foreach pin $pins {
   set value [sta::pin_sim_logic_value $pin]
+  if {[spare_flop [$pin instance]]} {
+    if {$value == 1} {
+      incr spare_resets
+    } else {
+      puts "FAIL: resets: spare flop [get_full_name $pin] is not tied high"
+      incr failures
+    }
+    continue
+  }
   if {$value in {0 1}} {
     dict incr constants $value
     if {$value == 0} {
@@ -225,6 +253,7 @@ foreach entry $entries {
 }
 puts [join [list resets $mode pins [llength $pins] tied_high [dict get $constants 1] tied_low [dict get $constants 0] \
   checked [expr {[llength $live] - [dict size $unchecked]}] listed $listed unlisted $unlisted stale $stale] \t]
+puts [join [list spare_flops $mode tied_high $spare_resets] \t]
 foreach check {recovery removal} {
   if {$worst($check) eq ""} {
     figure reset_$check all missing 0 "no timed check"

@@ -54,6 +54,13 @@ INSERTED_NAMES = [
     (re.compile(r"(input|output)\d+$"), "port buffers"),
 ]
 
+# Spare cells for metal-only changes are placed by the layout flow in islands, each cell named
+# spare_<island>_<kind>, and are counted as their own class, tie cells and flop included.
+SPARE_NAME = re.compile(r"spare_\d+_\w+$")
+SPARE_MASTERS = {"sg13g2_inv_2", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_a21oi_1", "sg13g2_mux2_1", "sg13g2_xor2_1",
+                 "sg13g2_buf_2", "sg13g2_sdfrbpq_1", "sg13g2_tielo", "sg13g2_tiehi"}
+SPARE_ROW = "spare cells"
+
 DESIGN_ROWS = [
     "ingress",
     "FIFO write side",
@@ -76,6 +83,7 @@ ADDED_ROWS = [
     "repair buffers, timing",
     "repair buffers, design rules",
     "port buffers",
+    SPARE_ROW,
     "antenna diodes",
     "SRAM macros",
 ]
@@ -460,7 +468,9 @@ def classify(netlist, cells):
     fixed = [None] * count
     for index in range(count):
         cell = masters[index]
-        if cell.filler:
+        if SPARE_NAME.match(names[index]) and cell.name in SPARE_MASTERS:
+            row[index] = SPARE_ROW
+        elif cell.filler:
             row[index] = FILL_ROW
         elif not any(direction == "output" for direction in cell.pins.values()) and cell.pins:
             row[index] = "antenna diodes"
@@ -534,7 +544,7 @@ def classify(netlist, cells):
     for index, (_, _, connections) in enumerate(netlist.instances):
         cell = masters[index]
         reset_bits = [bit for pin, bits in connections if pin in cell.reset_pins for bit in bits]
-        if cell.register and reset_bits and all(
+        if cell.register and reset_bits and row[index] != SPARE_ROW and all(
                 driver is not None and constant[driver] for bit in reset_bits for driver, _ in drivers.get(bit, [])):
             tied_resets += 1
 
@@ -611,7 +621,7 @@ def tabulate(cells, design):
         entry[0] += 1
         entry[1] += cell.register
         area = cell.area
-        if cell.scan_cell and cell.register:
+        if cell.scan_cell and cell.register and label != SPARE_ROW:
             plain = plain_flop(cell.name, cells)
             swapped += 1
             swapped_area += area - plain.area
@@ -619,7 +629,11 @@ def tabulate(cells, design):
             area = plain.area
         entry[2] += area
     notes.append(f"scan flops: {swapped:,} swapped, {swapped_area:,.1f} um2 over the plain flops, which stay in their units")
-    registers = sum(cell.register for cell in masters)
+    islands = {design.names[index].split("_")[1] for index in range(len(masters)) if row[index] == SPARE_ROW}
+    if islands:
+        notes.append(f"spare cells: {table[SPARE_ROW][0]:,} in {len(islands)} islands, {table[SPARE_ROW][1]:,} of them flops, "
+                     f"which the count of tied resets below leaves out")
+    registers = sum(cell.register for index, cell in enumerate(masters) if row[index] != SPARE_ROW)
     notes.append(f"registers with their reset pin held by a tie cell: {design.tied_resets:,} of {registers:,}")
     if scan_buffers:
         notes.append("scan buffers: " + ", ".join(f"{label} {number:,}" for label, number in sorted(scan_buffers.items())))

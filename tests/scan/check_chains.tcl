@@ -108,10 +108,29 @@ foreach {chain clock} $chain_clocks {
     $inversions $scan_in $root_text]
 }
 
+# A spare flop (spare_*, the design's own scan flop) has its scan pins tied and its clock pin on a tie-low
+# net until a metal-only change uses it, so it is on no chain and not on scan_en. Only such a flop is let
+# off these two checks.
+proc spare_flop {flop} {
+  if {![string match spare_* $flop] || [netlist::master $flop] ne "sg13g2_sdfrbpq_1"} {
+    return 0
+  }
+  if {[catch {netlist::origin [netlist::pin $flop CLK]} found]} {
+    return 0
+  }
+  lassign $found kind driver pin
+  expr {$kind eq "cell" && [netlist::master $driver] eq "sg13g2_tielo" && $pin eq "L_LO"}
+}
+
 # every scan flop in exactly one chain, and on scan_en
 set outside 0
 set enable_faults 0
+set spares 0
 foreach flop $scan_flops {
+  if {![dict exists $chain_of $flop] && [spare_flop $flop]} {
+    incr spares
+    continue
+  }
   if {![dict exists $chain_of $flop]} {
     incr outside
     if {$outside <= 10} {
@@ -140,6 +159,7 @@ if {$enable_faults > 10} {
   fail "[expr {$enable_faults - 10}] more scan flops with a bad scan enable"
 }
 lappend lines "scan flops in no chain: $outside, with scan_en faults: $enable_faults"
+lappend lines "spare flops, clock tied low, on no chain: $spares"
 
 foreach line $lines {
   puts $line

@@ -14,6 +14,22 @@ proc replace_once {text old new} {
   string replace $text $index [expr {$index + [string length $old] - 1}] $new
 }
 
+# the net on one pin of one instance, from old to new
+proc replace_pin {text master inst pin old new} {
+  set start [string first " $master $inst " $text]
+  set end [string first ";" $text $start]
+  set pin_start [string first ".$pin\(" $text $start]
+  set pin_end [string first ")" $text $pin_start]
+  if {$start < 0 || $pin_start < 0 || $pin_start > $end || $pin_end > $end} {
+    error "pin $pin of $inst not found in the text"
+  }
+  set first [expr {$pin_start + [string length $pin] + 2}]
+  if {[string trim [string range $text $first [expr {$pin_end - 1}]]] ne $old} {
+    error "pin $pin of $inst is not on $old"
+  }
+  string replace $text $first [expr {$pin_end - 1}] "$new "
+}
+
 switch -- $kind {
   scan_data {
     # flops A and B of the chain, counted from scan_in, take each other's scan data
@@ -29,17 +45,7 @@ switch -- $kind {
     }
     lassign $changed flop_a net_a flop_b net_b
     foreach {flop old new} [list $flop_a $net_a $net_b $flop_b $net_b $net_a] {
-      set start [string first " [netlist::master $flop] $flop " $text]
-      set end [string first ";" $text $start]
-      set pin_start [string first ".SCD(" $text $start]
-      set pin_end [string first ")" $text $pin_start]
-      if {$start < 0 || $pin_start < 0 || $pin_start > $end || $pin_end > $end} {
-        error "scan data pin of $flop not found in the text"
-      }
-      if {[string trim [string range $text [expr {$pin_start + 5}] [expr {$pin_end - 1}]]] ne $old} {
-        error "scan data pin of $flop is not on $old"
-      }
-      set text [string replace $text [expr {$pin_start + 5}] [expr {$pin_end - 1}] "$new "]
+      set text [replace_pin $text [netlist::master $flop] $flop SCD $old $new]
     }
     puts "swapped the scan data of chain $first flops $second ($flop_a, from $net_a) and $third ($flop_b, from $net_b)"
   }
@@ -62,8 +68,28 @@ switch -- $kind {
     }
     puts "swapped scan_out\[$first\] and scan_out\[$second\]"
   }
+  off_chain {
+    # the flop after flop A of the chain takes A's scan data, so that A drops off the chain
+    netlist::parse $source_path
+    set flops [lindex [netlist::chain $first] 1]
+    if {$second < 1 || $second >= [llength $flops]} {
+      error "chain $first has no flop after flop $second"
+    }
+    set flop [lindex $flops [expr {$second - 1}]]
+    set next [lindex $flops $second]
+    set text [replace_pin $text [netlist::master $next] $next SCD [netlist::pin $next SCD] [netlist::pin $flop SCD]]
+    puts "took chain $first flop $second ($flop) off the chain"
+  }
+  spare_clocked {
+    # spare flop A takes the clock of flop B of chain 0, so that its clock is no longer tied low
+    netlist::parse $source_path
+    set spare spare_${second}_flop
+    set flop [lindex [lindex [netlist::chain $first] 1] [expr {$third - 1}]]
+    set text [replace_pin $text [netlist::master $spare] $spare CLK [netlist::pin $spare CLK] [netlist::pin $flop CLK]]
+    puts "clocked $spare from the clock net of chain $first flop $third ($flop)"
+  }
   default {
-    puts stderr "usage: swap_connections.tcl SOURCE TARGET scan_data|scan_out CHAIN A \[B\]"
+    puts stderr "usage: swap_connections.tcl SOURCE TARGET scan_data|scan_out|off_chain|spare_clocked CHAIN A \[B\]"
     exit 2
   }
 }

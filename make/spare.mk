@@ -1,0 +1,102 @@
+# release 1.4: the low-power part laid out again in release 1.3's outline and pins, with islands of spare
+# cells and with the hold repair that the clock gates caused removed at its cause
+
+SP_DIR := build/spare
+# release 1.3's routed layout, the start of sign-off's frozen check
+SP_FROZEN_DEF := $(LP_DIR)/final.def
+
+# Release 1.3's flow on the same sources and constraints, in release 1.3's outline with its pins taken shape
+# for shape from its abstract. Scan chains are stitched by clock gate group, the release flops' clock pins
+# are moved to their loads' mean arrival, spare islands go in after global placement, and the scan enable
+# tree is built of smaller cells.
+SP_FLOW = CTS_TREE_SKEW=0.3 CTS_USEFUL_SKEW=0 CTS_BUFFERS="sg13g2_buf_8 sg13g2_buf_16" \
+  RESET_TREES=1 RESET_TREE_REPEATERS=1 SCAN_ENABLE_TREE=1 CLOCK_GATES=1 PNR_AIM_SHARE=1.01 \
+  FLOORPLAN_OUTLINE=views/lowpower/badile_mtc.lef SCAN_STITCH_GROUPS=1 RESET_RELEASE_BALANCE=1 SPARE_CELLS=1 \
+  SCAN_ENABLE_CELLS="sg13g2_buf_2 sg13g2_buf_4" \
+  $(MAKE) --no-print-directory FLOW_DIR=$(SP_DIR) FUNC_SDC=$(LP_SDC) SHIFT_SDC=$(LP_SHIFT_SDC) SYNTH_RTL="$(LP_RTL_FILES)"
+
+SP_STAGES := synth $(LP_STAGES)
+.PHONY: $(addprefix spare-,$(SP_STAGES)) spare-metal-fill spare-parasitics spare-ci-flow
+$(addprefix spare-,$(SP_STAGES)): spare-%: $(LP_DIR)/design.json
+	$(SP_FLOW) $*
+
+spare-metal-fill: $(LP_DIR)/design.json
+	$(SP_FLOW) metal-fill
+
+SP_PARASITICS := build/spare-parasitics
+spare-parasitics: $(LP_DIR)/design.json
+	signoff run signoff/badile_mtc_sp.toml --only parasitics --out $(SP_PARASITICS) -j $(THREADS)
+
+# the part's flow through global placement with sign-off's early checks, and the spare islands' distance
+# check on the placed layout with its bad cases, for continuous integration
+spare-ci-flow: $(LP_DIR)/design.json
+	$(SP_FLOW) place
+	signoff run signoff/badile_mtc_sp.toml --early $(SP_DIR)/global_place.def --out build/signoff-spare-early -j 4
+	$(MAKE) --no-print-directory spare-distance test-spare-distance SPARE_DEF=$(SP_DIR)/place.def \
+	  SPARE_CHECKS_DIR=build/spare-ci-checks
+
+# The part's own checks are release 1.3's, pointed at the part's results, parasitics and folders.
+SP_CHECKS_DIR := build/spare-checks
+SP_SIGNOFF := build/signoff-spare
+SP_CHECK_VARS = LP_RESULTS=$(SP_DIR) LP_PARASITICS=$(SP_PARASITICS) LP_CHECKS_DIR=$(SP_CHECKS_DIR) \
+  LP_VIEWS_DIR=$(SP_DIR)/views LP_VIEWS_SIGNOFF=$(SP_SIGNOFF) LP_LEF_REFERENCE=views/lowpower/badile_mtc.lef \
+  LP_STOP_DIR=build/spare-stop LP_STOP_DEFAULT_NETLIST=$(SP_DIR)/final.v GATE_TRACE_NETLIST=$(SP_DIR)/final.v \
+  CROSSTALK_LOG=$(SP_DIR)/logs/route_eco.log SPARE_DEF=$(SP_DIR)/final.def SPARE_RESULTS=$(SP_DIR) \
+  SPARE_CHECKS_DIR=$(SP_CHECKS_DIR)/spare SPARE_SPEF_DIR=$(SP_PARASITICS)/parasitics
+SP_OWN_CHECKS := $(LP_OWN_CHECKS) spare-distance test-spare-distance test-spare-chain-trace test-spare-clock-report \
+  test-spare-reset-pins
+
+.PHONY: spare-views spare-views-update spare-own-checks spare-check-views spare-test-check-views spare-signoff \
+  spare-release spare-extra-drc spare-layout-image
+
+spare-views:
+	$(MAKE) --no-print-directory lowpower-views $(SP_CHECK_VARS)
+
+spare-views-update: spare-views
+	@mkdir -p views/spare
+	cp $(addprefix $(SP_DIR)/views/,$(VIEWS_COMMITTED)) views/spare/
+
+spare-check-views:
+	$(MAKE) --no-print-directory lowpower-check-views $(SP_CHECK_VARS)
+
+spare-test-check-views:
+	$(MAKE) --no-print-directory lowpower-test-check-views $(SP_CHECK_VARS)
+
+spare-own-checks:
+	@mkdir -p $(SP_CHECKS_DIR)/own-checks
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(SP_OWN_CHECKS)" OWN_CHECKS_DIR=$(SP_CHECKS_DIR)/own-checks \
+	  $(SP_CHECK_VARS)
+
+# Release 1.4: release 1.3's layout for the frozen start, the part's layout to its filled GDS, sign-off's
+# parasitics, the hand-off views, the own checks beside sign-off's recorded run, and the view checks
+spare-signoff: $(LP_DIR)/design.json
+	$(LP_FLOW) final
+	$(MAKE) --no-print-directory spare-metal-fill
+	signoff run signoff/badile_mtc_sp.toml --only parasitics --out $(SP_PARASITICS) -j $(THREADS)
+	$(MAKE) --no-print-directory spare-views
+	@status=0; rm -rf $(SP_CHECKS_DIR)/own-checks; mkdir -p $(SP_CHECKS_DIR)/own-checks; \
+	$(MAKE) --no-print-directory spare-own-checks > $(SP_CHECKS_DIR)/own-checks/all.log 2>&1 & \
+	signoff run signoff/badile_mtc_sp.toml --out $(SP_SIGNOFF) -j $(SIGNOFF_THREADS) --record || status=1; \
+	wait $$!; cat $(SP_CHECKS_DIR)/own-checks/all.log; \
+	grep -q "^own checks: 0 failed" $(SP_CHECKS_DIR)/own-checks/all.log || status=1; \
+	$(MAKE) --no-print-directory spare-check-views spare-test-check-views || status=1; \
+	exit $$status
+
+# the part from a clean checkout, release 1.3's layout first, signed off and then held to the release bars,
+# timed
+spare-release:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory spare-signoff \
+	  && signoff run signoff/badile_mtc_sp.toml --release --out build/signoff-spare-release -j $(SIGNOFF_THREADS); \
+	status=$$?; echo "spare-release: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# the kit's extra DRC rules on the part's filled GDS, in a run of their own
+spare-extra-drc: $(LP_DIR)/design.json
+	@test -f $(SP_DIR)/filled.gds || { echo "spare-extra-drc: $(SP_DIR)/filled.gds is missing"; exit 1; }
+	signoff run signoff/badile_mtc_sp_extra_drc.toml --only drc --out build/signoff-spare-extra-drc
+
+spare-layout-image:
+	@test -f $(SP_DIR)/final.def || { echo "spare-layout-image: $(SP_DIR)/final.def is missing"; exit 1; }
+	QT_QPA_PLATFORM=offscreen DEF=$(SP_DIR)/final.def IMAGE=$(SP_DIR)/layout.png IMAGE_RESOLUTION=4 IMAGE_ROUTING=1 \
+	  openroad -exit -no_init flow/picture.tcl > $(SP_DIR)/logs/image_final.log 2>&1
+	convert $(SP_DIR)/layout.png -colors 32 PNG8:runs/spare-layout.png
