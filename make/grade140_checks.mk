@@ -232,6 +232,22 @@ grade140-test-pulse-width:
 	$(call timing_case,pulse_bound,TIMING_RUNS=func_typ TIMING_SECTIONS=pulse TIMING_FIGURES=pulse_low PULSE_MIN_PCT=55 $(GRADE_TIMING_INPUTS),FAIL: pulse_low clk_core)
 	$(call timing_case,pulse_duty,TIMING_RUNS=func_typ TIMING_SECTIONS=pulse TIMING_FIGURES=pulse_high TIMING_SDC=$(TIMING_CASES)/pulse_duty.sdc $(GRADE_TIMING_INPUTS),FAIL: pulse_high clk_core)
 
+# the fill's effect on timing, bounded on the grade's layout and fill as on release 1.1
+# The bound reads both modes' constraints from constraints/ in its working folder, so it runs in a folder
+# of links whose constraints/ is the grade's copy, and every file it is given has an absolute path.
+GRADE_FILL_SHAPES ?= $(GRADE_RESULTS)/fill_shapes.txt
+GRADE_FILL_BOUND_DIR ?= build/fill-bound-grade140
+GRADE_FILL_BOUND_FOLDER = $(GRADE_FILL_BOUND_DIR)/work
+
+.PHONY: grade140-fill-timing-bound
+grade140-fill-timing-bound:
+	$(call grade_inputs,$(GRADE_LAYOUT) $(GRADE_FILL_SHAPES) $(GRADE_SDC) $(GRADE_SHIFT_SDC))
+	@rm -rf $(GRADE_FILL_BOUND_DIR) && mkdir -p $(GRADE_FILL_BOUND_FOLDER)
+	@ln -s $(abspath flow scripts tools $(GRADE_SOURCE)/constraints) $(GRADE_FILL_BOUND_FOLDER)/
+	$(MAKE) --no-print-directory fill-timing-bound -o $(FILLED_GDS) FILL_BOUND_DIR=$(abspath $(GRADE_FILL_BOUND_DIR))/bound \
+	  FILL_BOUND_LAYOUT=$(abspath $(GRADE_LAYOUT)) FILL_BOUND_SHAPES_FILE=$(abspath $(GRADE_FILL_SHAPES)) \
+	  FILL_BOUND_OPENROAD="env -C $(GRADE_FILL_BOUND_FOLDER) $(FILL_BOUND_OPENROAD)"
+
 # size by unit of the grade's synthesis and layout, the netlist beside the layout's DEF; the bad copies
 # are made from the grade's synthesized netlist, which -o keeps make from synthesizing again
 grade140-size-by-unit:

@@ -249,6 +249,22 @@ lowpower-test-pulse-width:
 	$(call timing_case,pulse_bound,TIMING_RUNS=func_typ TIMING_SECTIONS=pulse TIMING_FIGURES=pulse_low PULSE_MIN_PCT=55 $(LP_TIMING_INPUTS),FAIL: pulse_low clk_core)
 	$(call timing_case,pulse_duty,TIMING_RUNS=func_typ TIMING_SECTIONS=pulse TIMING_FIGURES=pulse_high TIMING_SDC=$(TIMING_CASES)/pulse_duty.sdc $(LP_TIMING_INPUTS),FAIL: pulse_high clk_core)
 
+# the fill's effect on timing, bounded on the part's layout and fill as on release 1.1
+# The bound reads both modes' constraints from constraints/ in its working folder, so it runs in a folder
+# of links whose constraints/ is the part's copy, and every file it is given has an absolute path.
+LP_FILL_SHAPES ?= $(LP_RESULTS)/fill_shapes.txt
+LP_FILL_BOUND_DIR ?= build/fill-bound-lowpower
+LP_FILL_BOUND_FOLDER = $(LP_FILL_BOUND_DIR)/work
+
+.PHONY: lowpower-fill-timing-bound
+lowpower-fill-timing-bound:
+	$(call lp_inputs,$(LP_LAYOUT) $(LP_FILL_SHAPES) $(LP_SDC) $(LP_SHIFT_SDC))
+	@rm -rf $(LP_FILL_BOUND_DIR) && mkdir -p $(LP_FILL_BOUND_FOLDER)
+	@ln -s $(abspath flow scripts tools $(LP_SOURCE)/constraints) $(LP_FILL_BOUND_FOLDER)/
+	$(MAKE) --no-print-directory fill-timing-bound -o $(FILLED_GDS) FILL_BOUND_DIR=$(abspath $(LP_FILL_BOUND_DIR))/bound \
+	  FILL_BOUND_LAYOUT=$(abspath $(LP_LAYOUT)) FILL_BOUND_SHAPES_FILE=$(abspath $(LP_FILL_SHAPES)) \
+	  FILL_BOUND_OPENROAD="env -C $(LP_FILL_BOUND_FOLDER) $(FILL_BOUND_OPENROAD)"
+
 # size by unit of the part's synthesis and layout, the netlist beside the layout's DEF; the bad copies
 # are made from the part's synthesized netlist, which -o keeps make from synthesizing again
 lowpower-size-by-unit:

@@ -204,3 +204,96 @@ Open points:
   filled extraction.
 - The shift-mode port paths of the bound use the SDC alone, without
   sign-off's port budgets, so only their differences compare.
+
+Releases 1.2 and 1.3
+--------------------
+
+The bound was run on the released layouts of the 140 MHz grade (final DEF
+md5 97dda447814fd95bd866f4dcf399a73c) and of the low-power part (md5
+9dc39014b84447adc5ee4b0432167e2a), each with the fill shapes written beside
+its filled GDS (721,408 and 603,514 shapes), at two processes:
+
+.. code-block:: text
+
+   make grade140-fill-timing-bound FILL_BOUND_JOBS=2     exit 0 after 302 s
+   make lowpower-fill-timing-bound FILL_BOUND_JOBS=2     exit 0 after 227 s
+
+The script reads both modes' constraints from ``constraints/`` in its
+working folder, so each target runs it in a folder of links whose
+``constraints/`` is the release's own copy. The grade's copy clocks
+``clk_core`` at 7.142 ns, and the part's copy has the timing statements of
+``constraints/``. The filled GDS of release 1.0, a prerequisite of ``make
+fill-timing-bound``, is passed with ``-o``, and no layout was rebuilt. The
+results are in ``build/fill-bound-grade140/bound`` and
+``build/fill-bound-lowpower/bound``.
+
+.. code-block:: text
+
+   fill_timing_bound: wire capacitance 683.1 pF, 786.2 pF with fill (+15.1%); per net median +9.6%,
+     90th percentile +25.9%, 99th +49.6%, largest +107.1%, over 80217 nets
+   fill_timing_bound: wire capacitance 663.6 pF, 755.4 pF with fill (+13.8%); per net median +9.8%,
+     90th percentile +26.0%, 99th +52.3%, largest +105.9%, over 58305 nets
+
+.. list-table:: Fill timing bound, release-1.2 layout (``make grade140-fill-timing-bound``, 5 minutes)
+   :header-rows: 1
+   :widths: 14 20 36 30
+
+   * - Mode
+     - Check
+     - Worst slack, without fill and with grounded fill
+     - Largest loss at one endpoint
+   * - ``func``
+     - setup, slow
+     - 0.1925 and 0.1998 ns
+     - 0.472 ns, at a scan data pin (1.231 to 0.759 ns)
+   * - ``func``
+     - hold, fast
+     - 0.1303 and 0.1339 ns
+     - 0.027 ns (0.475 to 0.448 ns)
+   * - ``shift``
+     - setup, slow
+     - 16.562 and 16.352 ns
+     - 0.472 ns
+   * - ``shift``
+     - hold, fast
+     - 0.1303 and 0.1339 ns
+     - 0.027 ns
+
+.. list-table:: Fill timing bound, release-1.3 layout (``make lowpower-fill-timing-bound``, 4 minutes)
+   :header-rows: 1
+   :widths: 14 20 36 30
+
+   * - Mode
+     - Check
+     - Worst slack, without fill and with grounded fill
+     - Largest loss at one endpoint
+   * - ``func``
+     - setup, slow
+     - 1.2715 and 1.2284 ns
+     - 0.615 ns, at a data pin of ``u_count_2`` (3.483 to 2.868 ns)
+   * - ``func``
+     - hold, fast
+     - 0.1133 and 0.1058 ns
+     - 0.035 ns, at a scan data pin (0.194 to 0.160 ns)
+   * - ``shift``
+     - setup, slow
+     - 16.744 and 16.540 ns
+     - 0.615 ns
+   * - ``shift``
+     - hold, fast
+     - 0.1133 and 0.1058 ns
+     - 0.035 ns
+
+Without fill, both extractions give the wire capacitance of sign-off's
+typical corner on the same layouts (683.08 and 663.62 pF). Their worst
+slacks lie close to those that sign-off recorded over both modes and three
+corners, 0.197 ns of setup and 0.128 ns of hold for the grade, 1.258 and
+0.113 ns for the part.
+
+With grounded fill the grade's worst setup and hold slack rise slightly.
+Its worst setup endpoint, a count read capture flop, gains 0.009 ns, and
+25,353 of 26,978 hold endpoints gain slack. The part loses 0.043 ns of
+worst setup slack and 0.0075 ns of worst hold slack, which leaves 1.228 and
+0.106 ns. Every endpoint of both layouts keeps positive slack in this bound.
+The open points above apply to these runs as well, and the fill's effect on
+clock latency and skew was not measured on either layout.

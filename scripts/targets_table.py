@@ -155,6 +155,8 @@ NOTES = "doc/release-notes.rst"
 OLD_TABLE = "Targets against measured results, run release-1.1"
 RESET_TIMING = ("Figure", "Release 1.0", "Release 1.1 (ECO)")
 RUN_10 = "Run 10 on sign-off's parasitics"
+FIGURES_12 = "runs/grade140-figures.rst"
+FIGURES_12_TABLE = "Release 1.2 beside releases 1.1 and 1.3"
 CLOSURE_13 = "runs/lowpower-closure.rst"
 CLOCKS = ("clk_core", "clk_tdc", "clk_fab")
 CLOCKS_AFTER = "Earliest to latest insertion / skew (ns), release-1.0 layout"
@@ -230,10 +232,9 @@ RELEASES = [
                 Text("runs/grade140-clock-tree.rst",
                      r"``clk_fab`` [0-9., and]+ ns \(slow, typical, fast\), insertion at most ([0-9.]+) "
                      r"and ([0-9.]+) ns")),
-            "drop": Unrecorded("its static drop is in no committed record, and sign-off's ``ir`` check passed in "
-                               "the release run"),
-            "utilization": Unrecorded("its utilization at the floorplan is in no committed record, and the grade "
-                                      "takes release 1.1's outline"),
+            "drop": Cells(FIGURES_12, "Static drop, VDD / VSS (%)", "Release 1.2", caption=FIGURES_12_TABLE),
+            "utilization": Cells(FIGURES_12, "Utilization at the floorplan (%)", "Release 1.2",
+                                 caption=FIGURES_12_TABLE),
             "die": Cells(NOTES, "Die (µm)", "Release 1.2 (7.142 ns)", caption="Targets of the 140 MHz grade, run 10",
                          pick=[0, 1]),
             "stop_restart": Text("runs/grade140-closure.rst",
