@@ -208,7 +208,8 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	CHECK_STAGE=placed CHECK_DEF=$(FLOW_DIR)/place.def openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(LOGS)/check_placed.log 2>&1; status=$$?; grep -E "^(FAIL|check_floorplan)|Error" $(LOGS)/check_placed.log; exit $$status
 
-FLOORPLAN_CASES := floorplan_moved_pin:pins.on.their.edges floorplan_cell_in_keepout:no.cell.in.the.keep-out
+FLOORPLAN_CASES := floorplan_moved_pin:pins.on.their.edges floorplan_cell_in_keepout:no.cell.in.the.keep-out \
+  floorplan_flop_off_chain:every.scan.flop.is.in.a.chain
 
 test-check-floorplan: $(FLOW_DIR)/place.odb
 	@mkdir -p $(FLOW_DIR)/cases
@@ -244,14 +245,15 @@ include $(wildcard make/*.mk)
 # (8 threads), the checks of the release-1.1 sources (up to 4 threads), those of the 140 MHz grade (up to 4
 # threads) and those of the low-power part (up to 4 threads). The frozen releases' coverage and mutants run in make signoff, within their whole sign-off.
 TEST_LANE_FUNCTION := signoff-function unit unit-fault reset-x reset-x-fault stop-restart stop-restart-fault core-period \
-  bench-period-fault
-TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift grade140-ci-flow lowpower-ci-flow \
+  bench-period-fault lowpower-unit-tests lowpower-unit-tests-fault
+TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift grade140-ci-flow lowpower-ci-flow spare-ci-flow \
   readme-table-check test-readme-table
 TEST_LANE_ECO := eco1-function eco-formal-sender test-eco-formal-sender eco-formal-mutant32 test-eco-formal-mutant32 \
-  lowpower-stop-restart lowpower-stop-restart-fault
-TEST_LANE_GRADE := grade140-function grade140-unit-fifo grade140-unit-fifo-fault grade140-bench-fault
+  lowpower-stop-restart test-lowpower-stop-restart-gates lowpower-stop-restart-fault
+TEST_LANE_GRADE := grade140-function grade140-unit-fifo grade140-unit-tests grade140-unit-fifo-fault grade140-bench-fault
 TEST_LANE_LOWPOWER := lowpower-function lowpower-formal-enables test-lowpower-formal-enables lowpower-reset-x-rtl \
-  lowpower-reset-x-rtl-fault
+  lowpower-reset-x-rtl-fault lowpower-formal-mutant31 test-lowpower-formal-mutant31 lowpower-equivalence-packed \
+  lowpower-equivalence-packed-fault
 TEST_DIR := build/test
 
 signoff-function:

@@ -437,3 +437,73 @@ insertion within 2.7 ns held. The five findings below changed the plan.
      - ``make lowpower-stop-restart``, ``lowpower-stop-restart-netlist`` and
        ``lowpower-stop-restart-fault``; ``make lowpower-gate-trace`` and
        ``test-lowpower-gate-trace`` in CI (``runs/lowpower-stop-restart.rst``)
+
+Spare-cell part
+---------------
+
+The plan of the spare-cell part (release 1.4) was read against the
+requirements, the whole plan, the sign-off command's notes and the kit's
+Liberty views, working the spare count, area and distance, the area and power
+goals, the hold classes and the checks that read every flop. The five
+findings below changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare flops of a type without scan pins sit on no chain and no clock
+       tree, so the chain trace and the clock report over every flop fail on
+       them, and a register added later from one has no scan input.
+     - Serious
+     - The spare flop is the design's own scan flop (``sg13g2_sdfrbpq_1``)
+       with its clock, data and scan pins tied low and its reset tied high.
+       The checks that read every flop name the ``spare_*`` flops as an
+       exception with that reason and still fail on any other flop off a
+       chain or a tree.
+     - ``make test-spare-chain-trace``, ``test-spare-clock-report`` and
+       ``test-spare-reset-pins`` on the final layout, each failing on a
+       design flop taken off its chain or tree (``runs/spare-closure.rst``)
+   * - S2
+     - Balancing the SRAM clocks to the flops that drive their inputs cannot
+       remove the inputs' delay cells, since the macros' hold time is large,
+       and it gives up the read credit.
+     - Serious
+     - The macros stay clocked as in release 1.3, their inputs' delay cells
+       count within the hold goal, and only the classes that the gates made
+       worse are fixed at their cause. The hold condition is stated with the
+       capturing clock late.
+     - The hold reading by class on releases 1.1, 1.3 and 1.4
+       (``make hold-reading``, ``runs/spare-hold-reading.rst``) and
+       sign-off's hold at the fast corner
+   * - S3
+     - The island area was understated: with the scan flop and three tie
+       cells an island takes about 180 um2, not 140.
+     - Minor
+     - The island area is stated as about 180 um2 and the count follows the
+       distance rule.
+     - Sign-off's ``goals`` on ``cell_area_um2`` and the size-by-unit
+       report's spare class
+   * - S4
+     - Release 1.1's hold buffer count appeared with two values, so the goal
+       could be set below a count that the gates did not cause.
+     - Minor
+     - The goal is stated against release 1.1's 1,584 as counted by the same
+       repair-cell reading that gives release 1.3's 2,922.
+     - The hold reading run on the layouts of releases 1.1, 1.3 and 1.4
+   * - S5
+     - A square 200 um grid of islands does not meet 150 um by routed
+       (Manhattan) distance, and a band taller than about 224 um needs a
+       second row.
+     - Minor
+     - Islands in rows fitted to each band, with islands added where a band
+       edge leaves sites open; the check measures Manhattan distance from
+       every band site to the nearest spare of each kind.
+     - ``make spare-distance`` on the final layout and
+       ``test-spare-distance`` (an island removed fails), in CI on the
+       placed layout (``spare-ci-flow``)

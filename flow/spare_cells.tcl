@@ -465,9 +465,9 @@ foreach island $placed {
     incr row_index
   }
 
-  # tie nets
+  # tie nets, named apart from their tie cells since a netlist keeps one name space for both
   dict for {tie pins} $island_ties {
-    set net [odb::dbNet_create $block spare_${number}_$tie]
+    set net [odb::dbNet_create $block spare_${number}_${tie}_net]
     [[$block findInst spare_${number}_$tie] findITerm [dict get $tie_outputs $tie]] connect $net
     foreach {name pin} $pins {
       set iterm [[$block findInst spare_${number}_$name] findITerm $pin]

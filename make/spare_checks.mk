@@ -105,8 +105,8 @@ define spare_flop_defs
 	  nets && (at = index($$0, pin)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1); found++ } \
 	  { print } \
 	  END { exit found != 1 }' $(SPARE_LAYOUT) > $(SPARE_FLOP_CASES)/flop_off_tree.def
-	awk -v pin='( spare_$(SPARE_CASE_ISLAND)_flop RESET_B )' -v high=spare_$(SPARE_CASE_ISLAND)_tie_high \
-	  -v low=spare_$(SPARE_CASE_ISLAND)_tie_low_1 ' \
+	awk -v pin='( spare_$(SPARE_CASE_ISLAND)_flop RESET_B )' -v high=spare_$(SPARE_CASE_ISLAND)_tie_high_net \
+	  -v low=spare_$(SPARE_CASE_ISLAND)_tie_low_1_net ' \
 	  /^NETS [0-9]+ ;$$/ { nets = 1 } \
 	  nets && $$1 == "-" { net = $$2 } \
 	  nets && net == high && (at = index($$0, pin)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1); moved++ } \

@@ -334,10 +334,19 @@ proc source_port {iterm} {
 if {$stage eq "placed"} {
   set scan_masters [dict values $scan_swaps]
   set all_scan {}
+  set spares 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $scan_masters} {
+      # a spare flop waits, clock tied low, on no chain until a metal-only change uses it
+      if {[tied_spare_clock [$inst getName]/CLK]} {
+        incr spares
+        continue
+      }
       lappend all_scan [$inst getName]
     }
+  }
+  if {$spares > 0} {
+    puts "info: spare flops, clock tied low, on no chain: $spares"
   }
   set seen [dict create]
   foreach {chain clock} $scan_chains {
