@@ -15,7 +15,7 @@ HOLD_ARRIVALS = openroad -no_splash -no_init -threads 1 -exit scripts/hold_arriv
 # release 1.1, read the same way
 HOLD_BASE_SIGNOFF ?= $(LP_READING_SIGNOFF)
 
-.PHONY: hold-reading hold-reading-base test-hold-reading
+.PHONY: hold-reading hold-reading-base spare-hold-reading test-hold-reading
 
 hold-reading:
 	@mkdir -p $(HOLD_OUT) && rm -f $(HOLD_OUT)/arrivals.tsv $(HOLD_OUT)/classes.txt $(HOLD_OUT)/cells.tsv
@@ -30,6 +30,12 @@ hold-reading-base:
 	@$(MAKE) --no-print-directory hold-reading HOLD_DEF=$(ECO_DIR)/final.def \
 	  HOLD_NETLIST=$(HOLD_BASE_SIGNOFF)/layout/final.v HOLD_SDC=$(ECO_DIR)/src/constraints/badile_mtc_func.sdc \
 	  HOLD_SPEF=$(HOLD_BASE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef HOLD_OUT=build/hold-reading/release-1.1
+
+# release 1.4, read the same way
+spare-hold-reading:
+	@$(MAKE) --no-print-directory hold-reading HOLD_DEF=$(SP_DIR)/final.def \
+	  HOLD_NETLIST=$(SP_SIGNOFF)/layout/final.v HOLD_SPEF=$(SP_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
+	  HOLD_OUT=build/hold-reading/release-1.4
 
 # Bad copies of the inputs, each of which must fail with its own message. The unclassed load is a scan
 # enable pin, joined to the net of the netlist's first hold cell.

@@ -1,5 +1,5 @@
-Hold cells of releases 1.3 and 1.1 by class and clock branch
-============================================================
+Hold cells of releases 1.1, 1.3 and 1.4 by class and clock branch
+==================================================================
 
 This reading sorts every hold cell (``hold<number>``) of the two released
 layouts by what its buffer chain finally drives and by the clock branches of
@@ -227,3 +227,30 @@ What was not checked
 * ``make test-hold-reading`` fails, each with its own message, on a cut DEF,
   a missing netlist, a hold cell joined to a scan enable pin (a load without
   a class), a cut arrivals table and a missing SPEF for the timer.
+
+Release 1.4
+-----------
+
+``make spare-hold-reading`` reads release 1.4 in the same way: its final DEF,
+the netlist of its sign-off run and the fast SPEF of ``make
+spare-parasitics``. The spare flops' clock pins, tied low, are left out of
+the arrivals (99 pins). Every one of the 2,265 hold cells is classified.
+
+===========  =========  ==========  =========  ==========
+Class        1.3 cells  1.3 um2     1.4 cells  1.4 um2
+===========  =========  ==========  =========  ==========
+shift        797        7,099.7     98         947.1
+removal      6          58.1        4          36.3
+SRAM input   844        12,697.2    904        13,836.6
+data         1,263      13,549.9    1,242      13,945.5
+output port  12         87.1        17         123.4
+total        2,922      33,492.0    2,265      28,888.9
+===========  =========  ==========  =========  ==========
+
+Chains walked by gate group put 10,088 of the 12,504 shift paths inside one
+group (4 held) and 149 between two groups (11 held), against 7,434 and 2,427
+(390 held) in release 1.3. The data class is about as large as in release
+1.3: 237 cells between two gate groups, 178 from the link receivers ahead of
+the root gate into gated registers, and 493 launched through logic, with a
+derated capture-less-launch of 0.06 to 0.11 ns against nominal figures under
+0.04 ns. The SRAM inputs took 60 more cells than in release 1.3.

@@ -83,8 +83,35 @@ report_worst_slack -min
 foreach clock {clk_core clk_tdc clk_fab} {
   set port($clock) [sta::get_port_pin_error port [get_ports $clock]]
 }
+# a spare flop's clock pin sits on its island's tie-low net until a metal-only change uses it
+proc tied_spare {pin} {
+  set name [get_full_name $pin]
+  if {![regexp {^(spare_[0-9]+_flop)/CLK$} $name -> instance]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $instance]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set unclocked 0
+set spares 0
 foreach pin $sinks {
+  if {[tied_spare $pin]} {
+    incr spares
+    continue
+  }
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
     incr unclocked
@@ -115,4 +142,4 @@ foreach name [lsort [array names row]] {
 puts $stream end
 close $stream
 file rename -force $out.part $out
-puts "hold_arrivals: $written clock pins with an arrival, $unclocked without one clock or an arrival"
+puts "hold_arrivals: $written clock pins with an arrival, $unclocked without one clock or an arrival, $spares spare flops' tied clock pins left out"
