@@ -118,8 +118,8 @@ test-clock-report: $(FLOW_DIR)/final.odb
 # Release 1.0 is rebuilt to its filled GDS and the release-1.1 ECO is applied to its routed database. The
 # hand-off views and the project's own checks follow the ECO, whose sign-off runs beside those checks and
 # records its figures; release 1.0 is then signed off again, the views are checked against the ECO's
-# sign-off, then the 140 MHz grade (release 1.2) is built and signed off the same way, and last the
-# low-power part (release 1.3).
+# sign-off, then the 140 MHz grade (release 1.2) is built and signed off the same way, then the
+# low-power part (release 1.3), and last the part with spare cells (release 1.4).
 SIGNOFF_THREADS := 8
 SIGNOFF_PARASITICS := build/signoff-parasitics
 OWN_CHECKS_DIR := build/own-checks
@@ -142,6 +142,7 @@ signoff: $(FLOW_DIR)/filled.gds $(ECO_DIR)/filled.gds $(ECO_DIR)/synth/$(TOP).v
 	$(MAKE) --no-print-directory eco1-check-views || status=1; \
 	$(MAKE) --no-print-directory grade140-signoff || status=1; \
 	$(MAKE) --no-print-directory lowpower-signoff || status=1; \
+	$(MAKE) --no-print-directory spare-signoff || status=1; \
 	exit $$status
 
 # each own check logs to its own file; the last line counts the failures

@@ -714,3 +714,89 @@ top, from its release run (``runs/lowpower-closure.rst``):
   87.9 mW), from the same kind of estimate as above: clock 14.9, sequential
   14.0, combinational 1.8 and macros 3.9 mW. The static drop is 0.077% on
   ``VDD`` and 0.068% on ``VSS``.
+
+The low-power part with spare cells (release 1.4)
+--------------------------------------------------
+
+Release 1.4 is release 1.3's synthesized netlist laid out again in release
+1.3's outline with release 1.3's pins, shape for shape, and with islands of
+spare cells for later metal-only changes. Function, ports, registers, clocks,
+budgets and protocols are those of release 1.3. Its views are in
+``views/spare/`` (``make spare-views``). The chip top can take release 1.4 in
+place of release 1.3 without moving or rerouting anything: sign-off's frozen
+check holds the outline, ports, pin shapes and pin order to release 1.3's
+final DEF, and the LEF comparison by pin order (``make spare-check-views``)
+holds the abstract to release 1.3's. What differs for the chip top, from its
+release run (``runs/spare-closure.rst``):
+
+* Clock insertion. The mean arrival at the registers that the SDC views
+  carry is 2.163, 1.400 and 0.963 ns for ``clk_core`` at the slow, typical
+  and fast corners, 1.990, 1.299 and 0.903 ns for ``clk_tdc`` and 1.570,
+  1.020 and 0.698 ns for ``clk_fab``.
+* Scan chains. The eight chains keep their ports and domains, but each is
+  stitched by clock gate group, so the order of the flops along a chain
+  differs from release 1.3. Test patterns must be generated from release
+  1.4's netlist.
+
+Spare cells
+~~~~~~~~~~~
+
+Ninety-nine islands sit over the logic bands, in rows fitted to each band
+between the macro strips (one row in the south strip, two, three and two rows
+in the bands above it) with islands added in the columns beside the macros,
+so that every standard-cell site of the bands lies within 150 µm, by
+Manhattan distance, of a spare of each kind (``make spare-distance``). An
+island is three rows high and 16.8 µm wide and holds the cells below, 180 µm²
+in all. No island lies in a macro strip, a halo or the keep-out.
+
+.. list-table:: Cells of an island
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Instance names
+   * - ``sg13g2_inv_2``
+     - 2
+     - ``spare_N_inverter_0``, ``spare_N_inverter_1``
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``spare_N_nand_0``, ``spare_N_nand_1``
+   * - ``sg13g2_nor2_1``
+     - 2
+     - ``spare_N_nor_0``, ``spare_N_nor_1``
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - ``spare_N_aoi``
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``spare_N_mux``
+   * - ``sg13g2_xor2_1``
+     - 1
+     - ``spare_N_xor``
+   * - ``sg13g2_buf_2``
+     - 1
+     - ``spare_N_buffer``
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - ``spare_N_flop``
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1, 2
+     - ``spare_N_tie_high``, ``spare_N_tie_low_0``, ``spare_N_tie_low_1``
+
+Every input is tied by the island's own tie cells (nets
+``spare_N_tie_high_net``, ``spare_N_tie_low_0_net`` and
+``spare_N_tie_low_1_net``) and every output is left open. The flop's clock,
+data and scan pins are tied low and its reset is tied high, so it is on no
+scan chain and no clock tree. The checks that read every flop (the chain
+trace, the clock report, the reset-pin list and the floorplan check) name
+these flops as spares and fail on any other flop off a chain or a tree.
+The base layers stay as they are in a metal-only change. A change picks the
+nearest island, disconnects the pins it needs from their tie net and
+connects them to the design's nets, and routes only the changed nets again:
+an incremental global route of those nets, then detailed routing with the
+other wires kept. A register added by a change takes a spare flop, with its
+clock pin on a leaf net of its domain's tree, its reset pin on the band's
+reset tree, its scan enable on the nearest leaf of the scan enable tree, and
+its scan data pin between two neighbouring flops of a chain of its own
+domain, so that it joins that chain.

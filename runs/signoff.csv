@@ -61,3 +61,18 @@ badile_mtc_lp,setup_slack_ns,1.25845
 badile_mtc_lp,synth_cells,39281
 badile_mtc_lp,timed_endpoints,54416
 badile_mtc_lp,wire_length_um,4.51764e+06
+badile_mtc_sp,bench_ktags_per_s,1833
+badile_mtc_sp,cell_area_um2,1.28692e+06
+badile_mtc_sp,core_area_um2,3.84307e+06
+badile_mtc_sp,die_area_um2,3.93129e+06
+badile_mtc_sp,die_aspect,1.19771
+badile_mtc_sp,excepted_endpoints,1098
+badile_mtc_sp,exceptions,34
+badile_mtc_sp,hold_slack_ns,0.118504
+badile_mtc_sp,max_delays_ns,78.695
+badile_mtc_sp,period_ns,8.695
+badile_mtc_sp,power_mw,34.5134
+badile_mtc_sp,setup_slack_ns,1.16806
+badile_mtc_sp,synth_cells,39281
+badile_mtc_sp,timed_endpoints,54416
+badile_mtc_sp,wire_length_um,4.47185e+06
