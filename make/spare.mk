@@ -100,3 +100,26 @@ spare-layout-image:
 	QT_QPA_PLATFORM=offscreen DEF=$(SP_DIR)/final.def IMAGE=$(SP_DIR)/layout.png IMAGE_RESOLUTION=4 IMAGE_ROUTING=1 \
 	  openroad -exit -no_init flow/picture.tcl > $(SP_DIR)/logs/image_final.log 2>&1
 	convert $(SP_DIR)/layout.png -colors 32 PNG8:runs/spare-layout.png
+
+# Both cases of the stop-and-restart bench on the part's final netlist, side by side, and every unit gate
+# pulsed over the two logs. The own checks run the standard case alone.
+SP_STOP_CASES_DIR := build/spare-stop-cases
+SP_STOP_CASE_RUNS := $(addprefix spare-stop-netlist-case-,$(LP_STOP_CASES))
+.PHONY: spare-stop-restart-netlist-cases $(SP_STOP_CASE_RUNS)
+
+spare-stop-restart-netlist-cases:
+	@test -e $(SP_DIR)/final.v || { echo "$@: $(SP_DIR)/final.v is missing"; exit 1; }
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(SP_STOP_CASE_RUNS)
+	$(LP_STOP_GATES_RUN) $(SP_STOP_CASES_DIR)/gate_pulses.txt \
+	  $(foreach case,$(LP_STOP_CASES),$(case)=$(SP_STOP_CASES_DIR)/$(case)/netlist/netlist.log)
+
+$(SP_STOP_CASE_RUNS): spare-stop-netlist-case-%:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory lowpower-stop-restart-netlist LP_STOP_DIR=$(SP_STOP_CASES_DIR)/$* \
+	  STOP_NETLIST=$(SP_DIR)/final.v STOP_RUN="$(STOP_RUN) $(call lp_stop_case_args,$*)"; \
+	status=$$?; echo "$@: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# release 1.3's bound on the fill's timing effect, on the part's layout
+.PHONY: spare-fill-timing-bound
+spare-fill-timing-bound:
+	$(MAKE) --no-print-directory lowpower-fill-timing-bound LP_RESULTS=$(SP_DIR) LP_FILL_BOUND_DIR=build/fill-bound-spare

@@ -400,8 +400,9 @@ Function and other checks
   sender as they are, so 16 and 103 rest on them. The patch changes the bus
   slave (its host register gates), and 31's proof was not carried over to
   the gated slave: its harness does not read the gate's cell, and that run
-  ended in an elaboration error, so 31 stands on release 1.1's proof of the
-  same mutation alone (open).
+  ended in an elaboration error. It was carried over later (``make
+  lowpower-formal-mutant31``, proved on the gated slave, and failing on the
+  unmutated control copy, ``runs/lowpower-gating.rst``).
 * Equivalence of the final netlist with the part's RTL, stop and restart on
   the final netlist (192 unit gates, 178 pulsed, narrowest gated pulse 0.500
   of the period at logic level), the gate
@@ -420,9 +421,10 @@ Open points
   release 1.1's 1,584 (125), most on shift and reset paths between registers
   whose gated and ungated branches arrive apart; a smaller margin removed few
   (``runs/lowpower-flow.rst``).
-* Fourteen unit gates never opened in the stop-and-restart bench (the visit
-  gates of levels 27 to 31 and the final-entry gates of levels 28 to 31), so
-  their pulses are untested there; the static pulse check covers them.
+* Fourteen unit gates never opened in the stop-and-restart bench's standard
+  case (the visit gates of levels 27 to 31 and the final-entry gates of
+  levels 28 to 31). A later case with time jumps pulses them, on the RTL
+  (``runs/lowpower-stop-restart.rst``).
 * A ``clk_fab`` unit gate wired to its own port clock is not seen by the
   bench, since the fabric clock never stops; the gate trace covers it.
 * The router's crosstalk flags are its own estimate, and sign-off has no

@@ -205,10 +205,12 @@ and one that lets unreset registers be chosen after the reset also ran out at
 (703 s), so the packed declarations, not the engine's gates, take the check
 out of reach. A likely cause, not confirmed, is that the packed arrays name
 their register bits unlike release 1.1's unpacked ones, so the checker finds
-no registers to pair. The equivalence of the final patch with release 1.1
-therefore rests on the enable proofs, the check of the netlist against the
-part's RTL and the locked testbench. The jobs and the checker's lines are
-kept with the tools' notes ("Low-power part: equivalence with release 1.1").
+no registers to pair. That cause was later confirmed: with the register bits
+of the packed arrays renamed to release 1.1's element order, the final patch
+is equivalent to release 1.1 in 76 s, and the same job with one gate of
+another function fails in 13 s (``make lowpower-equivalence-packed``). The
+jobs and the checker's lines are kept with the tools' notes ("Low-power part:
+equivalence with release 1.1").
 
 Function checks
 ---------------
@@ -239,7 +241,11 @@ read side's request synchronizer without reset of its second stage (release
 1.1's 15), 31 the FLUSH item of the slave's ``link_op`` decode (release 1.1's
 32), 103 the core sender's request reset synchronizer without reset of its
 first stage (release 1.1's 106). ``make eco-formal-mutant32`` (36 s) and
-``make eco-formal-sender`` (five tasks) were run again here and pass. The
+``make eco-formal-sender`` (five tasks) were run again here and pass.
+Survivor 31 was later proved on the gated slave itself (``make
+lowpower-formal-mutant31``), with the clock gate's model read by the
+harness, and the proof fails on the unmutated control copy (``make
+test-lowpower-formal-mutant31``). The
 FIFO proof of survivor 16 (``make formal-fifo-mutants``) was not run again,
 because it writes to a fixed folder, and rests on release 1.1's run on the
 same read side.
@@ -262,8 +268,8 @@ unreset (``make lowpower-reset-x-rtl-fault``).
 Not run or open
 ---------------
 
-- The unit testbenches in ``tests/unit`` run on the committed RTL only. On the
-  gated copy their instances of the engine, count stage, ingress and slave
-  would leave the new ``scan_en`` port open.
+- The unit testbenches in ``tests/unit`` were run on the gated copy later,
+  with the corrections of ``lowpower/tests.patch``, and all pass
+  (``runs/unit-benches-patched.rst``).
 - Power, timing, clock trees, the gate trace and the stop-and-restart bench
   on the part need its layout and are not part of this record.
