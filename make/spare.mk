@@ -68,8 +68,12 @@ spare-own-checks:
 	  $(SP_CHECK_VARS)
 
 # Release 1.4: release 1.3's layout for the frozen start, the part's layout to its filled GDS, sign-off's
-# parasitics, the hand-off views, the own checks beside sign-off's recorded run, and the view checks
-spare-signoff: $(LP_DIR)/design.json
+# parasitics, the hand-off views, the own checks beside sign-off's recorded run, and the view checks. The bad
+# cases of the scan-mode reset case and of the reset-pin list read release 1.0's netlist, layout and
+# parasitics, which a clean checkout builds first.
+spare-signoff: $(FLOW_DIR)/final.odb $(LP_DIR)/design.json
+	test -f $(SIGNOFF_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+	  || signoff run signoff/badile_mtc.toml --only parasitics --out $(SIGNOFF_PARASITICS) -j $(THREADS)
 	$(LP_FLOW) final
 	$(MAKE) --no-print-directory spare-metal-fill
 	signoff run signoff/badile_mtc_sp.toml --only parasitics --out $(SP_PARASITICS) -j $(THREADS)
