@@ -2,7 +2,7 @@ Open points
 ===========
 
 The points below stand open in the releases of ``badile_mtc``. Releases 1.0,
-1.1, 1.2 and 1.3 are each signed off with SIGNOFF PASS in their
+1.1, 1.2, 1.3 and 1.4 are each signed off with SIGNOFF PASS in their
 ``--release`` runs. Where a run record holds the figures of a point, the
 point names it. The README lists every point in a line or two.
 
@@ -15,24 +15,25 @@ Every release
   ``doc/derivations.rst``).
 - FIFO reset handshake (``runs/fifo-reset.rst``). The handshake is proved by
   k-induction with 45 invariants of its four-phase states, with the pointers
-  cut to two bits and at their full ten bits. Of the word properties on the
-  cut harness, ``marked`` (no marked word taken after a reset, nor twice) is
-  proved, and ``count`` (no more words taken than written since a reset) was
-  undecided at the one-hour time-out, so ``make formal-fifo-safety`` fails.
-  The cut leaves out the FIFO's depth and the wrap of its ten-bit Gray code,
-  which only the bounded check to depth 53 covers. Liveness is not proved. A
-  trial of ``count`` found that the write side leaves its block with its copy
-  of the read pointer one write edge behind that pointer's synchronizer.
-  Both pointers are zero then and the copy catches up at the next write edge,
-  which is argued, not proved.
+  cut to two bits and at their full ten bits. The invariants of the pointers
+  and their synchronized copies are proved by ``pdr`` on the cut harness
+  only. They include the write side's copy of the read pointer, which can
+  be one write edge behind after a reset while the side is not ready. The
+  word properties are proved on the cut harness with the handshake
+  invariants assumed. They are ``marked`` (no marked word taken after a
+  reset, nor twice) and ``count`` (no more words taken than written since a
+  reset), which also assumes the pointer invariants and passes in 21 s. The
+  cut leaves out the FIFO's depth and the wrap of its ten-bit Gray code,
+  which only the bounded check to depth 53 covers. Liveness is not proved.
 - Sign-off's parasitics do not see the metal fill. With the fill extracted
   as grounded metal the worst setup and hold slacks of the release-1.0 layout
   in ``func`` moved by less than 0.01 ns, and no endpoint lost more than 0.60 ns of
   setup or 0.034 ns of hold. The case of fill loading only a capture clock's
   tree was not timed and could take up to about 0.1 ns of the 0.12 ns hold
   margin (``runs/fill.rst``). On release 1.1 the bound gave the same worst
-  slacks within 0.02 ns (``make eco1-fill-timing-bound``).
-  The bound was not run on the layout of release 1.2.
+  slacks within 0.02 ns (``make eco1-fill-timing-bound``), and on releases
+  1.2 and 1.3 every endpoint kept positive slack with grounded fill
+  (``make grade140-fill-timing-bound``, ``make lowpower-fill-timing-bound``).
 - The stop-and-restart bench's pulse width of 50% is a logic-level figure
   from a netlist without delays. The static check of ``make pulse-width``
   gives the timed one.
@@ -114,11 +115,9 @@ Release 1.2
   grade's read side (``make grade140-formal-fifo-mutants``, 187 s and 150 s
   on the sources of 441f5ba, mutant 15 with resets released at clock edges, as
   for release 1.1); mutant 106 is release 1.1's, unchanged by the grade.
-- Grade: the FIFO ``count`` proof was decided on the grade's read side (3,186
-  s of a 3,600 s budget), so it may end undecided on a busier machine.
-- No committed record gives the static drop or the utilization at the
-  floorplan of release 1.2, so the targets table reads "not recorded" for
-  them. Sign-off's ``ir`` check passed in its release run.
+- Grade: the FIFO proofs on the grade's read side rest on the same cut
+  harness. ``count`` there now passes in 43 s, against 3,186 s of its
+  3,600 s budget before the pointer invariants.
 
 Release 1.3
 -----------
@@ -128,31 +127,29 @@ Release 1.3
   branches arrive apart. A smaller hold margin removed few of them
   (``runs/lowpower-flow.rst``). The timing repair and tie buffers have their
   cause in the electrical limits and stay.
-- Sign-off's mutant draw on the gated sources leaves survivors 16, 31 and
-  (control) 103, of the kinds that release 1.1's proofs cover. The gating
-  patch changes the bus slave, and 31's proof was not carried to the gated
-  slave: its harness does not read the gate cell, and that run ended in an
-  elaboration error (``runs/lowpower-closure.rst``).
-- Fourteen unit gates never opened in the stop-and-restart bench (level
-  visits 27 to 31 and final entries 28 to 31), so the bench does not see
-  their pulses; the static pulse check covers them
-  (``runs/lowpower-stop-restart.rst``, ``runs/lowpower-closure.rst``). A
-  ``clk_fab`` unit gate wired to its own port clock is not seen by the bench,
-  since the fabric clock never stops; the gate trace covers it.
+- Sign-off's mutant draw on the gated sources leaves survivors 16 and
+  (control) 103, of the kinds that release 1.1's proofs cover
+  (``runs/lowpower-closure.rst``). Survivor 31 is proved on the gated bus
+  slave (``make lowpower-formal-mutant31``), and the proof fails on the
+  unmutated control copy (``runs/lowpower-gating.rst``).
+- A ``clk_fab`` unit gate wired to its own port clock is not seen by the
+  stop-and-restart bench, since the fabric clock never stops; the gate trace
+  covers it. Every unit gate pulses across a stop of its domain over the
+  bench's two cases on the RTL (``runs/lowpower-stop-restart.rst``).
 - The crosstalk flags on the kept reset nets are the router's own estimate;
   sign-off has no crosstalk check. The last repair leaves no net flagged.
-- The equivalence of the gated RTL with release 1.1's RTL at the ports,
-  with the gates read as enables, was proved on an earlier patch (47f08ad)
-  and is undecided on the final one within its 900 s budget and longer
-  trials. There it rests on the enable proofs, the final netlist's
-  equivalence with the gated RTL and the locked testbench
-  (``runs/lowpower-gating.rst``).
-- The unit testbenches in ``tests/unit`` were not run on the gated sources.
-  Their instances of the engine, count stage, ingress and slave would leave
-  the new ``scan_en`` port open (``runs/lowpower-gating.rst``).
-- ``make signoff`` has not run in one piece since the part was added to it.
-  The part's ``make lowpower-release`` ran in one piece from a clean clone
-  (``runs/lowpower-closure.rst``),
-  and releases 1.0, 1.1 and 1.2 rebuilt from clean clones to their released
-  final DEFs; their sign-offs were not run again.
 
+Release 1.4
+-----------
+
+- Hold repair leaves 2,265 cells by the reading of
+  ``runs/spare-hold-reading.rst`` (shift 98, removal 4, SRAM inputs 904, data
+  1,242, output ports 17) against the goal of at most 1,600. The shift class,
+  which the clock gates made worse through the scan order, is removed at its
+  cause (797 to 98). The data class between branches of the tree follows the
+  timing derates on the long unshared parts of the tree, not a late branch,
+  and tighter skew bounds, smaller tree cells and unit gates moved up the
+  tree each raised the count (``runs/spare-flow.rst``). No trial that puts
+  communicating gate groups on one upper branch was built. Sign-off's hold
+  slack is 0.119 ns, against release 1.3's 0.113 ns.
+- The crosstalk flags are the router's own estimate, as in release 1.3.

@@ -1,6 +1,7 @@
 # formal checks of the tag FIFO: its reset handshake, and the read side against two mutants
 
-# the harnesses name these copies by relative path, so the folder is fixed
+# The harnesses find these copies under FORMAL_FIFO_DIR, a path from the top of the tree that sby reads
+# from the environment, so a run in another folder gets copies of its own.
 FORMAL_FIFO_DIR := build/formal-fifo
 FORMAL_FIFO_COPIES := $(FORMAL_FIFO_DIR)/copies
 FORMAL_FIFO_TIMEOUT ?= 3600
@@ -15,12 +16,13 @@ FIFO_MUTANT_JOBS := -j 2
 FIFO_FAULT_JOBS := --sequential
 
 FIFO_HANDSHAKE_PROOFS := handshake handshake_full
+FIFO_POINTER_PROOFS := pointers
 FIFO_SAFETY_PROOFS := marked count
-FIFO_RESET_FAULTS := handshake_fault handshake_full_fault marked_fault count_fault marked_frozen count_frozen
+FIFO_RESET_FAULTS := handshake_fault handshake_full_fault pointers_fault marked_fault count_fault marked_frozen count_frozen
 FIFO_MUTANT_PROOFS := request_seen stage_2
 FIFO_MUTANT_FAULTS := request_seen_frozen stage_2_unsynchronized
 
-.PHONY: formal-fifo formal-fifo-handshake formal-fifo-safety formal-fifo-mutants formal-fifo-bmc formal-fifo-liveness test-formal-fifo \
+.PHONY: formal-fifo formal-fifo-handshake formal-fifo-pointers formal-fifo-safety formal-fifo-mutants formal-fifo-bmc formal-fifo-liveness test-formal-fifo \
   formal-fifo-copies formal-fifo-invariants
 
 # $(1): sed script, $(2): source, $(3): copy; a script that changes nothing stops the run
@@ -57,7 +59,7 @@ formal-fifo-copies:
 # $(1): sby file, $(2): work folder prefix, $(3): tasks, $(4): sby's option for parallel tasks
 define fifo_formal_run
 	mkdir -p $(dir $(2))
-	cd $(dir $(1)) && timeout $(FORMAL_FIFO_TIMEOUT) sby -f $(4) --prefix $(abspath $(2)) $(notdir $(1)) $(3) \
+	cd $(dir $(1)) && FORMAL_FIFO_DIR=$(FORMAL_FIFO_DIR) timeout $(FORMAL_FIFO_TIMEOUT) sby -f $(4) --prefix $(abspath $(2)) $(notdir $(1)) $(3) \
 	  > $(abspath $(2)).log 2>&1; echo "sby exit $$?" >> $(abspath $(2)).log
 endef
 
@@ -76,11 +78,16 @@ define fifo_formal_check
 	exit $$status
 endef
 
-formal-fifo: formal-fifo-handshake formal-fifo-safety formal-fifo-mutants
+formal-fifo: formal-fifo-handshake formal-fifo-pointers formal-fifo-safety formal-fifo-mutants
 
 formal-fifo-handshake: formal-fifo-copies
 	$(call fifo_formal_run,$(FIFO_RESET_SBY),$(FORMAL_FIFO_DIR)/handshake/fifo_reset,$(FIFO_HANDSHAKE_PROOFS),$(FIFO_RESET_JOBS))
 	@$(call fifo_formal_check,$(FORMAL_FIFO_DIR)/handshake/fifo_reset,$(FIFO_HANDSHAKE_PROOFS),PASS)
+
+# count assumes what this proves, as marked and count assume what formal-fifo-handshake proves
+formal-fifo-pointers: formal-fifo-copies
+	$(call fifo_formal_run,$(FIFO_RESET_SBY),$(FORMAL_FIFO_DIR)/pointers/fifo_reset,$(FIFO_POINTER_PROOFS),$(FIFO_RESET_JOBS))
+	@$(call fifo_formal_check,$(FORMAL_FIFO_DIR)/pointers/fifo_reset,$(FIFO_POINTER_PROOFS),PASS)
 
 formal-fifo-safety: formal-fifo-copies
 	$(call fifo_formal_run,$(FIFO_RESET_SBY),$(FORMAL_FIFO_DIR)/safety/fifo_reset,$(FIFO_SAFETY_PROOFS),$(FIFO_RESET_JOBS))
@@ -103,8 +110,8 @@ formal-fifo-liveness: formal-fifo-copies
 test-formal-fifo: formal-fifo-copies
 	$(call fifo_formal_run,$(FIFO_RESET_SBY),$(FORMAL_FIFO_DIR)/faults/fifo_reset,$(FIFO_RESET_FAULTS),$(FIFO_FAULT_JOBS))
 	$(call fifo_formal_run,$(FIFO_MUTANT_SBY),$(FORMAL_FIFO_DIR)/faults/fifo_mutants,$(FIFO_MUTANT_FAULTS),$(FIFO_FAULT_JOBS))
-	@$(call fifo_formal_check,$(FORMAL_FIFO_DIR)/faults/fifo_reset,$(FIFO_RESET_FAULTS),FAIL) && \
-	$(call fifo_formal_check,$(FORMAL_FIFO_DIR)/faults/fifo_mutants,$(FIFO_MUTANT_FAULTS),FAIL)
+	@$(call fifo_formal_check,$(FORMAL_FIFO_DIR)/faults/fifo_reset,$(FIFO_RESET_FAULTS),FAIL)
+	@$(call fifo_formal_check,$(FORMAL_FIFO_DIR)/faults/fifo_mutants,$(FIFO_MUTANT_FAULTS),FAIL)
 	@echo "test-formal-fifo: every proof failed on its bad input, as expected"
 
 # the invariants file is generated; this writes it again from the model of the two handshakes

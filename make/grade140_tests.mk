@@ -151,34 +151,41 @@ grade140-bench-fault: $(GRADE_DIR)/design.json
 GRADE_FORMAL_DIR := $(GRADE_TESTS_DIR)/formal
 GRADE_FORMAL_TREE := $(GRADE_FORMAL_DIR)/tree
 
-.PHONY: grade140-formal-copies grade140-formal-fifo grade140-formal-fifo-handshake grade140-formal-fifo-safety \
-  grade140-formal-fifo-mutants grade140-test-formal-fifo
+.PHONY: grade140-formal-copies grade140-formal-fifo grade140-formal-fifo-handshake grade140-formal-fifo-pointers \
+  grade140-formal-fifo-safety grade140-formal-fifo-mutants grade140-test-formal-fifo
 
 # $(1): tree; the read side's concurrent assertion is written as the formal frontend reads it, so every
-# proof also checks it
+# proof also checks it, and the probe script reads the grade's late read stage
 define grade_formal_tree
 	rm -rf $(1) && mkdir -p $(1)/tests/formal
 	cp -r $(GRADE_SOURCE)/rtl $(1)/
 	cp -r $(addprefix $(GRADE_SOURCE)/tests/formal/,fifo_reset fifo_mutants) $(1)/tests/formal/
 	$(call fifo_copy,$(1)/tests/formal/fifo_reset/read_assertion.sed,$(GRADE_READ_SIDE),$(1)/rtl/mtc_fifo_read_side.sv)
 	! grep -n "assert property" $(1)/rtl/mtc_sync.sv $(1)/rtl/mtc_fifo_write_side.sv $(1)/rtl/mtc_fifo_read_side.sv
+	sed -i "s/^connect -set read_side_late 1'b0$$/connect -set read_side_late u_read_side.read_late/" $(1)/tests/formal/fifo_reset/probes.ys
+	grep -q "^connect -set read_side_late u_read_side.read_late$$" $(1)/tests/formal/fifo_reset/probes.ys
 endef
 
 # $(1): tree
 define grade_formal_copies
 	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(1) -f $(CURDIR)/make/formal.mk formal-fifo-copies
-	grep -q "no_read_after_read" $(1)/build/formal-fifo/copies/narrow/fixed/mtc_fifo_read_side.sv
+	grep -q "no_read_after_read" $(1)/$(FORMAL_FIFO_COPIES)/narrow/fixed/mtc_fifo_read_side.sv
 endef
 
 grade140-formal-copies: $(GRADE_DIR)/design.json
 	$(call grade_formal_tree,$(GRADE_FORMAL_TREE))
 	$(call grade_formal_copies,$(GRADE_FORMAL_TREE))
 
-grade140-formal-fifo: grade140-formal-fifo-handshake grade140-formal-fifo-safety grade140-formal-fifo-mutants
+grade140-formal-fifo: grade140-formal-fifo-handshake grade140-formal-fifo-pointers grade140-formal-fifo-safety \
+  grade140-formal-fifo-mutants
 
 grade140-formal-fifo-handshake: grade140-formal-copies
 	$(call fifo_formal_run,$(GRADE_FORMAL_TREE)/$(FIFO_RESET_SBY),$(GRADE_FORMAL_DIR)/handshake/fifo_reset,$(FIFO_HANDSHAKE_PROOFS),$(FIFO_RESET_JOBS))
 	@$(call fifo_formal_check,$(GRADE_FORMAL_DIR)/handshake/fifo_reset,$(FIFO_HANDSHAKE_PROOFS),PASS)
+
+grade140-formal-fifo-pointers: grade140-formal-copies
+	$(call fifo_formal_run,$(GRADE_FORMAL_TREE)/$(FIFO_RESET_SBY),$(GRADE_FORMAL_DIR)/pointers/fifo_reset,$(FIFO_POINTER_PROOFS),$(FIFO_RESET_JOBS))
+	@$(call fifo_formal_check,$(GRADE_FORMAL_DIR)/pointers/fifo_reset,$(FIFO_POINTER_PROOFS),PASS)
 
 grade140-formal-fifo-safety: grade140-formal-copies
 	$(call fifo_formal_run,$(GRADE_FORMAL_TREE)/$(FIFO_RESET_SBY),$(GRADE_FORMAL_DIR)/safety/fifo_reset,$(FIFO_SAFETY_PROOFS),$(FIFO_RESET_JOBS))

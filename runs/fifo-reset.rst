@@ -313,3 +313,139 @@ zero at that moment, and the copy catches up at the next write edge, so the
 words are not affected, but this rests on reasoning, not on a proof. The
 read side has ``write_acknowledge_late`` for the same lag and the write side
 has no such flop. ``count`` therefore stays open.
+
+Pointer invariants and the count proof
+--------------------------------------
+
+``count`` had nothing that ties each pointer to its Gray register and to the
+synchronizer stages that copy it, so ``pdr`` had to find those relations and
+the relation between the balance counter and the words held by the read side
+on its own. A new task, ``pointers``, states the pointer relations as 13
+assertions and proves them with ``pdr`` on the cut harness, with the
+handshake invariants assumed. Each pointer and copy is read as its distance
+behind the write pointer, modulo twice the depth. A Gray register is at most
+one step behind its pointer, except in the edge after the pointer is
+cleared. While the read side is open and has cleared since the last write
+reset, each copy of the write pointer, from the Gray register to the read
+side's register, is at least as far behind as the one before it. The read
+pointer is at least as far behind as the last copy and at most the depth
+behind. The copies of
+the read pointer follow the same order while the write side is open and has
+cleared since the last read reset. With both sides cleared, the read pointer
+is at most the depth behind the write pointer.
+
+The one exception is the lag found in the earlier trial. The write side's
+register of the read pointer can still hold a value from before a reset in
+the first edge after the block ends. The invariant allows this only while
+the write pointer and the second synchronizer stage are zero and
+``write_ready`` is low, so no word is written against the stale copy. That
+argument is now proved on the cut harness. A k-induction of the 13
+invariants to depth 12 ended UNKNOWN in under a second, with the induction
+step breaking the order of the read side's copies, so the task uses ``pdr``.
+
+``count`` and ``count_fault`` assume the pointer invariants, as they assume
+the handshake invariants. ``count_frozen`` cannot, because the conditions
+read handshake flops that the RTL of the freeze lacks. A first set, which
+held only while both sides were open, did not decide ``count``. That trial
+was stopped after 1,200 s, with ``pdr`` restarting after it had reached
+frame 38. ``count`` therefore
+also asserts the relation that the pointer invariants make provable. Once
+both sides have cleared, the balance covers the words between the two
+pointers, the reads in flight and the output stage. The balance is compared
+as it stands after the step's events, because the flops of both sides have
+already moved in that step. A word in the grade's late read stage counts
+unless the write side's request is seen, as that word is then dropped. The
+probe script ties this stage to zero, and ``grade140-formal-copies`` points
+it at ``read_late`` in the grade's tree. The assertion adds to the proof and
+leaves ``!overdrawn`` as it was. In a trial with the late stage left at zero
+the grade's ``count`` also passed, in 53 s.
+
+Two faults of the make files turned up on the way. The harnesses named their
+RTL copies under ``build/formal-fifo`` whatever ``FORMAL_FIFO_DIR`` was, so
+a run in another folder read stale or missing copies. The ``sby`` files now
+take the folder from the environment, which ``fifo_formal_run`` sets.
+``test-formal-fifo`` also exited after checking the first set of bad inputs
+and never checked the two mutant faults, which it now does.
+
+All runs below are from ``FORMAL_FIFO_DIR=build/formal-fifo-count``, with
+at most two solver processes at a time on a machine that other runs kept at
+a load of about 20. The grade's runs used ``grade140-formal-fifo-pointers``,
+``grade140-formal-fifo-safety`` and ``grade140-test-formal-fifo``, with
+``ECO_DIR``, ``GRADE_DIR`` and ``GRADE_TESTS_DIR`` set to folders under the
+same one.
+
+::
+
+   fifo_reset pointers: PASS in 22 s
+   fifo_reset marked: PASS in 436 s
+   fifo_reset count: PASS in 21 s
+
+.. list-table:: Proofs before and after the pointer invariants
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Proof (make target)
+     - Before
+     - After
+   * - ``pointers`` (``formal-fifo-pointers``)
+     - no such task
+     - PASS in 22 s, 36 s in a second run
+   * - ``marked`` (``formal-fifo-safety``)
+     - PASS in 1,379 s
+     - PASS in 436 s
+   * - ``count`` (``formal-fifo-safety``)
+     - undecided at 3,600 s
+     - PASS in 21 s
+   * - ``pointers``, grade (``grade140-formal-fifo-pointers``)
+     - no such task
+     - PASS in 49 s
+   * - ``marked``, grade (``grade140-formal-fifo-safety``)
+     - not recorded
+     - PASS in 693 s
+   * - ``count``, grade (``grade140-formal-fifo-safety``)
+     - PASS in 3,186 s
+     - PASS in 43 s
+
+``marked`` proves the same assertions under the same assumptions as before.
+The change in its run time was not examined.
+
+.. list-table:: Bad inputs (``test-formal-fifo``, ``grade140-test-formal-fifo``)
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Task
+     - Bad input
+     - Result
+   * - ``pointers_fault``
+     - ``pointer_kept.sed``
+     - FAIL in 8 s at step 75, the read pointer more than the depth behind
+       with both sides cleared (grade 13 s, step 37)
+   * - ``count_fault``
+     - ``pointer_kept.sed``, both sets of invariants assumed
+     - FAIL in 8 s at step 77 on the balance relation (grade 16 s,
+       step 59)
+   * - ``count_frozen``
+     - The RTL of the freeze, without invariants
+     - FAIL in 2 s at step 59 (grade 1 s, step 56)
+   * - ``request_seen_frozen``, ``stage_2_unsynchronized``
+     - Mutants 2 and 16, as above
+     - FAIL in 12 s and 2 s (grade 25 s and 5 s), now checked by the
+       target
+
+Because ``pdr`` stops at the first failing assertion, ``count_fault`` now
+reports the balance relation. In a trial copy without that assertion it
+failed on ``!overdrawn`` at step 93 in 14 s, so the assumed invariants do not
+hide the fault. The other bad inputs gave the same results as before, and on
+the grade's copy with reads on two cycles in a row ``count`` still failed on
+``no_read_after_read``, in 7 s at step 51.
+
+The proofs still hold only for two-bit pointers and two entries. The
+``pointers`` task was not run at the full width, and ``formal-fifo-liveness``
+and ``formal-fifo-bmc`` were not run.
+
+The same targets were run again in the default folder (``make formal-fifo``
+and ``make test-formal-fifo``, with the other flows running beside them):
+``handshake`` and ``handshake_full`` PASS, ``pointers`` PASS in 48 s,
+``marked`` PASS in 710 s, ``count`` PASS in 52 s, both mutant proofs PASS
+(196 s and 155 s), 958 s in all, and each of the nine bad inputs FAIL
+(65 s).

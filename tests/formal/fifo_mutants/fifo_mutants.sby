@@ -1,5 +1,6 @@
 # the FIFO sides as built and with a mutant of the read side give equal FIFO and macro ports;
-# the mutants are made by the sed scripts here, on copies of the RTL (make formal-fifo-copies)
+# the mutants are made by the sed scripts here, on copies of the RTL (make formal-fifo-copies, under
+# FORMAL_FIFO_DIR)
 # request_seen: write_request_seen stuck at 0 where data_valid is set
 # stage_2: the second stage of the read side's request synchronizer without reset
 # request_seen_frozen: request_seen on the RTL of the freeze, which must fail
@@ -29,11 +30,11 @@ prep -top fifo_mutant_miter
 fifo_mutant_miter.sv
 ~request_seen_frozen: ../../../rtl/mtc_fifo_write_side.sv
 ~request_seen_frozen: ../../../rtl/mtc_fifo_read_side.sv
-request_seen: ../../../build/formal-fifo/copies/read_side_request_seen.sv
-stage_2: ../../../build/formal-fifo/copies/read_side_stage_2.sv
-stage_2: ../../../build/formal-fifo/copies/sync_stage_2_unreset.sv
-request_seen_frozen: ../../../build/formal-fifo/copies/frozen/mtc_fifo_write_side.sv
-request_seen_frozen: ../../../build/formal-fifo/copies/frozen/mtc_fifo_read_side.sv
-request_seen_frozen: ../../../build/formal-fifo/copies/frozen/read_side_request_seen.sv
-stage_2_unsynchronized: ../../../build/formal-fifo/copies/read_side_stage_2.sv
-stage_2_unsynchronized: ../../../build/formal-fifo/copies/sync_stage_2_unreset.sv
+request_seen: ../../../$FORMAL_FIFO_DIR/copies/read_side_request_seen.sv
+stage_2: ../../../$FORMAL_FIFO_DIR/copies/read_side_stage_2.sv
+stage_2: ../../../$FORMAL_FIFO_DIR/copies/sync_stage_2_unreset.sv
+request_seen_frozen: ../../../$FORMAL_FIFO_DIR/copies/frozen/mtc_fifo_write_side.sv
+request_seen_frozen: ../../../$FORMAL_FIFO_DIR/copies/frozen/mtc_fifo_read_side.sv
+request_seen_frozen: ../../../$FORMAL_FIFO_DIR/copies/frozen/read_side_request_seen.sv
+stage_2_unsynchronized: ../../../$FORMAL_FIFO_DIR/copies/read_side_stage_2.sv
+stage_2_unsynchronized: ../../../$FORMAL_FIFO_DIR/copies/sync_stage_2_unreset.sv

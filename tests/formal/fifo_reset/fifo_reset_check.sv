@@ -5,6 +5,13 @@
 `define HANDSHAKE_INVARIANT(x) assert (x);
 `endif
 
+`ifdef POINTERS_ASSUMED
+`define POINTERS
+`define POINTER_INVARIANT(x) assume (x);
+`else
+`define POINTER_INVARIANT(x) assert (x);
+`endif
+
 module fifo_reset_check #(
   parameter int ADDRESS_BITS = 9,
   parameter int BALANCE_BITS = 11,
@@ -246,6 +253,19 @@ module fifo_reset_check #(
   (* keep *) logic read_write_request_seen;
   (* keep *) logic read_write_acknowledge_1;
   (* keep *) logic read_write_acknowledge_seen;
+  // pointers, their copies and the read side's words in flight, also driven by the probe script
+  (* keep *) logic [ADDRESS_BITS:0] write_side_pointer;
+  (* keep *) logic [ADDRESS_BITS:0] write_side_read_gray_1;
+  (* keep *) logic [ADDRESS_BITS:0] write_side_read_gray_2;
+  (* keep *) logic [ADDRESS_BITS:0] write_side_read_pointer;
+  (* keep *) logic [ADDRESS_BITS:0] read_side_pointer;
+  (* keep *) logic [ADDRESS_BITS:0] read_side_write_gray_1;
+  (* keep *) logic [ADDRESS_BITS:0] read_side_write_gray_2;
+  (* keep *) logic [ADDRESS_BITS:0] read_side_write_pointer;
+  (* keep *) logic read_side_pending;
+  (* keep *) logic read_side_late;
+  (* keep *) logic read_side_data_valid;
+  (* keep *) logic [1:0] read_side_stage_count;
   logic write_in_reset;
   logic read_in_reset;
 
@@ -338,7 +358,76 @@ module fifo_reset_check #(
   end
 `endif
 
+`ifdef POINTERS
+  localparam int DEPTH = 2 ** ADDRESS_BITS;
+
+  function automatic logic [ADDRESS_BITS:0] binary(input logic [ADDRESS_BITS:0] gray);
+    for (int i = 0; i <= ADDRESS_BITS; i++) begin
+      binary[i] = ^(gray >> i);
+    end
+  endfunction
+
+  // each pointer and copy as its distance behind the write pointer, modulo twice the depth
+  logic [ADDRESS_BITS:0] write_gray_lag;
+  logic [ADDRESS_BITS:0] read_side_write_1_lag;
+  logic [ADDRESS_BITS:0] read_side_write_2_lag;
+  logic [ADDRESS_BITS:0] read_side_write_lag;
+  logic [ADDRESS_BITS:0] read_lag;
+  logic [ADDRESS_BITS:0] read_gray_lag;
+  logic [ADDRESS_BITS:0] write_side_read_1_lag;
+  logic [ADDRESS_BITS:0] write_side_read_2_lag;
+  logic [ADDRESS_BITS:0] write_side_read_lag;
+  logic [ADDRESS_BITS:0] read_gray_behind_read;
+
+  assign write_gray_lag = write_side_pointer - binary(write_pointer_gray);
+  assign read_side_write_1_lag = write_side_pointer - binary(read_side_write_gray_1);
+  assign read_side_write_2_lag = write_side_pointer - binary(read_side_write_gray_2);
+  assign read_side_write_lag = write_side_pointer - read_side_write_pointer;
+  assign read_lag = write_side_pointer - read_side_pointer;
+  assign read_gray_lag = write_side_pointer - binary(read_pointer_gray);
+  assign write_side_read_1_lag = write_side_pointer - binary(write_side_read_gray_1);
+  assign write_side_read_2_lag = write_side_pointer - binary(write_side_read_gray_2);
+  assign write_side_read_lag = write_side_pointer - write_side_read_pointer;
+  assign read_gray_behind_read = read_side_pointer - binary(read_pointer_gray);
+
+  always @* begin
+    if (started) begin
+`include "pointer_invariants.svh"
+    end
+  end
+`endif
+
 `ifdef SAFETY
+`ifdef POINTERS
+  // The balance as it stands after this step's events, when the flops have already moved. A word
+  // still in the grade's late read stage while the write side's request is seen is dropped.
+  logic [BALANCE_BITS-1:0] balance_next;
+  logic balance_top_next;
+  logic [BALANCE_BITS:0] words_held;
+
+  always @* begin
+    balance_next = balance;
+    balance_top_next = balance_top;
+    if (write_reset_event || read_reset_event) begin
+      balance_next = '0;
+      balance_top_next = 1'b0;
+    end else if (!balance_top) begin
+      if (write_fire_at_edge && !counted_take) begin
+        if (balance == '1) begin
+          balance_top_next = 1'b1;
+        end else begin
+          balance_next = balance + 1'b1;
+        end
+      end else if (counted_take && !write_fire_at_edge && balance != '0) begin
+        balance_next = balance - 1'b1;
+      end
+    end
+  end
+
+  assign words_held = read_lag + read_side_pending + (read_side_late && !read_write_request_seen) + read_side_data_valid +
+                      read_side_stage_count;
+`endif
+
   always @* begin
     if (started) begin
 `ifndef COUNT_ONLY
@@ -352,6 +441,10 @@ module fifo_reset_check #(
 `ifndef MARKED_ONLY
       // no more words are taken since a reset than were written since it
       assert (!overdrawn);
+`ifdef POINTERS
+      // once both sides have cleared, the balance covers every word written and not yet taken
+      assert (!(read_cleared && write_cleared) || balance_top_next || words_held <= balance_next);
+`endif
 `endif
     end
   end
