@@ -3,7 +3,7 @@ Building, testing and signing off
 
 Every release of ``badile_mtc`` implements the same specification and the
 same ports and registers, and every release builds from the same checkout.
-Releases 1.0, 1.1, 1.2 and 1.3 are signed off, each with SIGNOFF PASS in its
+Releases 1.0 to 1.4 are signed off, each with SIGNOFF PASS in its
 ``--release`` run. The histories of the releases and of their runs are in
 the release notes.
 
@@ -37,11 +37,19 @@ Releases
        outline of its own at 52%
      - f8004c7
      - ``signoff/badile_mtc_lp.toml``
+   * - 1.4
+     - The low-power part laid out again in release 1.3's outline and pins,
+       with islands of spare cells and scan chains stitched by clock gate
+       group
+     - 01368f9
+     - ``signoff/badile_mtc_sp.toml``
 
 The sources of releases 1.1, 1.2 and 1.3 are those of release 1.0 with the
 patches in ``eco/``, then ``grade140/`` or ``lowpower/`` applied to a copy in
 the build folder, so that every earlier release still rebuilds from the same
-checkout.
+checkout. Release 1.4 takes release 1.3's sources, constraints and
+synthesized netlist unchanged, and changes only the layout flow's settings
+(``SP_FLOW`` in ``make/spare.mk``).
 
 Tools
 -----
@@ -59,39 +67,56 @@ The test command, which continuous integration runs from ``.ci/run``::
     make test
 
 It makes the patched source copies of releases 1.1, 1.2 and 1.3 first, then
-runs five lanes side by side and logs each target to ``build/test``. The
-first runs the sign-off checks of the release-1.0 RTL and testbench (lock,
-design, bench), the unit benches, the four-state reset check and the
-stop-and-restart testbench, and the top-level, stop-and-restart and FIFO
-benches at a 7.142 ns core period with the fault case of the bench's release
-check. The second runs the flow through placement with the equivalence
-check, the early sign-off of the constraints, the floorplan check and the
-scan shift simulation, the 140 MHz grade's flow through global placement
-with its early sign-off, the low-power part's flow through global placement
-with its early sign-off, the floorplan check at 52% and the trace of the unit
-gates' clocks with its bad netlists (``make lowpower-ci-flow``), and the check
-of the README's targets table with its bad inputs. The third runs the sign-off checks design and bench
-on the patched sources of release 1.1 and the formal checks of the patched
-link sender and of mutant 32, and the low-power part's stop-and-restart
-bench over every clock gate with its fault. The fourth runs the grade's sign-off checks
-(lock, design, bench, coverage, mutants), its FIFO unit bench with the
-two-cycle model of the macro and the three bad read sides that must fail it,
-and the top-level bench on a read side that reads on two cycles in a row,
-which the assertion must stop. The fifth runs the part's sign-off checks
-(lock, design, bench, coverage, mutants) on the gated sources, the proofs of
-its gate enables on release 1.1's RTL with their faults, the four-state reset
-check of the gated RTL with its fault. The frozen releases' coverage and mutants
-checks left CI to keep it within 20 minutes; they run in ``make signoff``,
-as part of each release's whole sign-off, and neither their sources nor the
-locked testbench can change. Each own check has a target that sees it fail
-on a bad input. On a clean clone of 8bc28a9 with an empty ``HOME``,
-``.ci/run`` passed 33 of 33 targets in 9 minutes 4 seconds.
+runs five lanes side by side and logs each target to ``build/test``.
+
+.. list-table:: Lanes of ``make test``
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Lane
+     - Targets
+   * - Function
+     - Sign-off's lock, design and bench checks on the release-1.0 RTL, the
+       unit benches and their faults, the four-state reset check, the
+       stop-and-restart bench, the top-level, stop-and-restart and FIFO benches
+       at a 7.142 ns core period with the fault of the bench's release check,
+       and the unit benches on the gated sources with their faults
+   * - Flow
+     - Release 1.0's flow through placement with the equivalence check and its
+       fault, the early sign-off, the floorplan check and the scan shift
+       simulation with its fault; the flows of the 140 MHz grade, the
+       low-power part and the part with spare cells through global placement,
+       each with its early sign-off (the part's with the floorplan check at
+       52% and the unit gate trace, the spare part's with the spare distance
+       check and its bad cases); the README table check with its bad inputs
+   * - Release 1.1
+     - Sign-off's design and bench checks on the patched sources, the formal
+       checks of the patched link sender and of mutant 32 with their bad
+       copies, and the part's stop-and-restart bench over every clock gate in
+       both cases, with the check that every unit gate pulsed and its bad case,
+       and its faults
+   * - Grade
+     - The grade's lock, design, bench, coverage and mutants checks, its FIFO
+       unit bench with the two-cycle model of the macro and the three bad read
+       sides, and the top-level bench on a read side that reads on two cycles
+       in a row, which the assertion must stop
+   * - Low-power part
+     - The part's lock, design, bench, coverage and mutants checks on the gated
+       sources, the proofs of its gate enables with their faults, the
+       four-state reset check of the gated RTL with its fault, the proof of
+       mutant 31 on the gated slave with its control copy, and the equivalence
+       of the final patch with release 1.1 with its fault
+
+The frozen releases' coverage and mutants checks left CI to keep it within
+20 minutes; they run in ``make signoff``, as part of each release's whole
+sign-off, and neither their sources nor the locked testbench can change.
+Each own check has a target that sees it fail on a bad input. On a clean clone of 8bc28a9 with an empty ``HOME``, ``.ci/run`` passed 33 of 33 targets in 9 minutes 4 seconds, before the later lanes' targets were added.
 
 Whole sign-off
 --------------
 
-``make signoff`` builds releases 1.0, 1.1, 1.2 and 1.3 from a clean checkout
-and signs each off. It rebuilds release 1.0 to the filled GDS (``flow/metal_fill.py``),
+``make signoff`` builds releases 1.0 to 1.4 from a clean checkout and signs
+each off. It rebuilds release 1.0 to the filled GDS (``flow/metal_fill.py``),
 applies the ECO of release 1.1 to its routed database (``make eco1``) and
 fills the ECO's GDS. It extracts the parasitics of both layouts with a first
 sign-off run each and builds the hand-off views from the ECO's (``make
@@ -111,9 +136,12 @@ filled GDS, sign-off's parasitics, its views, its whole sign-off with
 ``--record`` beside its own checks (``make grade140-own-checks``), and the
 view checks with the comparison of its LEF against release 1.1's. At 8
 threads the whole target took 4,595 s with every layout already built, before
-the low-power part was added. Last comes the low-power part (``make
+the low-power part was added. Then comes the low-power part (``make
 lowpower-signoff``) in the same way, with its LEF compared to release 1.1's by
-pin edge and order.
+pin edge and order, and last the part with spare cells (``make
+spare-signoff``), with release 1.3's own checks, the spare distance check and
+the spare exceptions of the checks that read every flop, and its LEF compared
+to release 1.3's. From a clean clone of d5a3223, before release 1.4 was added, it ended with exit 0 after 7,300 s at 8 threads (``runs/signoff-onepiece.rst``).
 
 Targets of each release
 -----------------------
@@ -145,6 +173,16 @@ Each release is built, signed off and released with its own targets:
      - ``make lowpower-metal-fill``
      - ``make lowpower-signoff``
      - ``make lowpower-release``
+   * - 1.4
+     - ``make spare-metal-fill``
+     - ``make spare-signoff``
+     - ``make spare-release``
+
+On a clean clone of 01368f9, ``make spare-release`` rebuilt releases 1.0 and
+1.3 (their final DEFs byte for byte as released) and the part, whose views
+came out as committed, signed the part off and ran its ``--release`` run,
+SIGNOFF PASS with 32 checks: exit 0 after 4,341 s at 8 threads, beside a
+second clean clone running ``make signoff`` (``runs/spare-closure.rst``).
 
 On a clean clone of ca93451, ``make lowpower-release`` rebuilt releases 1.0
 and 1.1 (their final DEFs byte for byte as before) and the part, signed the
@@ -163,13 +201,15 @@ DEF, which ``make grade140-signoff`` builds first, and ``make
 grade140-release`` does the same from a clean checkout and adds the grade's
 ``--release`` run. The kit's extra DRC rules, which a release run of
 over 10,000 cells leaves out, run on their own with ``make eco1-extra-drc``,
-``make grade140-extra-drc`` and ``make lowpower-extra-drc``.
+``make grade140-extra-drc``, ``make lowpower-extra-drc`` and ``make
+spare-extra-drc``.
 
 The formal checks of the FIFO handshake and of its read-side mutants run
 with ``make formal-fifo`` (``tests/formal/fifo_reset``,
 ``tests/formal/fifo_mutants``, ``runs/fifo-reset.rst``), and on the grade's
 read side with ``make grade140-formal-fifo-handshake``,
-``grade140-formal-fifo-safety`` and ``grade140-formal-fifo-mutants``.
+``grade140-formal-fifo-pointers``, ``grade140-formal-fifo-safety`` and
+``grade140-formal-fifo-mutants``.
 
 Targets table of the README
 ---------------------------
@@ -235,7 +275,8 @@ Layout of the repository
        applied to a copy by ``make grade140-source``
    * - ``lowpower/``
      - Patches of the low-power part (release 1.3) on top of release 1.1's,
-       applied to a copy by ``make lowpower-source``
+       applied to a copy by ``make lowpower-source``; release 1.4 uses the
+       same copy
    * - ``scripts/``
      - Own checks and reports on the layout: clock report, floorplan check,
        timing report, pulse width, size by unit, tables
@@ -244,12 +285,13 @@ Layout of the repository
        checks, the ECO, each later release and the README table
    * - ``views/``
      - Committed hand-off views (LEF, Liberty, SDC) of release 1.1, those of
-       the 140 MHz grade in ``views/grade140/`` and of the low-power part in
-       ``views/lowpower/``, and their scripts
+       the 140 MHz grade in ``views/grade140/``, of the low-power part in
+       ``views/lowpower/`` and of the part with spare cells in
+       ``views/spare/``, and their scripts
    * - ``tools/``
      - Everything that names the tools: make include, synthesis script, hooks
    * - ``signoff/``
-     - Sign-off configurations of releases 1.0 to 1.3, the locked limits and
+     - Sign-off configurations of releases 1.0 to 1.4, the locked limits and
        the pending list
    * - ``doc/``
      - Specification, interface, sizes and margins, review table,

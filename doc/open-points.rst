@@ -135,7 +135,8 @@ Release 1.3
 - A ``clk_fab`` unit gate wired to its own port clock is not seen by the
   stop-and-restart bench, since the fabric clock never stops; the gate trace
   covers it. Every unit gate pulses across a stop of its domain over the
-  bench's two cases on the RTL (``runs/lowpower-stop-restart.rst``).
+  bench's two cases, on the RTL and on the final netlists of releases 1.3
+  and 1.4 (``runs/lowpower-stop-restart.rst``).
 - The crosstalk flags on the kept reset nets are the router's own estimate;
   sign-off has no crosstalk check. The last repair leaves no net flagged.
 

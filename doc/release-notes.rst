@@ -5,6 +5,30 @@ Each release of ``badile_mtc`` is listed here with the runs that built and
 signed it off, newest first. The README holds the targets table of every
 release.
 
+Release 1.4: the low-power part with spare cells
+-------------------------------------------------
+
+Release 1.4 is release 1.3's synthesized netlist laid out again in release
+1.3's outline with release 1.3's pins, so that the chip top can take it in
+place of release 1.3 without moving or rerouting anything. Its RTL,
+constraints, clocks, budgets and function are release 1.3's. Its sign-off
+configuration is ``signoff/badile_mtc_sp.toml``, whose ``[frozen]`` table
+starts from release 1.3's final DEF and keeps its ports, pins, pin order and
+outline. Ninety-nine islands of spare cells (1,386 cells, 17,783 µm²) sit
+over the logic bands, with every band site within 150 µm of a spare of each
+kind, and the integration notes say how a metal-only change uses them.
+
+The runs, in order: release 1.3's hold cells read by class and by the clock
+branches that they sit between (``runs/spare-hold-reading.rst``); the
+placement and clock tree trials, of which trial 5 stitches the scan chains
+by clock gate group and by nearest flop within it, balances the reset
+release flops' clocks and builds the scan enable tree of smaller cells
+(``runs/spare-flow.rst``); and the release run of trial 5's layout
+(``runs/spare-closure.rst``). The shift hold cells fell from 797 to 98 and
+the total from 2,922 to 2,265, which misses the goal of 1,600. Power in the
+workload is 34.51 mW and the standard-cell area 1,286,919 µm², spare cells
+included, both within their goals.
+
 Release 1.3: the low-power part
 -------------------------------
 

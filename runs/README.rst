@@ -154,12 +154,24 @@ runs time ideal clocks. Area is that of the standard cells and macros.
      - 1
      - 0
      - 2.375
+   * - spare trial 5
+     - part with spare islands in release 1.3's outline and pins, chains
+       stitched by gate group, filled GDS
+     - 8
+     - 1.17 / 3.12 / 5.04
+     - 0
+     - 0.12
+     - 2
+     - 0
+     - 2.375
 
 From cts-2 on, timing is the layout tool's with sign-off's factors on
 (its sign-off aim, ``tools/README.rst``), which reads setup about 1.1 ns worse than sign-off
 itself, and hold is the worst of the slow and fast corners. The grade140
 rows are sign-off's figures on its parasitics (``make timing-report``), setup
-at the slow corner with ``clk_core`` at 7.142 ns and hold at the fast one. The routed rows
+at the slow corner with ``clk_core`` at 7.142 ns and hold at the fast one, and
+so is the spare row (``build/signoff-spare``, the own timing report's
+summary). The routed rows
 time extracted wires. Overflow counts tracks beyond the real capacity, and DRC
 counts the router's markers and the kit's deck in sign-off.
 
@@ -220,10 +232,24 @@ The records:
 - ``lowpower-closure.rst``: release 1.3's sign-off, release run, own checks,
   power against release 1.1 by category and register group, area, extra DRC
   rules.
+- ``grade140-figures.rst``: release 1.2's static drop and floorplan
+  utilization, read from a rebuild of the grade.
+- ``unit-benches-patched.rst``: the unit testbenches on the sources of
+  releases 1.2 and 1.3, and the corrections they needed.
+- ``signoff-onepiece.rst``: ``make signoff`` from clean clones, timed in one
+  piece.
+- ``spare-hold-reading.rst``: the hold cells of releases 1.1, 1.3 and 1.4
+  read by class and by the clock branches they sit between.
+- ``spare-flow.rst``: the placement and clock tree trials of release 1.4
+  (the part with spare cells), and the hold goal that they miss.
+- ``spare-closure.rst``: release 1.4's sign-off, release run, own checks,
+  spare islands, cells and hold cells by class, power, extra DRC rules and
+  the timed rebuild from a clean clone.
 
 ``layout.png`` is the routed layout of release 1.1 (eco1), made by ``make
 eco1-layout-image`` (``flow/picture.tcl``), and ``lowpower-layout.png`` that
-of release 1.3 (``make lowpower-layout-image``). ``signoff.csv`` holds the figures that the sign-off
+of release 1.3 (``make lowpower-layout-image``), and ``spare-layout.png`` that of
+release 1.4 (``make spare-layout-image``). ``signoff.csv`` holds the figures that the sign-off
 runs recorded.
 
 RTL freeze
@@ -249,4 +275,5 @@ was made for the grade. Release 1.3, the low-power part, adds
 ``lowpower/rtl.patch`` on top of release 1.1's copy: unit clock gates on the
 register groups that load on one exact condition, as its plan asks. The
 release-1.0 sources in ``rtl/`` stay as they are, so that they rebuild the
-release-1.0 layout on which the ECO is made.
+release-1.0 layout on which the ECO is made. Release 1.4, the part with spare
+cells, lays out release 1.3's synthesized netlist again and changes no RTL.

@@ -254,9 +254,18 @@ that never pulsed and the three above that bridged no stop:
 These times were taken on a machine with about 13 of its 15 cores busy, with
 the simulator's build on one thread where the make rule gives it two.
 
-The netlist target still runs the standard case alone and makes no gate
-check, so ``time_jumps`` has not run on a netlist. Its log's gate lines parse,
-and the check over it alone fails on the same 17 gates as the RTL's.
+The own checks' netlist target runs the standard case alone and makes no
+gate check. ``make spare-stop-restart-netlist-cases`` runs both cases on a
+final netlist side by side and the gate check over their two logs. On
+release 1.3's final netlist (``SP_DIR=build/lowpower``, 543 s) and on
+release 1.4's (444 s) both cases end in BENCH PASS, the standard case
+pulses 178 of 192 unit gates and ``time_jumps`` all 192, and the check
+passes with 184 gates pulsed on both sides of a stop. Over the standard
+netlist log alone the check fails on 14 gates that never pulsed (17 faults
+in all), as on the RTL::
+
+   gate_pulses: standard, time_jumps: 192 of 192 unit gates pulsed, 184 pulsed on both sides of a stop
+   gate_pulses: PASS
 
 A bridged stop shows that a gate pulsed on both sides of the stop. The bench
 does not time a stop to fall while a given gate's enable is high, so a gate

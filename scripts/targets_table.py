@@ -158,6 +158,7 @@ RUN_10 = "Run 10 on sign-off's parasitics"
 FIGURES_12 = "runs/grade140-figures.rst"
 FIGURES_12_TABLE = "Release 1.2 beside releases 1.1 and 1.3"
 CLOSURE_13 = "runs/lowpower-closure.rst"
+CLOSURE_14 = "runs/spare-closure.rst"
 CLOCKS = ("clk_core", "clk_tdc", "clk_fab")
 CLOCKS_AFTER = "Earliest to latest insertion / skew (ns), release-1.0 layout"
 
@@ -259,6 +260,23 @@ RELEASES = [
             "stop_restart": Text(CLOSURE_13, r"stop and restart on the final netlist \(192 unit gates, 178 pulsed, narrowest "
                                  r"gated pulse (0\.[0-9]+) of the period at logic level\)"),
             "extra_drc": Text(CLOSURE_13, r"PASS, ([0-9]+) KLayout rules, (no) marker"),
+        },
+    },
+    {
+        "name": "1.4", "configuration": "badile_mtc_sp", "commit": "01368f9", "run": "spare trial 5",
+        "sources": {
+            "signoff": Text(CLOSURE_14, r"run \(``build/signoff-spare-release``\): SIGNOFF PASS, ([0-9]+) checks passed"),
+            "recovery": Text(CLOSURE_14, r"The worst recovery slack is ([0-9.]+) ns"),
+            "removal": Text(CLOSURE_14, r"worst removal slack ([0-9.]+) ns over both modes"),
+            "pulse": Text(CLOSURE_14, r"The narrowest ``clk_core`` pulse in ``func`` is ([0-9.]+) ns"),
+            "skew": Text(CLOSURE_14, r"slow corner the skew is ([0-9.]+) / ([0-9.]+) / ([0-9.]+) ns"),
+            "insertion": Text(CLOSURE_14, r"latest insertion ([0-9.]+) / ([0-9.]+) / ([0-9.]+) ns \(core / tdc / fab\)"),
+            "drop": Text(CLOSURE_14, r"Static drop, VDD / VSS: ([0-9.]+)% / ([0-9.]+)%"),
+            "utilization": Text(CLOSURE_14, r"The outline starts at ([0-9.]+)% utilization"),
+            "die": Text(CLOSURE_14, r"The outline is release 1\.3's, ([0-9.,]+) x ([0-9.,]+) µm"),
+            "stop_restart": Text(CLOSURE_14, r"stop and restart on the final netlist \(192 unit gates, [0-9]+ pulsed, narrowest "
+                                 r"gated pulse (0\.[0-9]+) of the period at logic level\)"),
+            "extra_drc": Text(CLOSURE_14, r"PASS, ([0-9]+) KLayout rules, (no) marker"),
         },
     },
 ]
