@@ -141,7 +141,7 @@ lowpower-signoff``) in the same way, with its LEF compared to release 1.1's by
 pin edge and order, and last the part with spare cells (``make
 spare-signoff``), with release 1.3's own checks, the spare distance check and
 the spare exceptions of the checks that read every flop, and its LEF compared
-to release 1.3's. From a clean clone of d5a3223, before release 1.4 was added, it ended with exit 0 after 7,300 s at 8 threads (``runs/signoff-onepiece.rst``).
+to release 1.3's. From a clean clone of 3599ea9 it ended with exit 0 after 10,561 s at 8 threads, every release with SIGNOFF PASS and every own check and view check passing (``runs/signoff-onepiece.rst``).
 
 Targets of each release
 -----------------------
