@@ -110,7 +110,7 @@ runs five lanes side by side and logs each target to ``build/test``.
 The frozen releases' coverage and mutants checks left CI to keep it within
 20 minutes; they run in ``make signoff``, as part of each release's whole
 sign-off, and neither their sources nor the locked testbench can change.
-Each own check has a target that sees it fail on a bad input. On a clean clone of 8bc28a9 with an empty ``HOME``, ``.ci/run`` passed 33 of 33 targets in 9 minutes 4 seconds, before the later lanes' targets were added.
+Each own check has a target that sees it fail on a bad input. On a clean clone of d29216b with an empty ``HOME``, ``.ci/run`` passed 42 of 42 targets in 14 minutes 8 seconds.
 
 Whole sign-off
 --------------
