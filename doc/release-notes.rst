@@ -29,6 +29,14 @@ the total from 2,922 to 2,265, which misses the goal of 1,600. Power in the
 workload is 34.51 mW and the standard-cell area 1,286,919 µm², spare cells
 included, both within their goals.
 
+Release 1.4 is commit 01368f9. ``make spare-release`` from a clean clone of
+it rebuilt releases 1.0 and 1.3 to their released final DEFs and the part to
+the views committed in ``views/spare/``, and its ``--release`` run gave
+SIGNOFF PASS with 32 checks, with nothing on the pending list (exit 0 after
+4,341 s at 8 threads). ``make signoff``, which now signs off release 1.4
+after the others, ran in one piece from a clean clone of 3599ea9 with exit 0
+after 10,561 s (``runs/signoff-onepiece.rst``).
+
 Release 1.3: the low-power part
 -------------------------------
 
