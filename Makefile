@@ -247,8 +247,9 @@ include $(wildcard make/*.mk)
 # threads) and those of the low-power part (up to 4 threads). The frozen releases' coverage and mutants run in make signoff, within their whole sign-off.
 TEST_LANE_FUNCTION := signoff-function unit unit-fault reset-x reset-x-fault stop-restart stop-restart-fault core-period \
   bench-period-fault lowpower-unit-tests lowpower-unit-tests-fault
-TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift grade140-ci-flow lowpower-ci-flow spare-ci-flow \
-  readme-table-check test-readme-table
+TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift lowpower-ci-flow readme-table-check test-readme-table
+TEST_LANE_TAKEN := spare-ci-flow grade140-ci-flow
+TEST_LANE_REPAIRED := part15-ci-flow grade16-ci-flow part15-function grade16-function
 TEST_LANE_ECO := eco1-function eco-formal-sender test-eco-formal-sender eco-formal-mutant32 test-eco-formal-mutant32 \
   lowpower-stop-restart test-lowpower-stop-restart-gates lowpower-stop-restart-fault
 TEST_LANE_GRADE := grade140-function grade140-unit-fifo grade140-unit-tests grade140-unit-fifo-fault grade140-bench-fault
@@ -265,9 +266,11 @@ signoff-function:
 # raced on the same folder.
 test:
 	@rm -rf $(TEST_DIR) && mkdir -p $(TEST_DIR)
-	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DIR)/design.json $(LP_DIR)/design.json > $(TEST_DIR)/sources.log 2>&1 \
+	@$(MAKE) --no-print-directory $(ECO_DIR)/design.json $(GRADE_DIR)/design.json $(LP_DIR)/design.json \
+	  $(PART15_SOURCE_DIR)/design.json $(GRADE16_DIR)/design.json > $(TEST_DIR)/sources.log 2>&1 \
 	  || { echo "test: the patched sources were not made"; tail -15 $(TEST_DIR)/sources.log; exit 1; }
-	@for lane in "$(TEST_LANE_FUNCTION)" "$(TEST_LANE_FLOW)" "$(TEST_LANE_ECO)" "$(TEST_LANE_GRADE)" "$(TEST_LANE_LOWPOWER)"; do \
+	@for lane in "$(TEST_LANE_FUNCTION)" "$(TEST_LANE_FLOW)" "$(TEST_LANE_ECO)" "$(TEST_LANE_GRADE)" "$(TEST_LANE_LOWPOWER)" \
+	  "$(TEST_LANE_TAKEN)" "$(TEST_LANE_REPAIRED)"; do \
 	  ( for target in $$lane; do \
 	      start=$$(date +%s); \
 	      if $(MAKE) --no-print-directory $$target > $(TEST_DIR)/$$target.log 2>&1; then \
@@ -277,7 +280,8 @@ test:
 	    done ) & \
 	done; wait
 	@passed=0; failed=0; \
-	for target in $(TEST_LANE_FUNCTION) $(TEST_LANE_FLOW) $(TEST_LANE_ECO) $(TEST_LANE_GRADE) $(TEST_LANE_LOWPOWER); do \
+	for target in $(TEST_LANE_FUNCTION) $(TEST_LANE_FLOW) $(TEST_LANE_ECO) $(TEST_LANE_GRADE) $(TEST_LANE_LOWPOWER) \
+	  $(TEST_LANE_TAKEN) $(TEST_LANE_REPAIRED); do \
 	  if [ "$$(cat $(TEST_DIR)/$$target.status 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "test $$target: FAILED or not run"; fi; \
 	done; \

@@ -3,6 +3,8 @@
 
 GRADE_PERIOD := 7.142
 GRADE_DIR := build/grade140
+GRADE_CONFIG := signoff/badile_mtc_140.toml
+GRADE_OUT := build/signoff-grade140
 GRADE_SOURCE := $(GRADE_DIR)/src
 GRADE_PATCHES := $(sort $(wildcard grade140/*.patch))
 GRADE_SDC := $(GRADE_SOURCE)/constraints/badile_mtc_func.sdc
@@ -53,7 +55,7 @@ $(addprefix grade140-,$(GRADE_STAGES)): grade140-%: $(GRADE_DIR)/design.json
 GRADE_PARASITICS := build/grade140-parasitics
 .PHONY: grade140-parasitics grade140-clock-report
 grade140-parasitics: $(GRADE_DIR)/design.json
-	signoff run signoff/badile_mtc_140.toml --only parasitics --out $(GRADE_PARASITICS) -j $(THREADS)
+	signoff run $(GRADE_CONFIG) --only parasitics --out $(GRADE_PARASITICS) -j $(THREADS)
 
 # the layout is read as it stands, so that a stale flow is never rebuilt from here
 grade140-clock-report: $(GRADE_DIR)/design.json
@@ -63,20 +65,23 @@ grade140-clock-report: $(GRADE_DIR)/design.json
 grade140-metal-fill: $(GRADE_DIR)/design.json
 	$(GRADE_FLOW) metal-fill
 
-# sign-off's function checks of the grade's configuration, and the grade's flow through global placement
-# with sign-off's early checks, for continuous integration
+# sign-off's function checks of the grade's configuration, and the grade's flow through placement with
+# sign-off's early checks, the floorplan and chain check with its bad cases and the equivalence of the
+# placed netlist with the rtl, for continuous integration
 .PHONY: grade140-function grade140-ci-flow
 grade140-function: $(GRADE_DIR)/design.json
-	signoff run signoff/badile_mtc_140.toml --only lock,design,bench,coverage,mutants --out build/signoff-grade140-function -j 4
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE_OUT)-function -j 4
 
 grade140-ci-flow: $(GRADE_DIR)/design.json
-	$(GRADE_FLOW) global_place
-	signoff run signoff/badile_mtc_140.toml --early $(GRADE_DIR)/global_place.def --out build/signoff-grade140-early -j 4
+	$(GRADE_FLOW) place
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/global_place.def --out $(GRADE_OUT)-early -j 4
+	$(MAKE) --no-print-directory grade140-check-floorplan grade140-test-check-floorplan grade140-equivalence-placed \
+	  GRADE_CHECKS_DIR=$(GRADE_DIR)-ci-checks
 
 # Release 1.2: the grade's layout to its filled GDS, sign-off's parasitics, the hand-off views, the own
 # checks beside sign-off's recorded run, and the view checks after it. Release 1.1's final layout is the
 # frozen start of sign-off's check.
-GRADE_SIGNOFF := build/signoff-grade140
+GRADE_SIGNOFF := $(GRADE_OUT)
 .PHONY: grade140-signoff grade140-release grade140-extra-drc
 
 # The bad-input cases of two own checks time releases 1.0 and 1.1 on their sign-off parasitics, which
@@ -87,11 +92,11 @@ grade140-signoff: $(ECO_DIR)/final.odb $(GRADE_DIR)/design.json
 	test -f $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
 	  || signoff run signoff/badile_mtc_eco1.toml --only parasitics --out $(ECO_PARASITICS) -j $(THREADS)
 	$(MAKE) --no-print-directory grade140-metal-fill
-	signoff run signoff/badile_mtc_140.toml --only parasitics --out $(GRADE_PARASITICS) -j $(THREADS)
+	signoff run $(GRADE_CONFIG) --only parasitics --out $(GRADE_PARASITICS) -j $(THREADS)
 	$(MAKE) --no-print-directory grade140-views
 	@status=0; rm -rf $(GRADE_OWN_CHECKS_DIR); mkdir -p $(GRADE_OWN_CHECKS_DIR); \
 	$(MAKE) --no-print-directory grade140-own-checks > $(GRADE_OWN_CHECKS_DIR)/all.log 2>&1 & \
-	signoff run signoff/badile_mtc_140.toml --out $(GRADE_SIGNOFF) -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF) -j $(SIGNOFF_THREADS) --record || status=1; \
 	wait $$!; cat $(GRADE_OWN_CHECKS_DIR)/all.log; \
 	grep -q "^own checks: 0 failed" $(GRADE_OWN_CHECKS_DIR)/all.log || status=1; \
 	$(MAKE) --no-print-directory grade140-check-views grade140-test-check-views || status=1; \
@@ -101,7 +106,7 @@ grade140-signoff: $(ECO_DIR)/final.odb $(GRADE_DIR)/design.json
 grade140-release:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory grade140-signoff \
-	  && signoff run signoff/badile_mtc_140.toml --release --out build/signoff-grade140-release -j $(SIGNOFF_THREADS); \
+	  && signoff run $(GRADE_CONFIG) --release --out $(GRADE_OUT)-release -j $(SIGNOFF_THREADS); \
 	status=$$?; echo "grade140-release: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
 # the kit's extra DRC rules on the grade's filled GDS, in a run of their own

@@ -12,7 +12,7 @@ GRADE_FLOORPLAN_DEF ?= $(GRADE_RESULTS)/floorplan.def
 GRADE_PLACED_DEF ?= $(GRADE_RESULTS)/place.def
 GRADE_STITCH_LOG ?= $(GRADE_RESULTS)/logs/scan_stitch.log
 GRADE_SPEF_DIR ?= $(GRADE_PARASITICS)/parasitics
-GRADE_CHECKS_DIR ?= build/grade140-checks
+GRADE_CHECKS_DIR ?= $(GRADE_DIR)-checks
 GRADE_SPEF_FILES = $(foreach corner,$(VIEWS_CORNERS),$(GRADE_SPEF_DIR)/$(VIEWS_SPEF_$(corner)).spef)
 
 # $(1): files that the check reads
@@ -24,7 +24,8 @@ endef
 # Sign-off's [[rebuilt]] entries hold views/grade140/ to the views in build/grade140/views.
 GRADE_VIEWS_DIR ?= $(GRADE_DIR)/views
 GRADE_VIEWS_PARASITICS ?= $(GRADE_PARASITICS)
-GRADE_VIEWS_SIGNOFF ?= build/signoff-grade140
+GRADE_VIEWS_SIGNOFF ?= $(GRADE_OUT)
+GRADE_VIEWS_COMMITTED ?= views/grade140
 GRADE_VIEWS_VARS = VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEWS_LAYOUT=$(GRADE_LAYOUT) VIEWS_GDS=$(GRADE_FILLED_GDS) \
   VIEWS_SDC_func=$(GRADE_SDC) VIEWS_SDC_shift=$(GRADE_SHIFT_SDC) VIEWS_PARASITICS=$(GRADE_VIEWS_PARASITICS) \
   VIEWS_SIGNOFF=$(GRADE_VIEWS_SIGNOFF)
@@ -36,8 +37,8 @@ grade140-views:
 	$(MAKE) --no-print-directory -j 3 views $(GRADE_VIEWS_VARS)
 
 grade140-views-update: grade140-views
-	@mkdir -p views/grade140
-	cp $(addprefix $(GRADE_VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/grade140/
+	@mkdir -p $(GRADE_VIEWS_COMMITTED)
+	cp $(addprefix $(GRADE_VIEWS_DIR)/,$(VIEWS_COMMITTED)) $(GRADE_VIEWS_COMMITTED)/
 
 # the view checks, and apart from them their bad inputs
 grade140-check-views:
@@ -148,6 +149,16 @@ grade140-equivalence:
 	  EQUIVALENCE_HINTS=$(GRADE_SYNTH_HINTS) EQUIVALENCE_DIR=$(abspath $(GRADE_CHECKS_DIR))/equivalence \
 	  EQUIVALENCE_LAYOUT=$(GRADE_LAYOUT) EQUIVALENCE_RTL="$(GRADE_RTL_FILES)"
 
+# the placed netlist against the grade's rtl, for continuous integration
+GRADE_PLACED_NETLIST ?= $(GRADE_RESULTS)/place.v
+
+.PHONY: grade140-equivalence-placed
+grade140-equivalence-placed:
+	$(call grade_inputs,$(GRADE_PLACED_NETLIST) $(GRADE_PLACED_DEF) $(GRADE_SYNTH_HINTS) $(GRADE_RTL_FILES))
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=place EQUIVALENCE_NETLIST=$(GRADE_PLACED_NETLIST) \
+	  EQUIVALENCE_HINTS=$(GRADE_SYNTH_HINTS) EQUIVALENCE_DIR=$(abspath $(GRADE_CHECKS_DIR))/equivalence-placed \
+	  EQUIVALENCE_LAYOUT=$(GRADE_PLACED_DEF) EQUIVALENCE_RTL="$(GRADE_RTL_FILES)"
+
 # simulations of the final netlist
 grade140-stop-restart:
 	$(call grade_inputs,$(GRADE_FINAL_NETLIST))
@@ -236,7 +247,7 @@ grade140-test-pulse-width:
 # The bound reads both modes' constraints from constraints/ in its working folder, so it runs in a folder
 # of links whose constraints/ is the grade's copy, and every file it is given has an absolute path.
 GRADE_FILL_SHAPES ?= $(GRADE_RESULTS)/fill_shapes.txt
-GRADE_FILL_BOUND_DIR ?= build/fill-bound-grade140
+GRADE_FILL_BOUND_DIR ?= build/fill-bound-$(notdir $(GRADE_DIR))
 GRADE_FILL_BOUND_FOLDER = $(GRADE_FILL_BOUND_DIR)/work
 
 .PHONY: grade140-fill-timing-bound

@@ -1,7 +1,7 @@
 # release-1.2 tests on the grade's copy of the sources: the FIFO unit bench with the two-cycle read of
 # port B, the top-level testbench, and the FIFO's formal harnesses
 
-GRADE_TESTS_DIR := build/grade140-tests
+GRADE_TESTS_DIR = $(GRADE_DIR)-tests
 GRADE_READ_SIDE = $(GRADE_SOURCE)/rtl/mtc_fifo_read_side.sv
 
 .PHONY: grade140-unit-fifo grade140-unit-fifo-fault grade140-bench-runs grade140-bench-fault

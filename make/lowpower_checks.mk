@@ -84,7 +84,8 @@ LP_OWN_CHECKS := lowpower-clock-report lowpower-test-clock-report lowpower-check
   lowpower-test-size-by-unit lowpower-bench-long lowpower-crosstalk-flags test-lowpower-crosstalk-flags
 LP_OWN_CHECKS_DIR ?= $(LP_CHECKS_DIR)/own-checks
 
-.PHONY: lowpower-own-checks lowpower-check-floorplan-outline test-lowpower-check-floorplan-outline $(LP_OWN_CHECKS)
+.PHONY: lowpower-own-checks lowpower-check-floorplan-outline test-lowpower-check-floorplan-outline \
+  lowpower-equivalence-placed $(LP_OWN_CHECKS)
 
 lowpower-own-checks:
 	@mkdir -p $(LP_OWN_CHECKS_DIR)
@@ -166,6 +167,15 @@ lowpower-equivalence:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=final EQUIVALENCE_NETLIST=$(LP_FINAL_NETLIST) \
 	  EQUIVALENCE_HINTS=$(LP_SYNTH_HINTS) EQUIVALENCE_DIR=$(abspath $(LP_CHECKS_DIR))/equivalence \
 	  EQUIVALENCE_LAYOUT=$(LP_LAYOUT) EQUIVALENCE_RTL="$(LP_RTL_FILES)"
+
+# the placed netlist against the part's rtl, for continuous integration
+LP_PLACED_NETLIST ?= $(LP_RESULTS)/place.v
+
+lowpower-equivalence-placed:
+	$(call lp_inputs,$(LP_PLACED_NETLIST) $(LP_PLACED_DEF) $(LP_SYNTH_HINTS) $(LP_RTL_FILES))
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=place EQUIVALENCE_NETLIST=$(LP_PLACED_NETLIST) \
+	  EQUIVALENCE_HINTS=$(LP_SYNTH_HINTS) EQUIVALENCE_DIR=$(abspath $(LP_CHECKS_DIR))/equivalence-placed \
+	  EQUIVALENCE_LAYOUT=$(LP_PLACED_DEF) EQUIVALENCE_RTL="$(LP_RTL_FILES)"
 
 # the chains of the part's own stitch report
 LP_SCAN_DIR = $(LP_CHECKS_DIR)/scan-shift

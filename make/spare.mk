@@ -2,6 +2,9 @@
 # cells and with the hold repair that the clock gates caused removed at its cause
 
 SP_DIR := build/spare
+SP_CONFIG := signoff/badile_mtc_sp.toml
+SP_OUT := build/signoff-spare
+SP_VIEWS_COMMITTED := views/spare
 # release 1.3's routed layout, the start of sign-off's frozen check
 SP_FROZEN_DEF := $(LP_DIR)/final.def
 
@@ -25,19 +28,22 @@ spare-metal-fill: $(LP_DIR)/design.json
 
 SP_PARASITICS := build/spare-parasitics
 spare-parasitics: $(LP_DIR)/design.json
-	signoff run signoff/badile_mtc_sp.toml --only parasitics --out $(SP_PARASITICS) -j $(THREADS)
+	signoff run $(SP_CONFIG) --only parasitics --out $(SP_PARASITICS) -j $(THREADS)
 
-# the part's flow through global placement with sign-off's early checks, and the spare islands' distance
-# check on the placed layout with its bad cases, for continuous integration
+# the part's flow through placement with sign-off's early checks, and on the placed layout the spare
+# islands' distance check, the floorplan and chain check and the equivalence of the placed netlist with the
+# rtl, each check with its bad cases, for continuous integration
 spare-ci-flow: $(LP_DIR)/design.json
 	$(SP_FLOW) place
-	signoff run signoff/badile_mtc_sp.toml --early $(SP_DIR)/global_place.def --out build/signoff-spare-early -j 4
+	signoff run $(SP_CONFIG) --early $(SP_DIR)/global_place.def --out $(SP_OUT)-early -j 4
 	$(MAKE) --no-print-directory spare-distance test-spare-distance SPARE_DEF=$(SP_DIR)/place.def \
-	  SPARE_CHECKS_DIR=build/spare-ci-checks
+	  SPARE_CHECKS_DIR=$(SP_DIR)-ci-checks
+	$(MAKE) --no-print-directory lowpower-check-floorplan lowpower-test-check-floorplan lowpower-equivalence-placed \
+	  LP_RESULTS=$(SP_DIR) LP_CHECKS_DIR=$(SP_DIR)-ci-checks
 
 # The part's own checks are release 1.3's, pointed at the part's results, parasitics and folders.
 SP_CHECKS_DIR := build/spare-checks
-SP_SIGNOFF := build/signoff-spare
+SP_SIGNOFF := $(SP_OUT)
 SP_CHECK_VARS = LP_RESULTS=$(SP_DIR) LP_PARASITICS=$(SP_PARASITICS) LP_CHECKS_DIR=$(SP_CHECKS_DIR) \
   LP_VIEWS_DIR=$(SP_DIR)/views LP_VIEWS_SIGNOFF=$(SP_SIGNOFF) LP_LEF_REFERENCE=views/lowpower/badile_mtc.lef \
   LP_STOP_DIR=build/spare-stop LP_STOP_DEFAULT_NETLIST=$(SP_DIR)/final.v GATE_TRACE_NETLIST=$(SP_DIR)/final.v \
@@ -53,8 +59,8 @@ spare-views:
 	$(MAKE) --no-print-directory lowpower-views $(SP_CHECK_VARS)
 
 spare-views-update: spare-views
-	@mkdir -p views/spare
-	cp $(addprefix $(SP_DIR)/views/,$(VIEWS_COMMITTED)) views/spare/
+	@mkdir -p $(SP_VIEWS_COMMITTED)
+	cp $(addprefix $(SP_DIR)/views/,$(VIEWS_COMMITTED)) $(SP_VIEWS_COMMITTED)/
 
 spare-check-views:
 	$(MAKE) --no-print-directory lowpower-check-views $(SP_CHECK_VARS)
@@ -75,12 +81,17 @@ spare-signoff: $(FLOW_DIR)/final.odb $(LP_DIR)/design.json
 	test -f $(SIGNOFF_PARASITICS)/parasitics/slow_1p08V_125C.spef \
 	  || signoff run signoff/badile_mtc.toml --only parasitics --out $(SIGNOFF_PARASITICS) -j $(THREADS)
 	$(LP_FLOW) final
+	$(MAKE) --no-print-directory spare-signoff-layout
+
+# the part's layout to its filled GDS and on through its sign-off, once the frozen start is built
+.PHONY: spare-signoff-layout
+spare-signoff-layout:
 	$(MAKE) --no-print-directory spare-metal-fill
-	signoff run signoff/badile_mtc_sp.toml --only parasitics --out $(SP_PARASITICS) -j $(THREADS)
+	signoff run $(SP_CONFIG) --only parasitics --out $(SP_PARASITICS) -j $(THREADS)
 	$(MAKE) --no-print-directory spare-views
 	@status=0; rm -rf $(SP_CHECKS_DIR)/own-checks; mkdir -p $(SP_CHECKS_DIR)/own-checks; \
 	$(MAKE) --no-print-directory spare-own-checks > $(SP_CHECKS_DIR)/own-checks/all.log 2>&1 & \
-	signoff run signoff/badile_mtc_sp.toml --out $(SP_SIGNOFF) -j $(SIGNOFF_THREADS) --record || status=1; \
+	signoff run $(SP_CONFIG) --out $(SP_SIGNOFF) -j $(SIGNOFF_THREADS) --record || status=1; \
 	wait $$!; cat $(SP_CHECKS_DIR)/own-checks/all.log; \
 	grep -q "^own checks: 0 failed" $(SP_CHECKS_DIR)/own-checks/all.log || status=1; \
 	$(MAKE) --no-print-directory spare-check-views spare-test-check-views || status=1; \
@@ -91,7 +102,7 @@ spare-signoff: $(FLOW_DIR)/final.odb $(LP_DIR)/design.json
 spare-release:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory spare-signoff \
-	  && signoff run signoff/badile_mtc_sp.toml --release --out build/signoff-spare-release -j $(SIGNOFF_THREADS); \
+	  && signoff run $(SP_CONFIG) --release --out $(SP_OUT)-release -j $(SIGNOFF_THREADS); \
 	status=$$?; echo "spare-release: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
 # the kit's extra DRC rules on the part's filled GDS, in a run of their own
@@ -107,7 +118,7 @@ spare-layout-image:
 
 # Both cases of the stop-and-restart bench on the part's final netlist, side by side, and every unit gate
 # pulsed over the two logs. The own checks run the standard case alone.
-SP_STOP_CASES_DIR := build/spare-stop-cases
+SP_STOP_CASES_DIR := $(SP_DIR)-stop-cases
 SP_STOP_CASE_RUNS := $(addprefix spare-stop-netlist-case-,$(LP_STOP_CASES))
 .PHONY: spare-stop-restart-netlist-cases $(SP_STOP_CASE_RUNS)
 
