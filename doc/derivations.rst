@@ -1,13 +1,14 @@
 Sizes and margins
 =================
 
-The outline, the SRAM timing margins, the clock insertion budget and the
-throughput of Badile-MTC are derived here. The macro figures come from the
-LEF and Liberty views of the SG13G2 SRAM macros in the PDK, and the cell
-figures from the PDK's standard-cell Liberty views, at the corners named in
-each table. No figure on this page comes from a layout run. Measured figures
-replace them in runs/ as the flow reaches each stage, and the cell area below
-is an estimate until the first synthesis run.
+The outline, the SRAM timing margins, the clock insertion budget, the
+throughput and the port clock ratio of the domain resets of Badile-MTC are
+derived here. The macro figures come from the LEF and Liberty views of the
+SG13G2 SRAM macros in the PDK, and the cell figures from the PDK's standard-
+cell Liberty views, at the corners named in each table. No figure on this page
+comes from a layout run. Measured figures replace them in runs/ as the flow
+reaches each stage, and the cell area below is an estimate until the first
+synthesis run.
 
 Outline
 -------
@@ -522,3 +523,57 @@ comparison by the sign of the difference is right up to
 10.995 s and compares correctly up to 5.498 s. Sixteen bins of level 31 span
 0.34 s, so a window of a silent channel is invalidated long before its bins
 become ambiguous, as long as the other channel keeps visiting that level.
+
+Port clock ratio
+----------------
+
+Two handshakes after a TDC or core reset depend on one side sampling a low
+level that the other side holds for a fixed number of edges of its own clock.
+The level is low from the reset's assertion. Its edges are counted from the
+rise of the reset port, and for the link from the target's synchronized
+release. A level is sampled for certain when it stays low longer than one
+period of the sampling clock.
+
+.. list-table:: Low levels after a reset
+   :header-rows: 1
+   :widths: 22 34 12 16 16
+
+   * - Level
+     - Low until
+     - Low for more than
+     - Sampled by
+     - Holds while
+   * - Acknowledge of the FIFO write side after ``rst_tdc_n``
+     - 5th ``clk_tdc`` edge: 2 of the reset synchronizer, 2 of the
+       synchronizer of the read side's request, 1 of the acknowledge
+       register
+     - 4 ``T_tdc``
+     - Read side, through a two-flop synchronizer
+     - ``T_core < 4 T_tdc``
+   * - Acknowledge of the FIFO read side after ``rst_core_n``
+     - 6th ``clk_core`` edge: 2 of the reset synchronizer, 1 of the release
+       flop, 2 of the request synchronizer, 1 of the register
+     - 5 ``T_core``
+     - Write side, through a two-flop synchronizer
+     - ``T_tdc < 5 T_core``
+   * - Request of a link sender after the target's release
+     - 6th ``clk_fab`` edge: 4 of the two reset synchronizers that guard the
+       request, 1 to enter the setup state, 1 to raise the request
+     - 5 ``T_fab``
+     - Receiver, at its first edge after the release, one period of its
+       clock after it
+     - ``T_core < 5 T_fab``, ``T_tdc < 5 T_fab``
+
+A FIFO side is armed only once it has seen the other side's acknowledge low.
+A side that misses the low level keeps its own acknowledge up, both sides then
+hold request and acknowledge high with neither armed, and no tag passes until
+a further reset. A link receiver that sees the request high at its first edge
+waits for a low request that never comes, and the link answers no access
+until the next reset of its domain.
+
+The tightest condition is a ratio of 4. A bound of 3 keeps each low level more
+than one period of the clock that holds it longer than the sampling period, so
+an edge of the sampling clock falls at least half such a period inside the
+level, clear of the synchronizer's setup and hold window. The functional
+clocks are at most 2.3 times apart (``clk_fab`` against ``clk_core``), 2.8
+times in the 140 MHz grade, and the shift clocks are equal.

@@ -74,13 +74,15 @@ Domain resets
 -------------
 
 A TDC or core reset starts its domain's clock, whatever the last stop command
-said (``+test=reset_tdc``, ``make stop-restart``). Tags in the queues or the
-FIFO at a TDC or core reset are lost (``+test=reset_tdc``,
-``+test=reset_core``, ``make stop-restart``). TDC resets may follow each
-other closely, also while the core clock is slow or stopped, and tags still
-in the FIFO at the last of them never reach the engine (``+test=reset_tdc``,
-three resets within ten edges of a 160 ns core clock, and one reset with the
-core clock stopped).
+said (``+test=reset_tdc``, ``make stop-restart``). Tags in the FIFO at a TDC
+or core reset are lost, and so are the tags queued in ingress at a TDC reset
+(``+test=reset_tdc``, ``+test=reset_core``, ``make stop-restart``). Within
+the clock range that the specification gives, TDC resets may follow each
+other closely, also while the core clock is stopped, and tags still in the
+FIFO at the last of them never reach the engine. ``+test=reset_tdc`` runs one
+such reset with the core clock stopped, and three resets within ten edges of
+a 160 ns core clock. That clock lies outside the range, and the run shows the
+result only at the phases that it sets.
 
 .. list-table::
    :header-rows: 1

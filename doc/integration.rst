@@ -237,7 +237,8 @@ Clocks
 Each clock enters on the south edge and drives a root clock gate, which
 drives the domain's tree. The block stops the TDC and core trees itself on a
 firmware command, so all three port clocks must run whenever the block is in
-use. The domain links and run flops work on the ungated clocks.
+use, within the period range given in `What the chip top provides`_. The
+domain links and run flops work on the ungated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -444,9 +445,10 @@ At power-up all three resets are held low while the clocks run and are then
 released. After the release ``ahb_hreadyout`` rises two ``clk_fab`` edges
 after ``rst_fab_n``, and the core clears both count halves in 512 core cycles
 before it takes a tag. The chip's reset controller may then assert any of
-the three resets alone while the others run, in any order and at any
-time. What each reset does, and how firmware follows it, is given in the
-domain resets table of `Interface <interface.rst>`__ and in
+the three resets alone while the others run, in any order and at any time,
+as long as the port clocks keep to the range in `What the chip top
+provides`_. What each reset does, and how firmware follows it, is given in
+the domain resets table of `Interface <interface.rst>`__ and in
 `Firmware sequences <firmware.rst>`__.
 
 .. list-table::
@@ -465,8 +467,9 @@ domain resets table of `Interface <interface.rst>`__ and in
        edge after the release
      - ``+test=reset_tdc``, ``+test=reset_core``, ``+test=reset_fab``,
        ``make stop-restart`` (20 of each)
-   * - Three TDC resets within ten edges of a 160 ns core clock, and a TDC
-       reset with the core clock stopped
+   * - Three TDC resets within ten edges of a 160 ns core clock (outside the
+       clock range, at the phases that the run sets), and a TDC reset with the
+       core clock stopped
      - ``+test=reset_tdc``
    * - TDC and core resets overlapping, in either order
      - ``+test=reset_core``
@@ -637,6 +640,9 @@ What the chip top provides
 * ``clk_core`` from the clock pad, ``clk_tdc`` from the TDC front end with
   the tag bus, and ``clk_fab`` from the bus fabric, each running freely to
   its port on the south edge.
+* Port clocks with no period more than three times another's, the range
+  within which the domain resets and their handshakes hold (`Specification
+  <specification.rst>`__, section "Resets").
 * Active-low resets that may be asserted asynchronously and alone, each
   held low for at least 2 ns, and in ``shift`` changed only within the
   window of `Reset timing`_.
@@ -644,7 +650,8 @@ What the chip top provides
   `Interface <interface.rst>`__ requires.
 * An AHB-Lite interconnect that holds the first address phase after a fabric
   reset until ``ahb_hreadyout`` is 1, and that does not time out a transfer
-  held in wait states by ``RESTART``.
+  held in wait states by ``RESTART`` or by the clear of both halves after a
+  core reset.
 * ``scan_mode`` and ``scan_en`` at 0 in functional use.
 * The monitor in the keep-out, with its own wiring below TopMetal1, leaving
   the region across the north and east edges.

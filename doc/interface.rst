@@ -62,8 +62,8 @@ Ports
    * - ``stat_busy``
      - out
      - ``clk_core``
-     - The correlator has work: a tag in the FIFO, a visit, a count update or
-       a clear in progress
+     - The correlator has work: a tag in the FIFO, a visit, a count update, a
+       host count read or a clear in progress
    * - ``stat_half``
      - out
      - ``clk_core``
@@ -135,12 +135,15 @@ and offset registers has not yet updated ``R``. ``FLUSH`` sends all queued
 tags in merge order without waiting for the bound.
 
 The FIFO holds 512 tags in its SRAM and two more in the output stage of its
-read side. While it is full the merge waits, so the queues fill and further
-tags are dropped at step 4. A tag is dropped when its queue holds 8 tags at the
-edge at which it arrives, even if the merge takes the head at that edge.
+read side, and the merge one more in its output register. While the FIFO is
+full the merge waits, so the queues fill and further tags are dropped at
+step 4. A tag is dropped when its queue holds 8 tags at the edge at which it
+arrives, even if the merge takes the head at that edge.
 
 A tag taken at edge ``n`` enters its queue at edge ``n + 2`` and can be written
-to the FIFO at edge ``n + 4``. ``TAGS_IN_c`` counts a tag at edge ``n + 1``, and
+to the FIFO at edge ``n + 4``. A tag taken at edge ``n`` moves ``R`` at edge
+``n + 2``, and a head that it releases leaves its queue at edge ``n + 3``, or
+later while the FIFO is full. ``TAGS_IN_c`` counts a tag at edge ``n + 1``, and
 ``GATED_c`` and ``QUEUE_DROPS_c`` at edge ``n + 2``, so a counter read can miss
 the tags of the last two cycles. An ``APPLY`` acts at the edge after the
 command reaches the TDC domain, and the tag that leaves the capture register at
@@ -166,10 +169,10 @@ the same way.
 Order check. The engine takes tags from the FIFO in order. A tag is dropped and
 counted in ``ORDER_DROPS`` when its adjusted time ``a`` is earlier than the
 time of the previous accepted tag, or equal to the time of the previous
-accepted tag of its own channel. Otherwise it is accepted, counted in
-``TAGS``, and visits level 0 with bin ``T = a`` and weight 1. Nothing is
-accepted before the first tag after a core reset or ``RESTART``, so the first
-tag is always accepted.
+accepted tag when that is also the time of the previous accepted tag of its
+own channel. Otherwise it is accepted, counted in ``TAGS``, and visits level 0
+with bin ``T = a`` and weight 1. Nothing is accepted before the first tag after
+a core reset or ``RESTART``, so the first tag is always accepted.
 
 Level state. For each level ``k`` (0 to 31) and channel ``c`` the block keeps:
 
@@ -236,7 +239,8 @@ IDLE or BUSY transfer gets a zero-wait OKAY. A transfer is taken when
 
 Accesses to registers of the fabric domain complete without wait states.
 Accesses that reach the TDC or core domain insert wait states until the other
-domain answers, usually 8 to 20 ``clk_fab`` cycles.
+domain answers, usually 8 to 20 ``clk_fab`` cycles, and a core access waits
+while a clear runs (up to 512 core cycles after a core reset).
 
 An ERROR response takes the usual two cycles (``ahb_hresp`` 1 with
 ``ahb_hreadyout`` 0, then both 1). It is given for:
@@ -246,10 +250,10 @@ An ERROR response takes the usual two cycles (``ahb_hresp`` 1 with
 * a write to a read-only register or to the count window;
 * an unknown command code;
 * an access to a TDC or core register, a command for that domain, or a count
-  read, while that domain is in reset, or that a reset of that domain cuts
-  short;
+  read of the low word, while that domain is in reset, or that a reset of that
+  domain cuts short;
 * the same while that domain's clock is stopped, except the run and stop
-  commands of either domain, which are always served.
+  commands of either domain, which are served while the clock is stopped.
 
 A write that ends in ERROR changes nothing, except that a command cut short by
 a reset of its target domain may already have acted before the reset undid it.
@@ -286,7 +290,9 @@ Addresses are byte addresses. Fields not named read as 0 and must be written as
      - ``COMMAND``
      - WO
      - fabric
-     - A write runs one command (table below); reads return 0
+     - A write runs the command whose code is the whole 32-bit word (table
+       below). Any other value (0x14, for example) is an unknown code and
+       ends in ERROR with no effect. Reads return 0
    * - 0x0008
      - ``STATUS``
      - RO
@@ -382,8 +388,9 @@ Addresses are byte addresses. Fields not named read as 0 and must be written as
      - ``ENGINE``
      - RO
      - core
-     - [0] active half, [1] busy, [2] clear in progress, [3] overflow, as the
-       status outputs
+     - [0] active half, [1] busy and [3] overflow, as the status outputs.
+       [2] (clear in progress) reads 0, because a core read waits until the
+       clear has ended
    * - 0x8000 to 0xBFFC
      - ``COUNT``
      - RO

@@ -166,6 +166,13 @@ reset can reach the engine. The logic next to the FIFO is never reset
 asynchronously by the other domain's reset, and a word in flight in the cycle
 of the reset is either completed or counted as dropped.
 
+Clock range. The domain resets and their handshakes hold while no port clock
+period is more than three times another's. Beyond that, a FIFO side can miss
+the low acknowledge of a side just reset, and a link receiver can miss the low
+request after its own reset, and the FIFO or the link then stays blocked until
+a further reset. The bound is derived in `Sizes and margins
+<derivations.rst>`__, section "Port clock ratio".
+
 Fabric reset. ``ahb_hreadyout`` is low from the assertion of ``rst_fab_n``
 until the slave can take a transfer, two ``clk_fab`` edges after the release.
 The first transfer after a fabric reset is therefore held, not lost.
