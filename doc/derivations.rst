@@ -4,11 +4,11 @@ Sizes and margins
 The outline, the SRAM timing margins, the clock insertion budget, the
 throughput and the port clock ratio of the domain resets of Badile-MTC are
 derived here. The macro figures come from the LEF and Liberty views of the
-SG13G2 SRAM macros in the PDK, and the cell figures from the PDK's standard-
-cell Liberty views, at the corners named in each table. No figure on this page
-comes from a layout run. Measured figures replace them in runs/ as the flow
-reaches each stage, and the cell area below is an estimate until the first
-synthesis run.
+SG13G2 SRAM macros in the PDK, and the cell figures from the PDK's
+standard-cell Liberty views, at the corners named in each table. No figure on
+this page comes from a layout run. Measured figures replace them in runs/ as
+the flow reaches each stage, and the cell area below is an estimate until the
+first synthesis run.
 
 Outline
 -------
