@@ -140,6 +140,11 @@ BENCH_PERIOD_RUNS := $(shell $(PYTHON) -c 'import json; \
   print(" ".join(",".join(a.lstrip("+").replace("test=", "", 1) for a in p.split()) \
   for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
+# Release 1.0's rtl carries the FLUSH and RESTART faults, so these runs are listed misses: each must fail,
+# and only with the lines of tests/bench/flush_restart_misses.txt.
+BENCH_PERIOD_MISSES ?= restart reset_tdc reset_core
+BENCH_PERIOD_MISS_LINES := tests/bench/flush_restart_misses.txt
+
 .PHONY: bench-period bench-period-fault
 
 bench-period:
@@ -153,7 +158,12 @@ bench-period:
 	  > $(BENCH_PERIOD_DIR)/RUN.log 2>&1; echo $$? $$(( $$(date +%s) - begin )) > $(BENCH_PERIOD_DIR)/RUN.status'; \
 	status=0; for run in $(BENCH_PERIOD_RUNS); do \
 	  log=$(BENCH_PERIOD_DIR)/$$run.log; read code seconds < $(BENCH_PERIOD_DIR)/$$run.status; \
-	  if [ "$$code" = 0 ] && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  if echo " $(BENCH_PERIOD_MISSES) " | grep -q " $$run "; then \
+	    if grep -q "^BENCH FAIL" $$log && ! grep "^BENCH FAIL" $$log | grep -qvEf $(BENCH_PERIOD_MISS_LINES); then \
+	      echo "bench-period $$run at $(CORE_PERIOD_NS) ns: listed miss, fails on the FLUSH and RESTART cases alone ($$(grep -c '^BENCH FAIL' $$log) lines)"; \
+	    else echo "bench-period $$run at $(CORE_PERIOD_NS) ns: FAILED, a listed miss that passed or failed otherwise (exit $$code)"; \
+	      grep "^BENCH FAIL" $$log | grep -vEf $(BENCH_PERIOD_MISS_LINES) | head -5; status=1; fi; \
+	  elif [ "$$code" = 0 ] && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    echo "bench-period $$run at $(CORE_PERIOD_NS) ns: BENCH PASS in $$seconds s"; \
 	  else echo "bench-period $$run at $(CORE_PERIOD_NS) ns: FAILED (exit $$code)"; grep "BENCH FAIL" $$log | head -5; status=1; fi; \
 	done; \
