@@ -49,6 +49,33 @@ proc reset_loads {flop} {
   return $flops
 }
 
+# A leaf of the tree whose only sink was moved away drives nothing, and goes with its net. The branch
+# above it may then drive nothing either, and goes the same way.
+proc remove_unloaded_tree_buffer {net} {
+  while {$net ne "NULL"} {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]
+    if {[llength $loads] || [llength [$net getBTerms]]} {
+      return
+    }
+    set above "NULL"
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {![string match clkbuf* [$driver getName]]} {
+        error "reset_balance: [$net getName] is left without loads behind [$driver getName], no tree buffer"
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set above [$input getNet]
+        }
+      }
+      puts "reset_balance: [$driver getName] drives nothing once its sink has moved, removed with [$net getName]"
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
 estimate_parasitics -placement
 set balance_cells {}
 foreach group $balance_groups {
@@ -66,9 +93,11 @@ foreach group $balance_groups {
   set clock_net [[$block findITerm [get_full_name [lindex $clock_pins end]]] getNet]
   foreach pin [lrange $clock_pins 0 end-1] {
     set iterm [$block findITerm [get_full_name $pin]]
-    if {[$iterm getNet] ne $clock_net} {
+    set old_net [$iterm getNet]
+    if {$old_net ne $clock_net} {
       $iterm disconnect
       $iterm connect $clock_net
+      remove_unloaded_tree_buffer $old_net
     }
   }
   set start [clock_arrival $clock_pins]

@@ -7,13 +7,14 @@ PART15_SOURCE_DIR := build/part15-source
 PART15_DIR := build/part15
 PART15_VARS = LP_DIR=$(PART15_SOURCE_DIR) LP_PATCHES="$(LP_PATCHES) mend/lowpower.patch" SP_DIR=$(PART15_DIR) \
   SP_CONFIG=signoff/badile_mtc_15.toml SP_OUT=build/signoff-part15 SP_PARASITICS=build/part15-parasitics \
-  SP_CHECKS_DIR=build/part15-checks SP_VIEWS_COMMITTED=views/part15
+  SP_CHECKS_DIR=build/part15-checks SP_VIEWS_COMMITTED=views/part15 SP_IMAGE=runs/part15-layout.png
 
 # release 1.6: release 1.2's flow on its sources with mend/grade140.patch, in release 1.1's outline and pins
 GRADE16_DIR := build/grade16
 GRADE16_VARS = GRADE_DIR=$(GRADE16_DIR) GRADE_PATCHES="$(GRADE_PATCHES) mend/grade140.patch" \
   GRADE_CONFIG=signoff/badile_mtc_16.toml GRADE_OUT=build/signoff-grade16 GRADE_PARASITICS=build/grade16-parasitics \
-  GRADE_VIEWS_COMMITTED=views/grade16
+  GRADE_VIEWS_COMMITTED=views/grade16 GRADE_IMAGE=runs/grade16-layout.png \
+  GRADE_FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 
 .PHONY: part15-signoff part15-release grade16-release
 
@@ -60,3 +61,12 @@ ifneq ($(GRADE_DIR),$(GRADE16_DIR))
 $(GRADE16_DIR)/design.json: $(ECO_DIR)/design.json $(GRADE_PATCHES) mend/grade140.patch grade140/design_json.py
 	$(MAKE) --no-print-directory $@ $(GRADE16_VARS)
 endif
+
+# the listed misses on release 1.6's mended sources, where those runs pass, must fail the check
+.PHONY: test-bench-period-misses
+test-bench-period-misses: $(GRADE16_DIR)/design.json
+	! $(MAKE) --no-print-directory bench-period BENCH_PERIOD_DIR=$(BENCH_PERIOD_DIR)-misses \
+	  BENCH_PERIOD_RTL="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE16_DIR)/design.json"))["files"]))')" \
+	  > $(BENCH_PERIOD_DIR)-misses.log 2>&1
+	grep "a listed miss that passed" $(BENCH_PERIOD_DIR)-misses.log
+	@echo "test-bench-period-misses: the check failed on the mended sources, as expected"

@@ -5,6 +5,7 @@ SP_DIR := build/spare
 SP_CONFIG := signoff/badile_mtc_sp.toml
 SP_OUT := build/signoff-spare
 SP_VIEWS_COMMITTED := views/spare
+SP_IMAGE := runs/spare-layout.png
 # release 1.3's routed layout, the start of sign-off's frozen check
 SP_FROZEN_DEF := $(LP_DIR)/final.def
 
@@ -107,14 +108,14 @@ spare-release:
 
 # the kit's extra DRC rules on the part's filled GDS, in a run of their own
 spare-extra-drc: $(LP_DIR)/design.json
-	@test -f $(SP_DIR)/filled.gds || { echo "spare-extra-drc: $(SP_DIR)/filled.gds is missing"; exit 1; }
-	signoff run signoff/badile_mtc_sp_extra_drc.toml --only drc --out build/signoff-spare-extra-drc
+	@test -f $(SP_DIR)/filled.gds || { echo "$@: $(SP_DIR)/filled.gds is missing"; exit 1; }
+	signoff run $(SP_CONFIG:.toml=_extra_drc.toml) --only drc --out $(SP_OUT)-extra-drc
 
 spare-layout-image:
 	@test -f $(SP_DIR)/final.def || { echo "spare-layout-image: $(SP_DIR)/final.def is missing"; exit 1; }
 	QT_QPA_PLATFORM=offscreen DEF=$(SP_DIR)/final.def IMAGE=$(SP_DIR)/layout.png IMAGE_RESOLUTION=4 IMAGE_ROUTING=1 \
 	  openroad -exit -no_init flow/picture.tcl > $(SP_DIR)/logs/image_final.log 2>&1
-	convert $(SP_DIR)/layout.png -colors 32 PNG8:runs/spare-layout.png
+	convert $(SP_DIR)/layout.png -colors 32 PNG8:$(SP_IMAGE)
 
 # Both cases of the stop-and-restart bench on the part's final netlist, side by side, and every unit gate
 # pulsed over the two logs. The own checks run the standard case alone.

@@ -159,6 +159,8 @@ FIGURES_12 = "runs/grade140-figures.rst"
 FIGURES_12_TABLE = "Release 1.2 beside releases 1.1 and 1.3"
 CLOSURE_13 = "runs/lowpower-closure.rst"
 CLOSURE_14 = "runs/spare-closure.rst"
+CLOSURE_15 = "runs/repair-closure.rst"
+FIGURES_15 = "Figures of releases 1.5 and 1.6"
 CLOCKS = ("clk_core", "clk_tdc", "clk_fab")
 CLOCKS_AFTER = "Earliest to latest insertion / skew (ns), release-1.0 layout"
 
@@ -277,6 +279,38 @@ RELEASES = [
             "stop_restart": Text(CLOSURE_14, r"stop and restart on the final netlist \(192 unit gates, [0-9]+ pulsed, narrowest "
                                  r"gated pulse (0\.[0-9]+) of the period at logic level\)"),
             "extra_drc": Text(CLOSURE_14, r"PASS, ([0-9]+) KLayout rules, (no) marker"),
+        },
+    },
+    {
+        "name": "1.5", "configuration": "badile_mtc_15", "commit": "RELEASE_COMMIT", "run": "part15 run 2",
+        "sources": {
+            "signoff": Text(CLOSURE_15, r"Release 1\.5, ``--release``: SIGNOFF ([A-Z]+), ([0-9]+) checks passed(?:, ([a-z ]+ failed))?\."),
+            "recovery": Cells(CLOSURE_15, "Recovery slack, worst (ns)", "Release 1.5", FIGURES_15),
+            "removal": Cells(CLOSURE_15, "Removal slack, worst (ns)", "Release 1.5", FIGURES_15),
+            "pulse": Cells(CLOSURE_15, "Narrowest clk_core pulse, func (ns)", "Release 1.5", FIGURES_15),
+            "skew": Cells(CLOSURE_15, "Skew, slow corner, core / tdc / fab (ns)", "Release 1.5", FIGURES_15),
+            "insertion": Cells(CLOSURE_15, "Latest insertion, slow corner, core / tdc / fab (ns)", "Release 1.5", FIGURES_15),
+            "drop": Cells(CLOSURE_15, "Static drop, VDD / VSS (%)", "Release 1.5", FIGURES_15),
+            "utilization": Cells(CLOSURE_15, "Utilization at the floorplan (%)", "Release 1.5", FIGURES_15),
+            "die": Cells(CLOSURE_15, "Die width x height (µm)", "Release 1.5", FIGURES_15),
+            "stop_restart": Cells(CLOSURE_15, "Stop-and-restart bench, narrowest gated pulse (share of the period)", "Release 1.5", FIGURES_15),
+            "extra_drc": Cells(CLOSURE_15, "The kit's extra DRC rules, rules run / markers", "Release 1.5", FIGURES_15),
+        },
+    },
+    {
+        "name": "1.6", "configuration": "badile_mtc_16", "commit": "RELEASE_COMMIT", "run": "grade16 run 1",
+        "sources": {
+            "signoff": Text(CLOSURE_15, r"Release 1\.6, ``--release``: SIGNOFF ([A-Z]+), ([0-9]+) checks passed(?:, ([a-z ]+ failed))?\."),
+            "recovery": Cells(CLOSURE_15, "Recovery slack, worst (ns)", "Release 1.6", FIGURES_15),
+            "removal": Cells(CLOSURE_15, "Removal slack, worst (ns)", "Release 1.6", FIGURES_15),
+            "pulse": Cells(CLOSURE_15, "Narrowest clk_core pulse, func (ns)", "Release 1.6", FIGURES_15),
+            "skew": Cells(CLOSURE_15, "Skew, slow corner, core / tdc / fab (ns)", "Release 1.6", FIGURES_15),
+            "insertion": Cells(CLOSURE_15, "Latest insertion, slow corner, core / tdc / fab (ns)", "Release 1.6", FIGURES_15),
+            "drop": Cells(CLOSURE_15, "Static drop, VDD / VSS (%)", "Release 1.6", FIGURES_15),
+            "utilization": Cells(CLOSURE_15, "Utilization at the floorplan (%)", "Release 1.6", FIGURES_15),
+            "die": Cells(CLOSURE_15, "Die width x height (µm)", "Release 1.6", FIGURES_15),
+            "stop_restart": Cells(CLOSURE_15, "Stop-and-restart bench, narrowest gated pulse (share of the period)", "Release 1.6", FIGURES_15),
+            "extra_drc": Cells(CLOSURE_15, "The kit's extra DRC rules, rules run / markers", "Release 1.6", FIGURES_15),
         },
     },
 ]
@@ -410,6 +444,13 @@ def from_figure(name, write, goal_figure=None):
     return value
 
 
+def signoff_cell(values):
+    if len(values) == 1:
+        return f"SIGNOFF PASS, {int(values[0])} checks"
+    verdict, count, failed = values
+    return f"SIGNOFF {verdict}, {int(count)} checks passed" + (f", {failed}" if failed else "")
+
+
 def slashes(values, digits=3):
     return " / ".join(f"{float(value):.{digits}f}" for value in values)
 
@@ -442,7 +483,7 @@ def die_goal(limits):
 
 ROWS = [
     ("Sign-off with ``--release``", lambda limits: "SIGNOFF PASS",
-     from_source("signoff", lambda values: f"SIGNOFF PASS, {int(values[0])} checks")),
+     from_source("signoff", signoff_cell)),
     ("``clk_core`` period (ns)", lambda limits: ns(clock_period(limits)),
      from_figure("period_ns", ns)),
     ("Setup slack, worst of both modes and three corners (ns)", lambda limits: "0 or more",
