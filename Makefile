@@ -143,6 +143,8 @@ signoff: $(FLOW_DIR)/filled.gds $(ECO_DIR)/filled.gds $(ECO_DIR)/synth/$(TOP).v
 	$(MAKE) --no-print-directory grade140-signoff || status=1; \
 	$(MAKE) --no-print-directory lowpower-signoff || status=1; \
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
+	$(MAKE) --no-print-directory part15-signoff || status=1; \
+	$(MAKE) --no-print-directory grade16-signoff || status=1; \
 	exit $$status
 
 # each own check logs to its own file; the last line counts the failures
@@ -246,13 +248,14 @@ include $(wildcard make/*.mk)
 # (8 threads), the checks of the release-1.1 sources (up to 4 threads), those of the 140 MHz grade (up to 4
 # threads) and those of the low-power part (up to 4 threads). The frozen releases' coverage and mutants run in make signoff, within their whole sign-off.
 TEST_LANE_FUNCTION := signoff-function unit unit-fault reset-x reset-x-fault stop-restart stop-restart-fault core-period \
-  bench-period-fault test-bench-period-misses lowpower-unit-tests lowpower-unit-tests-fault
+  bench-period-fault test-bench-period-misses lowpower-unit-tests lowpower-unit-tests-fault part15-function
 TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift lowpower-ci-flow readme-table-check test-readme-table
 TEST_LANE_TAKEN := spare-ci-flow grade140-ci-flow
-TEST_LANE_REPAIRED := part15-ci-flow grade16-ci-flow part15-function grade16-function
+TEST_LANE_REPAIRED := part15-ci-flow grade16-ci-flow
 TEST_LANE_ECO := eco1-function eco-formal-sender test-eco-formal-sender eco-formal-mutant32 test-eco-formal-mutant32 \
   lowpower-stop-restart test-lowpower-stop-restart-gates lowpower-stop-restart-fault
-TEST_LANE_GRADE := grade140-function grade140-unit-fifo grade140-unit-tests grade140-unit-fifo-fault grade140-bench-fault
+TEST_LANE_GRADE := grade140-function grade140-unit-fifo grade140-unit-tests grade140-unit-fifo-fault grade140-bench-fault \
+  grade16-function
 TEST_LANE_LOWPOWER := lowpower-function lowpower-formal-enables test-lowpower-formal-enables lowpower-reset-x-rtl \
   lowpower-reset-x-rtl-fault lowpower-formal-mutant31 test-lowpower-formal-mutant31 lowpower-equivalence-packed \
   lowpower-equivalence-packed-fault

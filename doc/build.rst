@@ -3,9 +3,10 @@ Building, testing and signing off
 
 Every release of ``badile_mtc`` implements the same specification and the
 same ports and registers, and every release builds from the same checkout.
-Releases 1.0 to 1.4 are signed off, each with SIGNOFF PASS in its
-``--release`` run. The histories of the releases and of their runs are in
-the release notes.
+Releases 1.0 to 1.4 and 1.6 are signed off, each with SIGNOFF PASS in its
+``--release`` run, and release 1.5 misses its area goal. Releases 1.0 to 1.4
+carry the FLUSH and RESTART faults that releases 1.5 and 1.6 mend. The
+histories of the releases and of their runs are in the release notes.
 
 Releases
 --------
@@ -43,13 +44,28 @@ Releases
        group
      - 01368f9
      - ``signoff/badile_mtc_sp.toml``
+   * - 1.5
+     - Release 1.4's flow on release 1.3's sources with the FLUSH and
+       RESTART mend (``mend/lowpower.patch``), in release 1.3's outline and
+       pins
+     - RELEASE_15
+     - ``signoff/badile_mtc_15.toml``
+   * - 1.6
+     - Release 1.2's flow on its sources with the FLUSH and RESTART mend
+       (``mend/grade140.patch``), in release 1.1's outline and pins
+     - RELEASE_16
+     - ``signoff/badile_mtc_16.toml``
 
 The sources of releases 1.1, 1.2 and 1.3 are those of release 1.0 with the
 patches in ``eco/``, then ``grade140/`` or ``lowpower/`` applied to a copy in
 the build folder, so that every earlier release still rebuilds from the same
 checkout. Release 1.4 takes release 1.3's sources, constraints and
 synthesized netlist unchanged, and changes only the layout flow's settings
-(``SP_FLOW`` in ``make/spare.mk``).
+(``SP_FLOW`` in ``make/spare.mk``). Releases 1.5 and 1.6 add the patch in
+``mend/`` to the copies of releases 1.3 and 1.2, and run the targets of
+releases 1.4 and 1.2 with their own folders and configurations
+(``make/repair.mk``): ``make part15-X`` runs ``spare-X`` and ``make
+grade16-X`` runs ``grade140-X``.
 
 Tools
 -----
@@ -66,8 +82,9 @@ The test command, which continuous integration runs from ``.ci/run``::
 
     make test
 
-It makes the patched source copies of releases 1.1, 1.2 and 1.3 first, then
-runs five lanes side by side and logs each target to ``build/test``.
+It makes the patched source copies of releases 1.1, 1.2, 1.3, 1.5 and 1.6
+first, then runs seven lanes side by side and logs each target to
+``build/test``.
 
 .. list-table:: Lanes of ``make test``
    :header-rows: 1
@@ -79,16 +96,26 @@ runs five lanes side by side and logs each target to ``build/test``.
      - Sign-off's lock, design and bench checks on the release-1.0 RTL, the
        unit benches and their faults, the four-state reset check, the
        stop-and-restart bench, the top-level, stop-and-restart and FIFO benches
-       at a 7.142 ns core period with the fault of the bench's release check,
-       and the unit benches on the gated sources with their faults
+       at a 7.142 ns core period with the three FLUSH and RESTART runs as listed
+       misses, the fault of the bench's release check and the test of the
+       listed misses on release 1.6's sources, the unit benches on the gated
+       sources with their faults, and sign-off's lock, design, bench, coverage
+       and mutants checks on release 1.5's sources
    * - Flow
      - Release 1.0's flow through placement with the equivalence check and its
        fault, the early sign-off, the floorplan check and the scan shift
-       simulation with its fault; the flows of the 140 MHz grade, the
-       low-power part and the part with spare cells through global placement,
-       each with its early sign-off (the part's with the floorplan check at
-       52% and the unit gate trace, the spare part's with the spare distance
-       check and its bad cases); the README table check with its bad inputs
+       simulation with its fault; the low-power part's flow through global
+       placement with its early sign-off, the floorplan check at 52% and the
+       unit gate trace; the README table check with its bad inputs
+   * - Releases 1.2 and 1.4
+     - The flows of the 140 MHz grade and of the part with spare cells through
+       placement, each with its early sign-off, the floorplan and chain check
+       on the placed layout with its three bad layouts (a pin moved off its
+       edge, a cell in the keep-out, a design flop taken off its chain), and
+       the equivalence of the placed netlist with the release's RTL; the spare
+       part's with the spare distance check and its bad cases
+   * - Releases 1.5 and 1.6
+     - The same flows and checks on the mended sources
    * - Release 1.1
      - Sign-off's design and bench checks on the patched sources, the formal
        checks of the patched link sender and of mutant 32 with their bad
@@ -96,26 +123,31 @@ runs five lanes side by side and logs each target to ``build/test``.
        both cases, with the check that every unit gate pulsed and its bad case,
        and its faults
    * - Grade
-     - The grade's lock, design, bench, coverage and mutants checks, its FIFO
-       unit bench with the two-cycle model of the macro and the three bad read
-       sides, and the top-level bench on a read side that reads on two cycles
-       in a row, which the assertion must stop
+     - The grade's lock, design and bench checks, its FIFO unit bench with the
+       two-cycle model of the macro and the three bad read sides, and the
+       top-level bench on a read side that reads on two cycles in a row, which
+       the assertion must stop, and sign-off's lock, design, bench, coverage
+       and mutants checks on release 1.6's sources
    * - Low-power part
-     - The part's lock, design, bench, coverage and mutants checks on the gated
-       sources, the proofs of its gate enables with their faults, the
-       four-state reset check of the gated RTL with its fault, the proof of
-       mutant 31 on the gated slave with its control copy, and the equivalence
-       of the final patch with release 1.1 with its fault
+     - The part's lock, design and bench checks on the gated sources, the
+       proofs of its gate enables with their faults, the four-state reset
+       check of the gated RTL with its fault, the proof of mutant 31 on the
+       gated slave with its control copy, and the equivalence of the final
+       patch with release 1.1 with its fault
 
-The frozen releases' coverage and mutants checks left CI to keep it within
-20 minutes; they run in ``make signoff``, as part of each release's whole
-sign-off, and neither their sources nor the locked testbench can change.
-Each own check has a target that sees it fail on a bad input. On a clean clone of d29216b with an empty ``HOME``, ``.ci/run`` passed 42 of 42 targets in 14 minutes 8 seconds.
+The equivalence checks of the placed netlists have their bad case in
+``equivalence-fault``, which CI runs on release 1.0's placed netlist, and it
+failed as it must on the placed netlists of releases 1.5 and 1.6
+(``runs/repair-closure.rst``). Sign-off's coverage and mutant checks need
+every run of the testbench to pass, so they run in CI on the sources of
+releases 1.5 and 1.6 alone. The other releases' sources carry the FLUSH and
+RESTART faults, and three runs fail on them. Each own check has a target that
+sees it fail on a bad input. CI_TIME_SENTENCE
 
 Whole sign-off
 --------------
 
-``make signoff`` builds releases 1.0 to 1.4 from a clean checkout and signs
+``make signoff`` builds releases 1.0 to 1.6 from a clean checkout and signs
 each off. It rebuilds release 1.0 to the filled GDS (``flow/metal_fill.py``),
 applies the ECO of release 1.1 to its routed database (``make eco1``) and
 fills the ECO's GDS. It extracts the parasitics of both layouts with a first
@@ -141,7 +173,14 @@ lowpower-signoff``) in the same way, with its LEF compared to release 1.1's by
 pin edge and order, and last the part with spare cells (``make
 spare-signoff``), with release 1.3's own checks, the spare distance check and
 the spare exceptions of the checks that read every flop, and its LEF compared
-to release 1.3's. From a clean clone of 3599ea9 it ended with exit 0 after 10,561 s at 8 threads, every release with SIGNOFF PASS and every own check and view check passing (``runs/signoff-onepiece.rst``).
+to release 1.3's. Releases 1.5 and 1.6 follow in the same way (``make
+part15-signoff``, ``make grade16-signoff``). From a clean clone of 3599ea9,
+before the FLUSH and RESTART cases joined the locked testbench, it ended with
+exit 0 after 10,561 s at 8 threads, every release with SIGNOFF PASS and every
+own check and view check passing (``runs/signoff-onepiece.rst``). With those
+cases the whole sign-off of releases 1.0 to 1.4 ends in ERROR on coverage
+and mutants, so the target fails at this commit, and it was not run in one
+piece since.
 
 Targets of each release
 -----------------------
@@ -177,6 +216,14 @@ Each release is built, signed off and released with its own targets:
      - ``make spare-metal-fill``
      - ``make spare-signoff``
      - ``make spare-release``
+   * - 1.5
+     - ``make part15-metal-fill``
+     - ``make part15-signoff``
+     - ``make part15-release``
+   * - 1.6
+     - ``make grade16-metal-fill``
+     - ``make grade16-signoff``
+     - ``make grade16-release``
 
 On a clean clone of 01368f9, ``make spare-release`` rebuilt releases 1.0 and
 1.3 (their final DEFs byte for byte as released) and the part, whose views
@@ -201,8 +248,8 @@ DEF, which ``make grade140-signoff`` builds first, and ``make
 grade140-release`` does the same from a clean checkout and adds the grade's
 ``--release`` run. The kit's extra DRC rules, which a release run of
 over 10,000 cells leaves out, run on their own with ``make eco1-extra-drc``,
-``make grade140-extra-drc``, ``make lowpower-extra-drc`` and ``make
-spare-extra-drc``.
+``make grade140-extra-drc``, ``make lowpower-extra-drc``, ``make
+spare-extra-drc``, ``make part15-extra-drc`` and ``make grade16-extra-drc``.
 
 The formal checks of the FIFO handshake and of its read-side mutants run
 with ``make formal-fifo`` (``tests/formal/fifo_reset``,

@@ -1,10 +1,11 @@
 Open points
 ===========
 
-The points below stand open in the releases of ``badile_mtc``. Releases 1.0,
-1.1, 1.2, 1.3 and 1.4 are each signed off with SIGNOFF PASS in their
-``--release`` runs. Where a run record holds the figures of a point, the
-point names it. The README lists every point in a line or two.
+The points below stand open in the releases of ``badile_mtc``. Releases 1.0
+to 1.4 and 1.6 are each signed off with SIGNOFF PASS in their ``--release``
+runs. Release 1.5 is not: its standard-cell area misses the goal. Where a run
+record holds the figures of a point, the point names it. The README lists
+every point in a line or two.
 
 Every release
 -------------
@@ -47,6 +48,26 @@ Every release
   end in ERROR or OKAY by the firmware notes, while the interface's release
   window gives ERROR alone. The testbenches accept both, and every such
   access they made ended in ERROR.
+- Thirteen reset pins have no timed recovery or removal check in ``func``,
+  by design and listed with reasons (``constraints/unchecked_reset_pins.txt``,
+  the same list in every release): the domain reset synchronizers, the core
+  release flops and the link senders' target reset synchronizers. In
+  ``shift`` there are none.
+
+Releases 1.0 to 1.4
+-------------------
+
+- These releases carry the FLUSH and RESTART faults that releases 1.5 and 1.6
+  mend (``runs/repair-closure.rst``). On their sources the locked testbench
+  fails in ``restart``, ``reset_tdc`` and ``reset_core`` on those cases
+  alone, and the three runs stand in ``signoff/pending`` for each of their
+  configurations. Their ``--release`` verdicts were given at their release
+  commits, before these cases were added.
+- Sign-off's coverage and mutant checks need every run of the testbench to
+  pass, so they end in ERROR on these sources, and so does the whole
+  sign-off of these releases at this commit. Continuous integration runs
+  sign-off's lock, design and bench checks on them, and the testbench at
+  7.142 ns on release 1.0's sources takes the three runs as listed misses.
 
 Release 1.0
 -----------
@@ -83,10 +104,6 @@ Release 1.1
 Releases 1.1 and 1.2
 --------------------
 
-- Thirteen reset pins have no timed recovery or removal check in ``func``,
-  by design and listed with reasons (``constraints/unchecked_reset_pins.txt``):
-  the domain reset synchronizers, the core release flops and the link
-  senders' target reset synchronizers. In ``shift`` there are none.
 - The scan-mode reset case reads the synchronizers' first stages only after
   one capture edge, and capture is not a timed mode. Clock skew and insertion
   are reported for ``func`` only.
@@ -154,3 +171,42 @@ Release 1.4
   communicating gate groups on one upper branch was built. Sign-off's hold
   slack is 0.119 ns, against release 1.3's 0.113 ns.
 - The crosstalk flags are the router's own estimate, as in release 1.3.
+
+Release 1.5
+-----------
+
+- The standard-cell area is 1,297,795 µm² against the goal of at most
+  1,287,400 µm², so sign-off's goals check fails and the release is not
+  signed off. Release 1.4 kept 481 µm² in hand. The mend's registers, their
+  scan flops and their logic take about 4,000 µm², and synthesis maps the
+  whole design anew around the change, so the design units of the final
+  netlist take 8,743 µm² more than in release 1.4 and the hold repair
+  3,360 µm² more (``runs/repair-closure.rst``). The goal stands in
+  ``signoff/pending`` with this figure. No layout run that takes area back
+  elsewhere was made.
+- Sign-off's mutant draw on release 1.5's sources leaves survivors 3, 16 and
+  103, of the kinds that the proofs of releases 1.1 and 1.2 cover, and two in
+  the mend's own logic: 12 (``flush_left_0`` inverted in the merge's flag of a
+  word that the flush must send) and 105 (``cut_tdc`` set for every command).
+  No testbench run tells them apart. Mutant 12 lets a flush complete one word
+  early or wait for a later word of channel 0, which a run with every tag on
+  channel 0 would show, and mutant 105 ends a core command cut by a TDC reset
+  in ERROR, which no run makes. They have no better test yet.
+
+Release 1.6
+-----------
+
+- The grade's own bounds on the ``clk_core`` tree are missed at the slow
+  corner: a latest insertion of 2.309 ns against 2.30 ns and a nominal
+  spread of 0.511 ns against 0.47 ns (``make grade16-clock-bounds``, the one
+  own check of 19 that fails). The count read credit that these bounds
+  protect is met, and so is sign-off's setup slack on the count reads
+  (0.190 ns). The tree builder balanced the domain differently around the
+  count taps than in release 1.2, and no second tree was built.
+- Sign-off's mutant draw on the grade's mended sources leaves survivors 3, 15
+  and 106, of the kinds of release 1.2's survivors 2, 15 and 106, and two in
+  the mend's own logic: 12 (``flush_left_0`` inverted in the merge's flag of
+  a word that the flush must send) and 109 (``cut_tdc`` set for every
+  command). No testbench run tells them apart, and they have no better test
+  yet.
+

@@ -3,7 +3,45 @@ Release notes
 
 Each release of ``badile_mtc`` is listed here with the runs that built and
 signed it off, newest first. The README holds the targets table of every
-release.
+release. Releases 1.0 to 1.4 carry the FLUSH and RESTART faults that releases
+1.5 and 1.6 mend.
+
+Release 1.6: the 140 MHz grade with FLUSH and RESTART mended
+------------------------------------------------------------
+
+Release 1.6 is release 1.2's sources with the patch ``mend/grade140.patch``,
+synthesized at 7.142 ns and laid out anew by the grade's flow in release
+1.1's outline, pins and pin order. ``FLUSH`` now completes once the tags
+queued when it began and the merge's output word have reached the FIFO,
+``RESTART`` takes the tags that the FIFO holds when its core part starts and
+holds the intake until it has cleared, and a reset of a target domain between
+the steps of either command ends it in ERROR. Ports, registers, clocks and
+budgets are release 1.2's. The configuration is
+``signoff/badile_mtc_16.toml`` and the views are in ``views/grade16/``.
+
+Run 1 of the grade's flow on the mended sources gave SIGNOFF PASS with 32
+checks in its ``--release`` run. The own checks passed 18 of 19: the grade's
+own bounds on the ``clk_core`` tree are missed (latest insertion 2.309 ns
+against 2.30 ns, nominal spread 0.511 ns against 0.47 ns), while the count
+reads that they protect meet sign-off's setup with 0.190 ns to spare
+(``runs/repair-closure.rst``). Release 1.6 is commit RELEASE_16.
+
+Release 1.5: the low-power part with spare cells and FLUSH and RESTART mended
+-----------------------------------------------------------------------------
+
+Release 1.5 is release 1.3's sources with the patch ``mend/lowpower.patch``,
+laid out by release 1.4's flow in release 1.3's outline and pins, with the
+spare islands of release 1.4. The mend is release 1.6's. The configuration
+is ``signoff/badile_mtc_15.toml`` and the views are in ``views/part15/``.
+
+Run 3 of the flow on the mended sources is the release's layout. Run 1 left
+a chain of three ``clk_tdc`` tree buffers driving nothing after the reset
+release flops were moved, which the clock report found without parasitics,
+and the flow now removes such buffers (``flow/reset_balance.tcl``). Every
+check passes but the area goal: the standard cells take 1,297,795 µm²
+against the goal of 1,287,400 µm², so release 1.5 is not signed off. The
+miss stands in ``signoff/pending`` with its cause (``runs/repair-closure.rst``).
+Release 1.5 is commit RELEASE_15.
 
 Release 1.4: the low-power part with spare cells
 -------------------------------------------------

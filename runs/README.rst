@@ -164,6 +164,34 @@ runs time ideal clocks. Area is that of the standard cells and macros.
      - 2
      - 0
      - 2.375
+   * - part15 run 1
+     - release 1.5, the part with the mend in release 1.4's flow, signed
+       off with ``--record``
+     - 8
+     - 1.25 / 3.08 / 5.33
+     - 0
+     - 0.10
+     - P15_OVERFLOW
+     - 0
+     - P15R1_AREA
+   * - part15 run 3
+     - run 1 with the unloaded ``clk_tdc`` tree buffers removed, filled GDS
+     - 8
+     - P15_SETUP
+     - 0
+     - P15_HOLD
+     - P15_OVERFLOW
+     - 0
+     - P15_AREA
+   * - grade16 run 1
+     - release 1.6, the grade with the mend, filled GDS
+     - 8
+     - 0.19 / 3.05 / 5.95
+     - 0
+     - 0.12
+     - G16_OVERFLOW
+     - 0
+     - 2.504
 
 From cts-2 on, timing is the layout tool's with sign-off's factors on
 (its sign-off aim, ``tools/README.rst``), which reads setup about 1.1 ns worse than sign-off
