@@ -48,12 +48,12 @@ Releases
      - Release 1.4's flow on release 1.3's sources with the FLUSH and
        RESTART mend (``mend/lowpower.patch``), in release 1.3's outline and
        pins
-     - RELEASE_15
+     - cdda15e
      - ``signoff/badile_mtc_15.toml``
    * - 1.6
      - Release 1.2's flow on its sources with the FLUSH and RESTART mend
        (``mend/grade140.patch``), in release 1.1's outline and pins
-     - RELEASE_16
+     - c3451ec
      - ``signoff/badile_mtc_16.toml``
 
 The sources of releases 1.1, 1.2 and 1.3 are those of release 1.0 with the

@@ -807,3 +807,29 @@ clock pin on a leaf net of its domain's tree, its reset pin on the band's
 reset tree, its scan enable on the nearest leaf of the scan enable tree, and
 its scan data pin between two neighbouring flops of a chain of its own
 domain, so that it joins that chain.
+
+Releases 1.5 and 1.6
+--------------------
+
+Releases 1.5 and 1.6 are releases 1.4 and 1.2 with ``FLUSH`` and
+``RESTART`` mended: both commands now complete while tags keep arriving, and
+a reset of a target domain between their steps ends them in ERROR, as the
+interface specifies. Ports, registers, clocks, budgets and every other
+behaviour are those of the release each replaces, and so are the outline,
+the pin shapes and the pin order, which sign-off's frozen check holds to
+release 1.3's and release 1.1's final DEFs. The views are in
+``views/part15/`` and ``views/grade16/``. What differs for the chip top:
+
+* Clock insertion. The mean arrival at the registers that the SDC views
+  carry is, at the slow, typical and fast corners, 2.414, 1.546 and 1.051 ns
+  for ``clk_core`` in release 1.5 (1.767, 1.145 and 0.792 ns in release
+  1.6), 1.881, 1.248 and 0.875 ns for ``clk_tdc`` (1.498, 0.970 and
+  0.670 ns) and 1.619, 1.042 and 0.705 ns for ``clk_fab`` (1.387, 0.901 and
+  0.624 ns).
+* Scan chains keep their ports and domains. The order of the flops along a
+  chain is each release's own, so test patterns must be generated from its
+  netlist.
+* Release 1.5 keeps release 1.4's 99 spare islands in the same places.
+* Release 1.5 is not signed off: its standard cells take 1,298,067 µm²
+  against the goal of 1,287,400 µm² (``runs/repair-closure.rst``).
+

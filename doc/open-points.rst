@@ -175,7 +175,7 @@ Release 1.4
 Release 1.5
 -----------
 
-- The standard-cell area is 1,297,795 µm² against the goal of at most
+- The standard-cell area is 1,298,067 µm² against the goal of at most
   1,287,400 µm², so sign-off's goals check fails and the release is not
   signed off. Release 1.4 kept 481 µm² in hand. The mend's registers, their
   scan flops and their logic take about 4,000 µm², and synthesis maps the

@@ -24,7 +24,7 @@ checks in its ``--release`` run. The own checks passed 18 of 19: the grade's
 own bounds on the ``clk_core`` tree are missed (latest insertion 2.309 ns
 against 2.30 ns, nominal spread 0.511 ns against 0.47 ns), while the count
 reads that they protect meet sign-off's setup with 0.190 ns to spare
-(``runs/repair-closure.rst``). Release 1.6 is commit RELEASE_16.
+(``runs/repair-closure.rst``). Release 1.6 is commit c3451ec.
 
 Release 1.5: the low-power part with spare cells and FLUSH and RESTART mended
 -----------------------------------------------------------------------------
@@ -38,10 +38,10 @@ Run 3 of the flow on the mended sources is the release's layout. Run 1 left
 a chain of three ``clk_tdc`` tree buffers driving nothing after the reset
 release flops were moved, which the clock report found without parasitics,
 and the flow now removes such buffers (``flow/reset_balance.tcl``). Every
-check passes but the area goal: the standard cells take 1,297,795 µm²
+check passes but the area goal: the standard cells take 1,298,067 µm²
 against the goal of 1,287,400 µm², so release 1.5 is not signed off. The
 miss stands in ``signoff/pending`` with its cause (``runs/repair-closure.rst``).
-Release 1.5 is commit RELEASE_15.
+Release 1.5 is commit cdda15e.
 
 Release 1.4: the low-power part with spare cells
 -------------------------------------------------

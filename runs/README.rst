@@ -168,28 +168,28 @@ runs time ideal clocks. Area is that of the standard cells and macros.
      - release 1.5, the part with the mend in release 1.4's flow, signed
        off with ``--record``
      - 8
-     - 1.25 / 3.08 / 5.33
+     - 1.25 / not read / not read
      - 0
      - 0.10
-     - P15_OVERFLOW
+     - 43
      - 0
-     - P15R1_AREA
+     - 2.386
    * - part15 run 3
      - run 1 with the unloaded ``clk_tdc`` tree buffers removed, filled GDS
      - 8
-     - P15_SETUP
+     - 1.24 / 2.67 / 5.33
      - 0
-     - P15_HOLD
-     - P15_OVERFLOW
+     - 0.10
+     - 43
      - 0
-     - P15_AREA
+     - 2.386
    * - grade16 run 1
      - release 1.6, the grade with the mend, filled GDS
      - 8
      - 0.19 / 3.05 / 5.95
      - 0
      - 0.12
-     - G16_OVERFLOW
+     - 1
      - 0
      - 2.504
 
@@ -198,8 +198,9 @@ From cts-2 on, timing is the layout tool's with sign-off's factors on
 itself, and hold is the worst of the slow and fast corners. The grade140
 rows are sign-off's figures on its parasitics (``make timing-report``), setup
 at the slow corner with ``clk_core`` at 7.142 ns and hold at the fast one, and
-so is the spare row (``build/signoff-spare``, the own timing report's
-summary). The routed rows
+so are the spare, part15 and grade16 rows (the own timing report's
+summary), whose overflow is the global router's last count before the
+detailed route cleared it. The routed rows
 time extracted wires. Overflow counts tracks beyond the real capacity, and DRC
 counts the router's markers and the kit's deck in sign-off.
 
@@ -225,6 +226,9 @@ The records:
   its fix and the checks on it.
 - ``fill.rst``: the fill stage, the densities and the bound on the fill's
   timing effect.
+- ``repair-closure.rst``: the FLUSH and RESTART faults, their mend, the
+  new testbench cases before and after it, releases 1.5 and 1.6 and the
+  placed-layout checks in CI.
 - ``release-1.0.rst``: the clean rebuild of release 1.0, its sign-off and
   release runs, the own checks and the views.
 - ``clock-arrival.rst``: why the clock report read the trees earlier than

@@ -97,6 +97,128 @@ against sign-off's 40 s. The gate-level runs of both releases pass in their
 sign-off runs (``gatesim``, 24 of 24 items), and the throughput figures are
 unchanged (1,833 and 1,770 thousand tags per second).
 
+Release 1.5
+-----------
+
+Release 1.5 is the part's flow of release 1.4 on the mended sources
+(``make part15-final``, 8 threads), in release 1.3's outline and pins with
+the 99 spare islands.
+
+- Run 1 passed every check of sign-off but the area goal, and the clock
+  report found one ``clk_tdc`` net without parasitics. The reset balance of
+  the release flops had moved the TDC reset synchronizer's first stage, the
+  only sink of a leaf buffer, onto the chain of its second stage, and left
+  the leaf buffer driving nothing.
+- Run 2 removed that buffer, and its two branch buffers above were then left
+  driving nothing (``clknet_13_0__f_clk_tdc`` without parasitics).
+- Run 3 removes the whole unloaded chain (``flow/reset_balance.tcl``, three
+  buffers). The clock report passes, and run 3 is the release's layout.
+
+The sign-off run with ``--record`` on run 3 gave SIGNOFF OPEN with 30 checks
+passed and the goals check open on the standard-cell area:
+
+.. code-block:: text
+
+   OPEN  goals        5 of 6 items passed
+           fail cell_area_um2: 1.2981e+06 (at most 1.2874e+06)
+
+The standard cells take 1,298,067 µm² by sign-off, against 1,286,919 µm² in
+release 1.4 and the goal of 1,287,400 µm². Release 1.4 kept 481 µm² in hand,
+and the mend's 22 registers, as scan flops, and their logic take about
+4,000 µm². Synthesis maps the whole design anew around them: the design
+units of the synthesized netlist grew by 11,498 µm², of which the units that
+the patch changes account for about 8,200 µm², and the lanes and count
+stages, which it does not touch, for 3,140 µm². By class on the final
+netlists (``make part15-size-by-unit``, release 1.4 from
+``runs/spare-closure.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - 1.4 µm²
+     - 1.5 µm²
+     - Change
+   * - Design units
+     - 893,034.8
+     - 901,778.2
+     - +8,743.4
+   * - Scan
+     - 207,563.7
+     - 208,603.4
+     - +1,039.7
+   * - Clock tree buffers
+     - 43,255.3
+     - 39,942.2
+     - -3,313.1
+   * - Tie cells and tie buffers
+     - 25,323.6
+     - 25,635.7
+     - +312.1
+   * - Repair buffers, hold
+     - 28,172.2
+     - 31,532.5
+     - +3,360.3
+   * - Repair buffers, timing
+     - 58,557.9
+     - 60,662.6
+     - +2,104.7
+   * - Repair buffers, design rules
+     - 11,594.0
+     - 10,545.3
+     - -1,048.7
+   * - Port buffers and spare cells
+     - 19,138.3
+     - 19,094.7
+     - -43.6
+   * - Standard cells
+     - 1,286,639.8
+     - 1,297,794.6
+     - +11,154.8
+
+The goal stands in ``signoff/pending`` with this figure, so release 1.5 is
+not signed off. No run that takes area back elsewhere was made in this
+round, and no metal-only change on release 1.4's spare cells was tried: the
+mend needs 22 flops and about 250 gates, which would spread over some 25
+islands.
+
+Release 1.5, ``--release``: SIGNOFF FAIL, 31 checks passed, goals failed.
+
+The own checks (``make part15-own-checks``) passed 29 of 29. Setup and hold slack by
+mode and corner on sign-off's parasitics (``make part15-timing-report``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - Slow
+     - Typical
+     - Fast
+   * - ``func``
+     - 1.240 / 0.348
+     - 2.819 / 0.193
+     - 3.432 / 0.100
+   * - ``shift``
+     - 15.696 / 0.349
+     - 16.895 / 0.193
+     - 17.583 / 0.100
+
+Recovery and removal slack, worst of the three clocks, ``func`` / ``shift``:
+slow 5.105 / 23.151 and 0.769 / 0.746, typical 6.813 / 25.358 and 0.451 /
+0.460, fast 7.309 / 26.608 and 0.276 / 0.273 ns. Hold slack is 0.100 ns
+against release 1.4's 0.119 ns. Power in the workload is 33.21 mW at the
+typical corner (clock 13.43, sequential 14.07, combinational 1.83, macros 3.88
+mW), within the goal of 35 mW. The ``clk_core`` tree reaches 2.673 ns at the
+slow corner, within the 2.7 ns limit, against release 1.4's 2.392 ns. Both
+cases of the stop-and-restart bench on the final netlist pass (standard and
+time jumps, ``make part15-stop-restart-netlist-cases``): every gated clock
+keeps a narrowest high and low of 0.500 of its period at logic level, and the
+192 unit gates all pulsed over the two cases (184 on both sides of a stop), as
+the gate check requires. The kit's extra DRC rules on release 1.5's filled
+GDS: PASS, 862 KLayout rules, no marker, in 1,918 s (``make part15-extra-drc``).
+
 Release 1.6
 -----------
 
@@ -121,8 +243,12 @@ corner, on the path from ``u_count_3``'s read data to its capture flop).
 Release 1.2 read 0.447 ns of spread and 2.199 ns of insertion. In this run
 2,768 of the 10,471 other sinks arrive outside the window between the
 earliest count macro clock and the latest capture flop at the fast corner,
-where release 1.2 had ten, so the tree builder balanced the domain
-differently around the count taps. No second tree was built in this round.
+where release 1.2 had ten. The count taps come out too late: the tap search
+of the clock tree stage aimed the capture flops at 2.232 to 2.260 ns and
+found no tap nearer than 2.364 ns for ``u_count_0`` (2.321 ns for
+``u_count_1``), so the capture branches end about 0.1 ns later than aimed,
+and the routed repair of the taps found no tap to change (spread 0.516 ns on
+the router's wires). No second tree was built in this round.
 
 Release 1.6, ``--release``: SIGNOFF PASS, 32 checks passed.
 
@@ -152,8 +278,20 @@ slow 4.303 / 24.358 and 0.653 / 0.641, typical 5.331 / 26.077 and 0.379 /
 97.48 mW at the typical corner (release 1.2: 97.6 mW), the standard cells
 take 1,415,858 µm², and the throughput is 2,155 thousand tags per second at
 140 MHz. The stop-and-restart bench passes at 7.142 ns on the final netlist,
-and the kit's extra DRC rules on the filled GDS ran 862 rules with no marker
-in 2,540 s.
+and the kit's extra DRC rules on release 1.6's filled GDS: PASS, 862
+KLayout rules, no marker, in 2,540 s (``make grade16-extra-drc``).
+
+Rebuild
+-------
+
+From a clean clone of cdda15e, ``make part15-final`` and ``make
+grade16-final`` (8 threads, side by side) rebuilt both layouts with final
+DEFs byte for byte as signed off: md5 35d8385b for release 1.5 and 67a8d546
+for release 1.6. The filled GDS files signed off are 6c15af71 and d932347a.
+Neither ``make part15-release`` nor ``make grade16-release`` was run from a
+clean clone: the first stops on the area goal and the second on the grade's
+clock bounds before its ``--release`` run, and both sign-off runs above ran
+in the working build folder.
 
 Placed layouts in continuous integration
 ----------------------------------------
@@ -195,3 +333,45 @@ bad case (``equivalence-fault``, the gate behind ``ahb_hresp`` swapped) ran
 once by hand on the placed netlists of releases 1.5 and 1.6: not equivalent
 (exit 1) on each, in 40 s and 18 s, as it must be. The check took 18 to 40 s
 on the placed netlists.
+
+Figures
+-------
+
+.. list-table:: Figures of releases 1.5 and 1.6
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - Recovery slack, worst (ns)
+     - 5.105
+     - 4.303
+   * - Removal slack, worst (ns)
+     - 0.273
+     - 0.231
+   * - Narrowest clk_core pulse, func (ns)
+     - 4.070
+     - 3.325
+   * - Skew, slow corner, core / tdc / fab (ns)
+     - 0.379 / 0.215 / 0.152
+     - 0.537 / 0.107 / 0.084
+   * - Latest insertion, slow corner, core / tdc / fab (ns)
+     - 2.673 / 2.013 / 1.843
+     - 2.309 / 1.641 / 1.463
+   * - Static drop, VDD / VSS (%)
+     - 0.060 / 0.065
+     - 0.087 / 0.064
+   * - Utilization at the floorplan (%)
+     - 52.47
+     - 52.17
+   * - Die width x height (µm)
+     - 2,169.92 x 1,811.72
+     - 2,274.56 x 1,898.66
+   * - Stop-and-restart bench, narrowest gated pulse (share of the period)
+     - 0.500
+     - 0.500
+
+Skew and insertion come from the own clock report on sign-off's parasitics,
+the pulses and recovery and removal from the own timing report, the drop
+from sign-off's run with ``--record``.

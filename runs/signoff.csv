@@ -31,6 +31,38 @@ badile_mtc_140,setup_slack_ns,0.197369
 badile_mtc_140,synth_cells,62741
 badile_mtc_140,timed_endpoints,54054
 badile_mtc_140,wire_length_um,4.66339e+06
+badile_mtc_15,bench_ktags_per_s,1833
+badile_mtc_15,cell_area_um2,1.29807e+06
+badile_mtc_15,core_area_um2,3.84307e+06
+badile_mtc_15,die_area_um2,3.93129e+06
+badile_mtc_15,die_aspect,1.19771
+badile_mtc_15,excepted_endpoints,1098
+badile_mtc_15,exceptions,34
+badile_mtc_15,hold_slack_ns,0.099948
+badile_mtc_15,max_delays_ns,78.695
+badile_mtc_15,period_ns,8.695
+badile_mtc_15,power_mw,33.2114
+badile_mtc_15,setup_slack_ns,1.24006
+badile_mtc_15,synth_cells,41023
+badile_mtc_15,timed_endpoints,54548
+badile_mtc_15,wire_length_um,4.57586e+06
+badile_mtc_16,bench_ktags_per_s,1770
+badile_mtc_16,cell_area_um2,1.41586e+06
+badile_mtc_16,core_area_um2,4.22613e+06
+badile_mtc_16,die_area_um2,4.31862e+06
+badile_mtc_16,die_aspect,1.19798
+badile_mtc_16,excepted_endpoints,1180
+badile_mtc_16,exceptions,36
+badile_mtc_16,hold_slack_ns,0.122135
+badile_mtc_16,ktags_per_s_at_140,2154.88
+badile_mtc_16,max_delays_ns,77.142
+badile_mtc_16,multicycles,3
+badile_mtc_16,period_ns,7.142
+badile_mtc_16,power_mw,97.4785
+badile_mtc_16,setup_slack_ns,0.190331
+badile_mtc_16,synth_cells,62963
+badile_mtc_16,timed_endpoints,54186
+badile_mtc_16,wire_length_um,4.54554e+06
 badile_mtc_eco1,bench_ktags_per_s,1833
 badile_mtc_eco1,cell_area_um2,1.39058e+06
 badile_mtc_eco1,core_area_um2,4.22613e+06

@@ -282,7 +282,7 @@ RELEASES = [
         },
     },
     {
-        "name": "1.5", "configuration": "badile_mtc_15", "commit": "RELEASE_COMMIT", "run": "part15 run 2",
+        "name": "1.5", "configuration": "badile_mtc_15", "commit": "cdda15e", "run": "part15 run 3",
         "sources": {
             "signoff": Text(CLOSURE_15, r"Release 1\.5, ``--release``: SIGNOFF ([A-Z]+), ([0-9]+) checks passed(?:, ([a-z ]+ failed))?\."),
             "recovery": Cells(CLOSURE_15, "Recovery slack, worst (ns)", "Release 1.5", FIGURES_15),
@@ -294,11 +294,11 @@ RELEASES = [
             "utilization": Cells(CLOSURE_15, "Utilization at the floorplan (%)", "Release 1.5", FIGURES_15),
             "die": Cells(CLOSURE_15, "Die width x height (µm)", "Release 1.5", FIGURES_15),
             "stop_restart": Cells(CLOSURE_15, "Stop-and-restart bench, narrowest gated pulse (share of the period)", "Release 1.5", FIGURES_15),
-            "extra_drc": Cells(CLOSURE_15, "The kit's extra DRC rules, rules run / markers", "Release 1.5", FIGURES_15),
+            "extra_drc": Text(CLOSURE_15, r"extra DRC rules on release 1\.5's filled GDS: PASS, ([0-9]+) KLayout rules, (no) marker"),
         },
     },
     {
-        "name": "1.6", "configuration": "badile_mtc_16", "commit": "RELEASE_COMMIT", "run": "grade16 run 1",
+        "name": "1.6", "configuration": "badile_mtc_16", "commit": "c3451ec", "run": "grade16 run 1",
         "sources": {
             "signoff": Text(CLOSURE_15, r"Release 1\.6, ``--release``: SIGNOFF ([A-Z]+), ([0-9]+) checks passed(?:, ([a-z ]+ failed))?\."),
             "recovery": Cells(CLOSURE_15, "Recovery slack, worst (ns)", "Release 1.6", FIGURES_15),
@@ -310,7 +310,7 @@ RELEASES = [
             "utilization": Cells(CLOSURE_15, "Utilization at the floorplan (%)", "Release 1.6", FIGURES_15),
             "die": Cells(CLOSURE_15, "Die width x height (µm)", "Release 1.6", FIGURES_15),
             "stop_restart": Cells(CLOSURE_15, "Stop-and-restart bench, narrowest gated pulse (share of the period)", "Release 1.6", FIGURES_15),
-            "extra_drc": Cells(CLOSURE_15, "The kit's extra DRC rules, rules run / markers", "Release 1.6", FIGURES_15),
+            "extra_drc": Text(CLOSURE_15, r"extra DRC rules on release 1\.6's filled GDS: PASS, ([0-9]+) KLayout rules, (no) marker"),
         },
     },
 ]
