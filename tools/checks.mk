@@ -112,6 +112,10 @@ BENCH_LONG_DIR := build/bench-long
 BENCH_LONG_RTL ?= $(RTL_FILES)
 BENCH_LONG_RUNS := workload wrap overflow swap_clear ingress silent restart reset_tdc reset_core reset_fab \
   random,seed=7 random,seed=11 random,seed=29
+# The rtl of releases 1.0 to 1.4 carries the FLUSH and RESTART faults, so these runs are listed misses: each
+# must fail, and only with the lines of tests/bench/flush_restart_misses.txt. Releases 1.5 and 1.6, whose
+# sources are mended, set the list empty, and every run must pass.
+BENCH_LONG_MISSES ?= restart reset_tdc reset_core
 BENCH_LONG_SIM := poppy sim -DFUNCTIONAL --timescale 1ns/1ps --top mtc_tb --seed 1 --threads 1 --build-threads 1
 
 .PHONY: bench-long
@@ -126,7 +130,12 @@ bench-long:
 	  > $(BENCH_LONG_DIR)/RUN.log 2>&1; echo $$? $$(( $$(date +%s) - begin )) > $(BENCH_LONG_DIR)/RUN.status'; \
 	status=0; for run in $(BENCH_LONG_RUNS); do \
 	  log=$(BENCH_LONG_DIR)/$$run.log; read code seconds < $(BENCH_LONG_DIR)/$$run.status; \
-	  if [ "$$code" = 0 ] && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  if echo " $(BENCH_LONG_MISSES) " | grep -q " $$run "; then \
+	    if grep -q "^BENCH FAIL" $$log && ! grep "^BENCH FAIL" $$log | grep -qvEf $(BENCH_PERIOD_MISS_LINES); then \
+	      echo "bench-long $$run: listed miss, fails on the FLUSH and RESTART cases alone ($$(grep -c '^BENCH FAIL' $$log) lines)"; \
+	    else echo "bench-long $$run: FAILED, a listed miss that passed or failed otherwise (exit $$code)"; \
+	      grep "^BENCH FAIL" $$log | grep -vEf $(BENCH_PERIOD_MISS_LINES) | head -5; status=1; fi; \
+	  elif [ "$$code" = 0 ] && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    echo "bench-long $$run: BENCH PASS in $$seconds s"; \
 	  else echo "bench-long $$run: FAILED (exit $$code)"; grep "BENCH FAIL" $$log | head -5; status=1; fi; \
 	done; \
