@@ -248,7 +248,7 @@ include $(wildcard make/*.mk)
 # (8 threads), the checks of the release-1.1 sources (up to 4 threads), those of the 140 MHz grade (up to 4
 # threads) and those of the low-power part (up to 4 threads). The frozen releases' coverage and mutants run in make signoff, within their whole sign-off.
 TEST_LANE_FUNCTION := signoff-function unit unit-fault reset-x reset-x-fault stop-restart stop-restart-fault core-period \
-  bench-period-fault test-bench-period-misses lowpower-unit-tests lowpower-unit-tests-fault part15-function
+  bench-period-fault test-bench-period-misses bench-long test-bench-long-misses lowpower-unit-tests lowpower-unit-tests-fault part15-function
 TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift lowpower-ci-flow readme-table-check test-readme-table
 TEST_LANE_TAKEN := spare-ci-flow grade140-ci-flow
 TEST_LANE_REPAIRED := part15-ci-flow grade16-ci-flow

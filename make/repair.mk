@@ -7,14 +7,15 @@ PART15_SOURCE_DIR := build/part15-source
 PART15_DIR := build/part15
 PART15_VARS = LP_DIR=$(PART15_SOURCE_DIR) LP_PATCHES="$(LP_PATCHES) mend/lowpower.patch" SP_DIR=$(PART15_DIR) \
   SP_CONFIG=signoff/badile_mtc_15.toml SP_OUT=build/signoff-part15 SP_PARASITICS=build/part15-parasitics \
-  SP_CHECKS_DIR=build/part15-checks SP_VIEWS_COMMITTED=views/part15 SP_IMAGE=runs/part15-layout.png
+  SP_CHECKS_DIR=build/part15-checks SP_VIEWS_COMMITTED=views/part15 SP_IMAGE=runs/part15-layout.png \
+  BENCH_LONG_MISSES=
 
 # release 1.6: release 1.2's flow on its sources with mend/grade140.patch, in release 1.1's outline and pins
 GRADE16_DIR := build/grade16
 GRADE16_VARS = GRADE_DIR=$(GRADE16_DIR) GRADE_PATCHES="$(GRADE_PATCHES) mend/grade140.patch" \
   GRADE_CONFIG=signoff/badile_mtc_16.toml GRADE_OUT=build/signoff-grade16 GRADE_PARASITICS=build/grade16-parasitics \
   GRADE_VIEWS_COMMITTED=views/grade16 GRADE_IMAGE=runs/grade16-layout.png \
-  GRADE_FUNCTION_CHECKS=lock,design,bench,coverage,mutants
+  GRADE_FUNCTION_CHECKS=lock,design,bench,coverage,mutants BENCH_LONG_MISSES=
 
 .PHONY: part15-signoff part15-release grade16-release
 
@@ -61,6 +62,16 @@ ifneq ($(GRADE_DIR),$(GRADE16_DIR))
 $(GRADE16_DIR)/design.json: $(ECO_DIR)/design.json $(GRADE_PATCHES) mend/grade140.patch grade140/design_json.py
 	$(MAKE) --no-print-directory $@ $(GRADE16_VARS)
 endif
+
+# the listed misses of the long runs on release 1.5's mended sources, where those runs pass, must fail the
+# check; the three runs alone
+.PHONY: test-bench-long-misses
+test-bench-long-misses: $(PART15_SOURCE_DIR)/design.json
+	! $(MAKE) --no-print-directory bench-long BENCH_LONG_DIR=$(BENCH_LONG_DIR)-misses BENCH_LONG_RUNS="restart reset_tdc reset_core" \
+	  BENCH_LONG_RTL="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PART15_SOURCE_DIR)/design.json"))["files"]))')" \
+	  > $(BENCH_LONG_DIR)-misses.log 2>&1
+	test "$$(grep -c "a listed miss that passed" $(BENCH_LONG_DIR)-misses.log)" = 3
+	@echo "test-bench-long-misses: the check failed on the mended sources in all three runs, as expected"
 
 # the listed misses on release 1.6's mended sources, where those runs pass, must fail the check
 .PHONY: test-bench-period-misses
