@@ -147,15 +147,47 @@ signoff: $(FLOW_DIR)/filled.gds $(ECO_DIR)/filled.gds $(ECO_DIR)/synth/$(TOP).v
 	$(MAKE) --no-print-directory grade16-signoff || status=1; \
 	exit $$status
 
-# each own check logs to its own file; the last line counts the failures
+# Each own check logs to its own file; the last line counts the failures. A release may list misses: a
+# file OWN_CHECK_MISSES_DIR/<check>.txt gives the reason and figures in comments and the lines that the check
+# prints when it fails as listed (scripts/listed_miss.py). A listed miss counts as failed when the check
+# passes or fails in any other way.
+OWN_CHECK_MISSES_DIR ?=
 own-checks:
-	@failed=0; for target in $(OWN_CHECKS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$target > $(OWN_CHECKS_DIR)/$$target.log 2>&1; then \
-	    echo "own check $$target: passed ($$(( $$(date +%s) - start )) s)"; \
-	  else echo "own check $$target: FAILED ($$(( $$(date +%s) - start )) s)"; tail -15 $(OWN_CHECKS_DIR)/$$target.log; \
-	    failed=$$((failed + 1)); fi; \
-	done; echo "own checks: $$failed failed of $(words $(OWN_CHECKS))"
+	@failed=0; missed=0; for target in $(OWN_CHECKS); do \
+	  start=$$(date +%s); log=$(OWN_CHECKS_DIR)/$$target.log; miss=$(OWN_CHECK_MISSES_DIR)/$$target.txt; \
+	  if $(MAKE) --no-print-directory $$target > $$log 2>&1; then result=passed; else result=failed; fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ -n "$(OWN_CHECK_MISSES_DIR)" ] && [ -f $$miss ]; then \
+	    if [ $$result = failed ] && $(PYTHON) scripts/listed_miss.py $$miss $$log > $$log.miss 2>&1; then \
+	      echo "own check $$target: listed miss ($$miss, $$seconds s)"; grep -v '^#' $$miss | sed 's/^/  listed: /'; \
+	      missed=$$((missed + 1)); \
+	    else [ $$result = passed ] && how="passed" || how="failed otherwise"; \
+	      echo "own check $$target: FAILED, a listed miss that $$how ($$seconds s)"; cat $$log.miss 2>/dev/null; \
+	      tail -15 $$log; failed=$$((failed + 1)); fi; \
+	  elif [ $$result = passed ]; then echo "own check $$target: passed ($$seconds s)"; \
+	  else echo "own check $$target: FAILED ($$seconds s)"; tail -15 $$log; failed=$$((failed + 1)); fi; \
+	done; echo "own checks: $$failed failed of $(words $(OWN_CHECKS)), $$missed listed misses"
+
+# the listed misses' judge on bad logs, and a listed miss that passes, must fail
+.PHONY: test-own-check-misses
+OWN_MISS_TEST_DIR := build/own-check-misses
+test-own-check-misses:
+	@rm -rf $(OWN_MISS_TEST_DIR) && mkdir -p $(OWN_MISS_TEST_DIR)/misses $(OWN_MISS_TEST_DIR)/checks
+	printf '%s\n' '# a case' '^FAIL: bound A 2\.309 ns$$' '^run slow: exit 1$$' > $(OWN_MISS_TEST_DIR)/miss.txt
+	printf '%s\n' 'pass: bound B' 'FAIL: bound A 2.309 ns' 'run slow: exit 1' 'make[1]: *** [x] Error 1' > $(OWN_MISS_TEST_DIR)/as-listed.log
+	$(PYTHON) scripts/listed_miss.py $(OWN_MISS_TEST_DIR)/miss.txt $(OWN_MISS_TEST_DIR)/as-listed.log
+	printf '%s\n' 'FAIL: bound A 2.309 ns' 'FAIL: bound C 0.511 ns' 'run slow: exit 1' > $(OWN_MISS_TEST_DIR)/extra.log
+	! $(PYTHON) scripts/listed_miss.py $(OWN_MISS_TEST_DIR)/miss.txt $(OWN_MISS_TEST_DIR)/extra.log
+	printf '%s\n' 'FAIL: bound A 2.311 ns' 'run slow: exit 1' > $(OWN_MISS_TEST_DIR)/other-figure.log
+	! $(PYTHON) scripts/listed_miss.py $(OWN_MISS_TEST_DIR)/miss.txt $(OWN_MISS_TEST_DIR)/other-figure.log
+	printf '%s\n' 'run slow: exit 134' > $(OWN_MISS_TEST_DIR)/crash.log
+	! $(PYTHON) scripts/listed_miss.py $(OWN_MISS_TEST_DIR)/miss.txt $(OWN_MISS_TEST_DIR)/crash.log
+	! $(PYTHON) scripts/listed_miss.py $(OWN_MISS_TEST_DIR)/miss.txt $(OWN_MISS_TEST_DIR)/missing.log
+	cp $(OWN_MISS_TEST_DIR)/miss.txt $(OWN_MISS_TEST_DIR)/misses/readme-table-check.txt
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS=readme-table-check OWN_CHECKS_DIR=$(OWN_MISS_TEST_DIR)/checks \
+	  OWN_CHECK_MISSES_DIR=$(OWN_MISS_TEST_DIR)/misses > $(OWN_MISS_TEST_DIR)/own-checks.log 2>&1
+	grep -q "^own checks: 1 failed of 1, 0 listed misses$$" $(OWN_MISS_TEST_DIR)/own-checks.log
+	@echo "test-own-check-misses: the judge failed on the extra line, the other figure, the crash and the missing log, and a listed miss that passed failed, as expected"
 
 equivalence-final:
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_STAGE=final
@@ -248,7 +280,7 @@ include $(wildcard make/*.mk)
 # (8 threads), the checks of the release-1.1 sources (up to 4 threads), those of the 140 MHz grade (up to 4
 # threads) and those of the low-power part (up to 4 threads). The frozen releases' coverage and mutants run in make signoff, within their whole sign-off.
 TEST_LANE_FUNCTION := signoff-function unit unit-fault reset-x reset-x-fault stop-restart stop-restart-fault core-period \
-  bench-period-fault test-bench-period-misses bench-long test-bench-long-misses lowpower-unit-tests lowpower-unit-tests-fault part15-function
+  bench-period-fault test-bench-period-misses bench-long test-bench-long-misses test-own-check-misses lowpower-unit-tests lowpower-unit-tests-fault part15-function
 TEST_LANE_FLOW := ci-flow equivalence-fault scan-shift test-scan-shift lowpower-ci-flow readme-table-check test-readme-table
 TEST_LANE_TAKEN := spare-ci-flow grade140-ci-flow
 TEST_LANE_REPAIRED := part15-ci-flow grade16-ci-flow

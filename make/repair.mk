@@ -15,7 +15,8 @@ GRADE16_DIR := build/grade16
 GRADE16_VARS = GRADE_DIR=$(GRADE16_DIR) GRADE_PATCHES="$(GRADE_PATCHES) mend/grade140.patch" \
   GRADE_CONFIG=signoff/badile_mtc_16.toml GRADE_OUT=build/signoff-grade16 GRADE_PARASITICS=build/grade16-parasitics \
   GRADE_VIEWS_COMMITTED=views/grade16 GRADE_IMAGE=runs/grade16-layout.png \
-  GRADE_FUNCTION_CHECKS=lock,design,bench,coverage,mutants BENCH_LONG_MISSES=
+  GRADE_FUNCTION_CHECKS=lock,design,bench,coverage,mutants BENCH_LONG_MISSES= \
+  OWN_CHECK_MISSES_DIR=tests/own_misses/grade16
 
 .PHONY: part15-signoff part15-release grade16-release
 
