@@ -98,9 +98,12 @@ first, then runs seven lanes side by side and logs each target to
        stop-and-restart bench, the top-level, stop-and-restart and FIFO benches
        at a 7.142 ns core period with the three FLUSH and RESTART runs as listed
        misses, the fault of the bench's release check and the test of the
-       listed misses on release 1.6's sources, the unit benches on the gated
-       sources with their faults, and sign-off's lock, design, bench, coverage
-       and mutants checks on release 1.5's sources
+       listed misses on release 1.6's sources, the long testbench runs on the
+       release-1.0 RTL with the same listed misses and the test of those on
+       release 1.5's sources, the test of the own checks' listed misses, the
+       unit benches on the gated sources with their faults, and sign-off's
+       lock, design, bench, coverage and mutants checks on release 1.5's
+       sources
    * - Flow
      - Release 1.0's flow through placement with the equivalence check and its
        fault, the early sign-off, the floorplan check and the scan shift
@@ -142,7 +145,36 @@ failed as it must on the placed netlists of releases 1.5 and 1.6
 every run of the testbench to pass, so they run in CI on the sources of
 releases 1.5 and 1.6 alone. The other releases' sources carry the FLUSH and
 RESTART faults, and three runs fail on them. Each own check has a target that
-sees it fail on a bad input. On a clean clone of 9cfe571 with an empty ``HOME``, ``.ci/run`` passed 47 of 47 targets in 11 minutes 45 seconds.
+sees it fail on a bad input. On a clean clone of 89dc66a with an empty
+``HOME``, ``.ci/run`` passed 50 of 50 targets in 915 s (15 minutes 15
+seconds), on a machine shared with a run of ``make signoff``.
+
+Listed misses
+-------------
+
+A miss that can't be met at this commit is listed with its figure, and the
+check that it belongs to still runs:
+
+- Sign-off's misses stand in ``signoff/pending``, a row for each failing item
+  of each configuration, with the case that fails and its figure. Releases
+  1.0 to 1.4 list the three runs of the FLUSH and RESTART cases in the bench
+  and gate-level checks and the coverage and mutant checks that end in ERROR
+  on them; release 1.5 lists its area goal.
+- The testbench runs of the own checks and of CI (``bench-long`` and
+  ``bench-period``) take ``restart``, ``reset_tdc`` and ``reset_core`` as
+  listed misses on the sources of releases 1.0 to 1.4: each passes only when
+  the run fails on the lines of ``tests/bench/flush_restart_misses.txt``
+  alone. Releases 1.5 and 1.6 empty the list, and every run must pass.
+  ``test-bench-long-misses`` and ``test-bench-period-misses`` see the checks
+  fail on the mended sources.
+- An own check may be a listed miss of one release: a file
+  ``tests/own_misses/<release>/<check>.txt`` gives the reason and figures in
+  comments and the only FAIL, Error or non-zero exit lines that the check may
+  print. ``scripts/listed_miss.py`` judges the failed check's log, and the own
+  checks count a listed miss that passes, or that fails with another line or
+  another figure, as failed. Release 1.6 lists its ``clk_core`` tree bounds.
+  ``test-own-check-misses`` sees the judge fail on bad logs and a listed miss
+  that passes fail.
 
 Whole sign-off
 --------------

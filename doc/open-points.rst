@@ -60,14 +60,26 @@ Releases 1.0 to 1.4
 - These releases carry the FLUSH and RESTART faults that releases 1.5 and 1.6
   mend (``runs/repair-closure.rst``). On their sources the locked testbench
   fails in ``restart``, ``reset_tdc`` and ``reset_core`` on those cases
-  alone, and the three runs stand in ``signoff/pending`` for each of their
-  configurations. Their ``--release`` verdicts were given at their release
-  commits, before these cases were added.
-- Sign-off's coverage and mutant checks need every run of the testbench to
-  pass, so they end in ERROR on these sources, and so does the whole
-  sign-off of these releases at this commit. Continuous integration runs
-  sign-off's lock, design and bench checks on them, and the testbench at
-  7.142 ns on release 1.0's sources takes the three runs as listed misses.
+  alone, on the RTL and, in sign-off's gate-level simulation, on the
+  synthesized and the final netlist from every start. Their ``--release``
+  verdicts were given at their release commits, before these cases were
+  added.
+- Sign-off's coverage and mutant checks end in ERROR at run
+  ``test=reset_tdc``, so these releases have no coverage or mutant figure on
+  the locked testbench at this commit.
+- Each of these misses stands in ``signoff/pending`` for each configuration
+  (``badile_mtc``, ``badile_mtc_eco1``, ``badile_mtc_140``, ``badile_mtc_lp``,
+  ``badile_mtc_sp``), with the case that fails and the time into the run at
+  which it ends: ``restart`` 817,474 ns (717,934 ns at 7.142 ns), FLUSH
+  completing only after the tags have ended; ``reset_tdc`` 937,874 ns
+  (848,254 ns), FLUSH ending OKAY after a 5 ns TDC reset; ``reset_core``
+  2,462,794 ns (2,194,094 ns), RESTART ending OKAY after a 5 ns core reset in
+  its flush step. Their whole sign-off ends in SIGNOFF OPEN, not PASS.
+- The long runs of the own checks (``bench-long``) and the testbench at
+  7.142 ns on release 1.0's sources (``bench-period``) take the three runs as
+  listed misses, which pass only when each run fails on the lines of
+  ``tests/bench/flush_restart_misses.txt`` alone. Continuous integration runs
+  sign-off's lock, design and bench checks on these releases.
 
 Release 1.0
 -----------
@@ -199,7 +211,11 @@ Release 1.6
 - The grade's own bounds on the ``clk_core`` tree are missed at the slow
   corner: a latest insertion of 2.309 ns against 2.30 ns and a nominal
   spread of 0.511 ns against 0.47 ns (``make grade16-clock-bounds``, the one
-  own check of 19 that fails). The count read credit that these bounds
+  own check of 19 that fails). The check is a listed miss of the release's
+  own checks (``tests/own_misses/grade16/grade140-clock-bounds.txt``): they
+  count it as failed if it passes or prints any other failure or figure, and
+  as a listed miss only while it fails with these lines alone. The count read
+  credit that these bounds
   protect is met, and so is sign-off's setup slack on the count reads
   (0.190 ns). The tree builder balanced the domain differently around the
   count taps than in release 1.2, and no second tree was built.
