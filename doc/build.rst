@@ -206,13 +206,15 @@ pin edge and order, and last the part with spare cells (``make
 spare-signoff``), with release 1.3's own checks, the spare distance check and
 the spare exceptions of the checks that read every flop, and its LEF compared
 to release 1.3's. Releases 1.5 and 1.6 follow in the same way (``make
-part15-signoff``, ``make grade16-signoff``). From a clean clone of 3599ea9,
-before the FLUSH and RESTART cases joined the locked testbench, it ended with
-exit 0 after 10,561 s at 8 threads, every release with SIGNOFF PASS and every
-own check and view check passing (``runs/signoff-onepiece.rst``). With those
-cases the whole sign-off of releases 1.0 to 1.4 ends in ERROR on coverage
-and mutants, so the target fails at this commit, and it was not run in one
-piece since.
+part15-signoff``, ``make grade16-signoff``). A sign-off that ends OPEN, with
+every failing item on the pending list, exits 0, and so do own checks whose
+only failure is a listed miss. From a clean clone of 89dc66a it ended with
+exit 0 after 14,192 s at 8 threads: releases 1.0 to 1.4 SIGNOFF OPEN on the
+FLUSH and RESTART runs in bench, gatesim, coverage and mutants, release 1.5
+OPEN on its area goal, release 1.6 SIGNOFF PASS with its clock-tree bounds a
+listed miss of its own checks, every own check and view check passing
+otherwise, and every final DEF as released (``runs/signoff-onepiece.rst``).
+Only SIGNOFF PASS is signed off.
 
 Targets of each release
 -----------------------

@@ -269,7 +269,7 @@ The records:
 - ``unit-benches-patched.rst``: the unit testbenches on the sources of
   releases 1.2 and 1.3, and the corrections they needed.
 - ``signoff-onepiece.rst``: ``make signoff`` from clean clones, timed in one
-  piece.
+  piece, last with releases 1.0 to 1.6 and the listed misses.
 - ``spare-hold-reading.rst``: the hold cells of releases 1.1, 1.3 and 1.4
   read by class and by the clock branches they sit between.
 - ``spare-flow.rst``: the placement and clock tree trials of release 1.4
