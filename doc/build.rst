@@ -3,10 +3,11 @@ Building, testing and signing off
 
 Every release of ``badile_mtc`` implements the same specification and the
 same ports and registers, and every release builds from the same checkout.
-Releases 1.0 to 1.4 and 1.6 are signed off, each with SIGNOFF PASS in its
-``--release`` run, and release 1.5 misses its area goal. Releases 1.0 to 1.4
-carry the FLUSH and RESTART faults that releases 1.5 and 1.6 mend. The
-histories of the releases and of their runs are in the release notes.
+Release 1.6 is signed off, with SIGNOFF PASS in its ``--release`` run.
+Releases 1.0 to 1.4 are not signed off at this commit: they carry the FLUSH
+and RESTART faults that releases 1.5 and 1.6 mend, and their sign-off ends
+OPEN on them. Release 1.5 is not signed off, since it misses its area goal.
+The histories of the releases and of their runs are in the release notes.
 
 Releases
 --------
@@ -194,7 +195,7 @@ ECO netlist, the formal checks of the patched sender and of mutant 32, the
 timing report with its reset-pin list and the pulse-width check at every mode
 and corner, the size by unit and the long testbench runs. The whole sign-off
 of release 1.0 and the checks on the views (``make eco1-check-views``)
-follow. Last it builds and signs off the 140 MHz grade (``make
+follow. Last it builds the 140 MHz grade and runs its sign-off (``make
 grade140-signoff``): its sources, synthesis at 7.142 ns and layout to the
 filled GDS, sign-off's parasitics, its views, its whole sign-off with
 ``--record`` beside its own checks (``make grade140-own-checks``), and the
@@ -219,7 +220,7 @@ Only SIGNOFF PASS is signed off.
 Targets of each release
 -----------------------
 
-Each release is built, signed off and released with its own targets:
+Each release has its own targets to build it, sign it off and release it:
 
 .. list-table::
    :header-rows: 1

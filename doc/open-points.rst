@@ -1,11 +1,13 @@
 Open points
 ===========
 
-The points below stand open in the releases of ``badile_mtc``. Releases 1.0
-to 1.4 and 1.6 are each signed off with SIGNOFF PASS in their ``--release``
-runs. Release 1.5 is not: its standard-cell area misses the goal. Where a run
-record holds the figures of a point, the point names it. The README lists
-every point in a line or two.
+The points below stand open in the releases of ``badile_mtc``. Release 1.6
+is signed off with SIGNOFF PASS in its ``--release`` run. Releases 1.0 to 1.4
+are not signed off at this commit: they carry the FLUSH and RESTART faults,
+and their sign-off ends OPEN on them. Release 1.5 is not signed off either:
+its standard-cell area misses the goal. Where a run record holds the figures
+of a point, the point names it. The README lists every point in a line or
+two.
 
 Every release
 -------------
@@ -61,9 +63,7 @@ Releases 1.0 to 1.4
   mend (``runs/repair-closure.rst``). On their sources the locked testbench
   fails in ``restart``, ``reset_tdc`` and ``reset_core`` on those cases
   alone, on the RTL and, in sign-off's gate-level simulation, on the
-  synthesized and the final netlist from every start. Their ``--release``
-  verdicts were given at their release commits, before these cases were
-  added.
+  synthesized and the final netlist from every start.
 - Sign-off's coverage and mutant checks end in ERROR at run
   ``test=reset_tdc``, so these releases have no coverage or mutant figure on
   the locked testbench at this commit.
@@ -74,7 +74,7 @@ Releases 1.0 to 1.4
   completing only after the tags have ended; ``reset_tdc`` 937,874 ns
   (848,254 ns), FLUSH ending OKAY after a 5 ns TDC reset; ``reset_core``
   2,462,794 ns (2,194,094 ns), RESTART ending OKAY after a 5 ns core reset in
-  its flush step. Their whole sign-off ends in SIGNOFF OPEN, not PASS.
+  its flush step.
 - The long runs of the own checks (``bench-long``) and the testbench at
   7.142 ns on release 1.0's sources (``bench-period``) take the three runs as
   listed misses, which pass only when each run fails on the lines of
